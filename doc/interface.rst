@@ -1,0 +1,266 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst   Ports, formats and registers of lic_refine
+.. ----------------------------------------------------------------------------
+
+=======================
+lic_refine interface
+=======================
+
+1 Ports
+=======
+
+All data ports except the configuration port are synchronous to ``clk``. The
+configuration port is synchronous to ``pclk``. Every handshake is valid/ready:
+a transfer happens at a rising edge at which both are high. A sender may not
+withdraw valid or change data before the transfer.
+
+The ports are listed in the following table.
+
+============== ===== ======= ======= ==================================================
+Port           Dir   Width   Clock   Function
+============== ===== ======= ======= ==================================================
+clk            in    1               Core clock, 1.125 GHz
+rst_n          in    1               Core reset, active low
+pclk           in    1               APB clock, 250 MHz, asynchronous to clk
+presetn        in    1               APB reset, active low
+ref_valid      in    1       clk     Reference fill beat valid
+ref_ready      out   1       clk     Reference fill beat accepted
+ref_data       in    128     clk     Reference fill beat (section 2.2)
+cur_valid      in    1       clk     Current-block fill beat valid
+cur_ready      out   1       clk     Current-block fill beat accepted
+cur_data       in    128     clk     Current-block fill beat (section 2.3)
+job_valid      in    1       clk     Job descriptor valid
+job_ready      out   1       clk     Job descriptor accepted
+job_data       in    64      clk     Job descriptor (section 2.1)
+res_valid      out   1       clk     Result valid
+res_ready      in    1       clk     Result accepted
+res_data       out   64      clk     Result (section 2.4)
+psel           in    1       pclk    APB select
+penable        in    1       pclk    APB enable
+pwrite         in    1       pclk    APB write
+paddr          in    12      pclk    APB byte address
+pwdata         in    32      pclk    APB write data
+pstrb          in    4       pclk    APB write byte strobes
+pprot          in    3       pclk    APB protection, bit 0 privileged
+prdata         out   32      pclk    APB read data
+pready         out   1       pclk    APB ready
+pslverr        out   1       pclk    APB error response
+scan_en        in    1               Scan shift enable, low in functional mode
+scan_mode      in    1               Scan mode, low in functional mode
+scan_in        in    20              Scan chain inputs
+scan_out       out   20              Scan chain outputs
+============== ===== ======= ======= ==================================================
+
+Chains 0 to 18 are clocked by ``clk`` and chain 19 by ``pclk``. In functional
+mode ``scan_en`` and ``scan_mode`` must be held low.
+
+2 Formats
+=========
+
+The unit works on a coding unit (CU) of W x H 10-bit luma samples, with W and H
+each 8, 16 or 32. Sample positions are given relative to the CU's top-left
+sample at the integer motion vector, x to the right and y downwards.
+
+2.1 Job descriptor
+------------------
+
+The descriptor fields are given in the following table.
+
+======== ========== =========================================================
+Bits     Field      Meaning
+======== ========== =========================================================
+1:0      WCODE      CU width: 0 = 8, 1 = 16, 2 = 32, 3 = unsupported
+3:2      HCODE      CU height, coded as WCODE
+15:4     MVX        Integer vector x, two's complement (returned only as context)
+27:16    MVY        Integer vector y, two's complement
+43:28    LAMBDA     Rate weight, unsigned
+51:44    TAG        Returned unchanged in the result
+63:52    reserved   Ignored
+======== ========== =========================================================
+
+A descriptor with WCODE or HCODE equal to 3 is unsupported. It is queued like
+any other, takes no fill beats on either fill port, and returns a result with
+status 1 in order.
+
+2.2 Reference fill beat
+-----------------------
+
+The reference window holds (W+9) x (H+9) samples, from position (-5, -5) to
+(W+3, H+3). Window row r and column c hold the sample at x = c-5, y = r-5. A row
+is sent as P = ceil((W+9)/12) beats (2, 3 or 4 for W = 8, 16, 32), so a window
+is (H+9) x P beats (164 beats for 32x32). Rows are sent from the top, and the
+beats of a row from the left.
+
+======== ========== =========================================================
+Bits     Field      Meaning
+======== ========== =========================================================
+119:0    SAMPLE     Twelve samples, column 12k+i of the row in bits 10i+9:10i
+126:120  reserved   Ignored
+127      LAST       Set on the last beat of the window only
+======== ========== =========================================================
+
+Columns beyond W+8 in the last beat of a row are ignored.
+
+2.3 Current-block fill beat
+---------------------------
+
+A current-block fill carries the CU's top template (the W samples at y = -1,
+x = 0 to W-1), then its left template (the H samples at x = -1, y = 0 to H-1),
+then the CU rows from the top. Every beat holds eight samples, so a fill is
+W/8 + H/8 + W x H / 8 beats (136 beats for 32x32).
+
+======== ========== =========================================================
+Bits     Field      Meaning
+======== ========== =========================================================
+79:0     SAMPLE     Eight samples, the first (leftmost or topmost) in bits 9:0
+126:80   reserved   Ignored
+127      LAST       Set on the last beat of the fill only
+======== ========== =========================================================
+
+2.4 Result
+----------
+
+One result is returned for every accepted descriptor, in the order in which
+the descriptors were accepted.
+
+======== ========== =========================================================
+Bits     Field      Meaning
+======== ========== =========================================================
+25:0     COST       Cost of the best candidate, unsigned
+35:26    OFFSET     LIC offset b of the best candidate, two's complement
+42:36    SCALE      LIC scale a of the best candidate, unsigned, 1/64 units
+45:43    DX         Best vector x offset from MVX, quarter samples, -3 to 3
+48:46    DY         Best vector y offset from MVY, quarter samples, -3 to 3
+50:49    STATUS     0 done, 1 unsupported size, 2 reference framing error,
+                    3 current-block framing error
+58:51    TAG        The descriptor's TAG
+63:59    reserved   Zero
+======== ========== =========================================================
+
+With a status other than 0, COST, OFFSET, SCALE, DX and DY are zero. When both
+fills of a job have framing errors, the status is 2.
+
+3 Job flow and ordering
+=======================
+
+3.1 Normal operation
+--------------------
+
+Software writes the rate table while the unit is idle and disabled, then sets
+CTRL.ENABLE. While ENABLE is set, the unit accepts descriptors into a
+two-entry queue. Each queue entry owns one half of the reference and current
+buffers, and entries are used alternately. The reference fill port accepts
+beats for the oldest queued job whose reference fill is not complete, and the
+current fill port likewise for its own fill. A job is evaluated once both of
+its fills are complete, and its entry is released when its result is
+accepted. Fills for the next job therefore proceed while a job is evaluated.
+
+Clearing ENABLE stops descriptor acceptance only. Jobs already queued are
+filled, evaluated and returned.
+
+3.2 Framing
+-----------
+
+Each fill port counts the beats of its job and checks the LAST bit.
+
+- LAST on the expected last beat: the fill is complete.
+- LAST on an earlier beat: the fill ends with that beat and the job's status
+  becomes a framing error.
+- No LAST on the expected last beat: the job's status becomes a framing
+  error, and the port goes on accepting and discarding beats for that job up
+  to and including the next beat with LAST set. Only then does the port move to
+  the next job.
+
+A framing error on one port does not change what the other port does with
+that job: the other port takes its own beats for the job through its own LAST
+beat. A job with a framing error is not evaluated, and returns its error
+result in order once both of its fills have ended.
+
+3.3 Requests that meet
+----------------------
+
+- A descriptor and fill beats for the same job may arrive in any order. Fill
+  beats wait (ready low) until the descriptor is queued and its buffer half is
+  free.
+- The two fill ports are independent, and either may run ahead of the other
+  by a whole job.
+- Results are returned strictly in descriptor order, including error results.
+- An APB access is carried out in full before the next one starts. A rate-table
+  write and a job cannot meet, because rate writes are refused while the unit
+  is enabled or not idle.
+
+4 Registers
+===========
+
+The registers are reached through the APB port at byte addresses in
+``paddr``. Every register is 32 bits wide and word aligned, and its bits not
+listed read 0. The register map is given in the following table.
+
+========= ========= ====== ========== ================================================
+Address   Name      Access Reset      Fields
+========= ========= ====== ========== ================================================
+0x000     CTRL      RW     0x00000000 [0] ENABLE: accept descriptors
+0x004     STATUS    RO     0x00000001 [0] IDLE, [2:1] JOBS queued (0 to 2)
+0x008     CONFIG    RO     0x00000108 [7:0] samples per cycle (8), [15:8] version (1)
+0x040+4i  RATE[i]   RW     0x00000000 [11:0] rate of candidate i, i = 0 to 15
+========= ========= ====== ========== ================================================
+
+IDLE is set when no descriptor is queued, no job is being filled, evaluated or
+returned, and no fill beat of a partial fill has been taken. JOBS counts the
+queue entries in use.
+
+The access rules are as follows.
+
+- Reads are allowed with any ``pprot``. A read of an unmapped address returns 0
+  with ``pslverr``.
+- A write needs ``pprot[0]`` set. Otherwise it ends with ``pslverr`` and
+  changes nothing.
+- A write to STATUS, CONFIG or an unmapped address ends with ``pslverr``.
+- A RATE write while ENABLE is set or IDLE is clear ends with ``pslverr`` and
+  changes nothing.
+- Bytes whose ``pstrb`` bit is clear are not written.
+- An access that meets a core reset (section 5) either completes as it would
+  have without the reset or ends with ``pslverr``. A read never returns wrong
+  data without ``pslverr``.
+
+``pready`` is low in the first cycle of the access phase and rises when the
+access has been carried out in the core domain, so every access has wait
+states (typically 4 to 6 pclk cycles).
+
+5 Resets
+========
+
+Each reset is asynchronous at the pin and is caught by a reset synchronizer
+in its own domain, so a pulse of any length asserts it. Release is synchronous
+to that domain's clock. Clocks must run during reset.
+
+The minimum asserted length of ``rst_n`` and of ``presetn`` is 4 periods of
+``pclk``. This covers the two-stage synchronizers of both domains and one
+further edge for the domain logic.
+
+Ready and valid outputs fall at the first edge at which the synchronized reset
+is seen, and the rest of the domain clears one edge later. A transfer that
+completes on that first edge is discarded.
+
+A core reset (``rst_n``) alone:
+
+- discards all queued jobs, partial fills and pending results, and clears
+  ENABLE and the rate table;
+- holds ``ref_ready``, ``cur_ready``, ``job_ready`` and ``res_valid`` low until
+  the core logic is out of reset;
+- ends with ``pslverr`` every APB access that starts while the APB side sees
+  the core reset. An access already acknowledged by the core side completes
+  normally, because the core side's read data and response registers are in no
+  reset and change only on a new request.
+
+After a core reset both senders restart at a job boundary: the next beat on
+each fill port is the first beat of the fill of the next descriptor accepted.
+
+An APB reset (``presetn``) alone:
+
+- clears the APB side of the bridge and holds ``pready`` and ``pslverr`` low;
+- also resets the core side of the bridge, so no access is carried out after
+  the reset. An access cut off by the reset may or may not have taken effect.
+  The core registers keep their values.
+
+When both resets are asserted together, each domain behaves as above.

@@ -1,0 +1,305 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst   lic_refine function, architecture and plan
+.. ----------------------------------------------------------------------------
+
+==========================
+lic_refine specification
+==========================
+
+1 Design
+========
+
+lic_refine is the local illumination compensation (LIC) sub-pel refinement
+unit of the inter-prediction pipeline of a VVC encoder. The encoder carries
+four instances, one for each pipeline. For each job the unit receives a coding
+unit (CU) of up to 32x32 10-bit luma samples with its templates, a reference
+window around an integer motion vector, and a job descriptor. It evaluates the
+eight half-sample candidates around the integer vector, then the eight
+quarter-sample candidates around the half-sample winner. Each candidate is
+interpolated, compensated by an LIC scale and offset derived from its
+templates, and costed by SATD plus a rate term. The best candidate is
+returned with its scale, offset and cost.
+
+The ports, formats, registers and resets are given in the interface
+specification. This document gives the function to the last rounding step,
+the architecture, and the floorplan and clocking. Results are bit-exact
+against the reference model in ``model/``.
+
+The unit is implemented flat as one level, ``lic_refine``, on ASAP7 with six
+``fakeram_256x128`` macros. Its size parameter is ``SAMPLES_PER_CYCLE`` (N),
+the number of prediction samples produced in a cycle, set to 8.
+
+2 Function
+==========
+
+2.1 Candidates
+--------------
+
+Candidate positions are given as offsets (qx, qy) from the integer vector in
+quarter samples. The eight neighbour offsets (ox, oy) are taken in this order:
+
+===== ===== ===== ===== ===== ===== ===== ===== =====
+k     0     1     2     3     4     5     6     7
+===== ===== ===== ===== ===== ===== ===== ===== =====
+ox    -1    0     1     -1    1     -1    0     1
+oy    -1    -1    -1    0     0     1     1     1
+===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Candidate k (0 to 7) of the half-sample stage is at (2ox, 2oy). Candidate 8+k
+of the quarter-sample stage is at (hx+ox, hy+oy), where (hx, hy) is the
+half-sample winner. Every offset therefore lies in -3 to 3.
+
+For an offset q, the integer part is f = floor(q/4) (-1 or 0) and the phase is
+p = q - 4f (0 to 3).
+
+2.2 Interpolation
+-----------------
+
+The 8-tap filters by phase are:
+
+===== ============================================
+Phase Taps c0 to c7
+===== ============================================
+0     0, 0, 0, 64, 0, 0, 0, 0
+1     -1, 4, -10, 58, 17, -5, 1, 0
+2     -1, 4, -11, 40, 40, -11, 4, -1
+3     0, 1, -5, 17, 58, -10, 4, -1
+===== ============================================
+
+Let R(x, y) be the reference sample at position (x, y), taken from the window.
+The horizontal pass gives the 16-bit intermediate
+
+  T(x, y) = ( sum over k of c[px][k] * R(x + fx + k - 3, y) ) >> 2
+
+and the vertical pass gives the prediction
+
+  P(x, y) = clip(0, 1023, ( sum over k of c[py][k] * T(x, y + fy + k - 3) + 512 ) >> 10)
+
+where >> is an arithmetic shift (floor division). P is computed at the top
+template (y = -1, x = 0 to W-1), the left template (x = -1, y = 0 to H-1) and
+every CU sample. The window holds every sample that these need.
+
+2.3 Template sums
+-----------------
+
+Let X be the NT = W + H predicted template samples (top, then left) and Y the
+current templates at the same positions. The sums are
+
+  SX = sum X, SY = sum Y, SXX = sum X*X, SXY = sum X*Y
+
+SX and SY need 16 bits, and SXX and SXY 26 bits.
+
+2.4 Scale and offset
+--------------------
+
+The reciprocal table has 64 entries, RECIP[0] = 0 and
+RECIP[d] = floor((16384 + floor(d/2)) / d) for d = 1 to 63.
+
+  NUM = NT * SXY - SX * SY           (signed, 34 bits)
+  DEN = NT * SXX - SX * SX           (never negative, 33 bits)
+
+If DEN is 0, the scale is a = 64. Otherwise, with L the bit length of DEN
+(the index of its highest set bit plus one):
+
+  s  = max(0, L - 6)
+  d  = DEN >> s                      (1 to 63)
+  n  = clip(-256, 255, NUM >> s)     (arithmetic shift)
+  a  = clip(0, 127, (n * RECIP[d] + 128) >> 8)
+
+The offset is
+
+  D  = SY - ((a * SX) >> 6)          (signed, 18 bits)
+  b  = clip(-512, 511, (D * RECIP[NT/8] + 65536) >> 17)
+
+NT/8 is 2, 3, 4, 5, 6 or 8, so the same table divides by NT.
+
+2.5 Compensation
+----------------
+
+Every CU sample of the candidate is compensated as
+
+  Q(x, y) = clip(0, 1023, ((a * P(x, y) + 32) >> 6) + b)
+
+2.6 Cost
+--------
+
+The difference E = C - Q between the current CU sample C and Q is taken in
+8x8 blocks. For each block, with H8 the 8x8 Sylvester-Hadamard matrix of
++1 and -1, the coefficients are H8 * E * H8 and
+
+  SATD8 = (sum of the absolute values of the 64 coefficients + 2) >> 2
+
+The candidate's SATD is the sum of SATD8 over its blocks, and its cost is
+
+  COST = SATD + ((LAMBDA * RATE[k]) >> 8)
+
+with LAMBDA from the descriptor and RATE[k] the rate-table entry of candidate
+k (0 to 15). The half-sample winner is the candidate of lowest cost among 0 to
+7, and the best candidate the one of lowest cost among all 16. A tie goes to
+the lower candidate number. The result carries the best candidate's offset,
+scale and cost.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The RTL has one module in each file. The units, in data-flow order, are listed
+in the following table.
+
+======================= ==========================================================
+Module                  Function
+======================= ==========================================================
+lic_refine              Top level, instances and wiring only
+lic_pkg                 Parameters, filter and reciprocal constants, types
+lic_apb_bridge          APB4 slave on pclk, request and acknowledge crossing
+lic_regs                Core-domain registers: control, status, rate table
+lic_job_queue           Two-entry descriptor queue, decode, fill targets
+lic_ref_fill            Reference fill port, framing, reference SRAM ports
+lic_cur_fill            Current fill port, framing, current SRAM ports
+lic_sequencer           Job and candidate sequencing, stages
+lic_ref_read            Reference read scheduling, main path and template lanes
+lic_interp_h            Horizontal filter, N lanes, three-word window
+lic_line_buffer         Seven rows of W intermediates
+lic_interp_v            Vertical filter, N lanes, rounding and clipping
+lic_template_left       Left-template filter, two lanes, and its partial sums
+lic_template_acc        Current top template and the template sums
+lic_derive              Scale and offset derivation
+lic_delay_line          Prediction delay of 14 + A cycles
+lic_apply               Scale, offset, rounding and clipping, N lanes
+lic_satd                8x8 Hadamard SATD in raster order
+lic_cost                Cost, minimum search, stage winner
+lic_result              Result register and result port
+lic_sram_256x128        Wrapper of fakeram_256x128
+lic_clock_gate          Wrapper of the integrated clock gate, with test enable
+lic_sync                Two-stage synchronizer
+lic_reset_sync          Reset synchronizer, asynchronous assertion, scan bypass
+======================= ==========================================================
+
+3.2 Memories
+------------
+
+All six memories are ``fakeram_256x128`` (single port, 256 words of 128 bits,
+one-cycle read latency).
+
+=============================== ================================================
+Instance                        Contents
+=============================== ================================================
+u_ref_sram_w0_b0, _w0_b1        Reference window half 0, even and odd rows
+u_ref_sram_w1_b0, _w1_b1        Reference window half 1, even and odd rows
+u_cur_sram_0, u_cur_sram_1      Current CU and templates, halves 0 and 1
+=============================== ================================================
+
+A reference beat is written unchanged. Window row r, beat k goes to bank r mod
+2 at address 4 * floor(r/2) + k. A current beat goes to its half at address
+4y + x/8 for CU row y, to 128 + x/8 for the top template and to 132 + y/8 for
+the left template. Fills write only to a free half, so a fill write never
+meets a read on one macro.
+
+3.3 Candidate schedule
+----------------------
+
+The main path reads the rows of the window that a candidate needs in raster
+order. Window row fy + 1 + j, for j = 0 to H+7, is read as P words in P
+consecutive cycles from its bank, so a row takes R = max(W/N, P) cycles (2, 3
+and 4 for W = 8, 16, 32). The horizontal filter produces column group g (8
+columns) of a row one cycle after the row's word g+1 is read (word 1 for group
+0), from a window of the last three words. The vertical filter produces its
+output row j - 7 from the intermediates of rows j - 7 to j. Output row 0 is the
+top template and rows 1 to H are the CU rows. A candidate therefore takes
+(H+8) R cycles of reads, 160 for a 32x32 CU.
+
+The left template of a candidate is computed by the template unit from word 0
+of window rows fy + 2 to fy + H + 8, which holds columns -5 to 6. The unit has
+two horizontal lanes, one for each bank, and a buffer of 16 column
+intermediates. It reads only in cycles in which the main path leaves a bank
+free. Because the main path keeps one bank busy at a time, the unit reads one
+row each R cycles while a candidate runs, and two rows a cycle while the main
+path is idle. It works one candidate ahead: it starts candidate c+1 when the
+main path starts candidate c, and the main path starts a candidate only once
+its left-template sums are complete. At the start of each stage it runs alone,
+on both banks, for about 25 cycles. The change from the half-sample to the
+quarter-sample stage waits for the last half-sample cost, about 40 cycles after
+the last read.
+
+The current top template is loaded into registers from the current SRAM when
+the main path starts the first candidate of a job, and the left template when
+the template unit starts it. The SATD is then the current SRAM's only reader
+during the job's candidates.
+
+The template sums are complete A = 3 cycles after the last top-template sample
+leaves the vertical filter. The derivation delivers scale and offset at most
+14 cycles after that. CU samples therefore wait in a delay line of 14 + A = 17
+cycles of N samples, counted from the vertical filter's output, so the first CU
+sample reaches the compensation stage with the candidate's own scale and offset.
+
+The template unit of the next job starts while the main path evaluates the
+last candidate of the previous job, from the next job's own buffer half.
+
+3.4 Throughput
+--------------
+
+A 32x32 job takes 16 x 160 cycles of reads plus about 65 cycles for the stage
+change, so back-to-back jobs take about 164 cycles for each candidate. The
+specification's goal is at most 1,344 / N = 168 cycles.
+
+3.5 Unit connections
+--------------------
+
+The connections between units are given in the following table. ``cand_ctx_t``
+in ``lic_pkg`` carries a candidate's job slot, size codes, candidate number
+and offset.
+
+==================================== ===================================== =========================================================
+From                                 To                                    Signals
+==================================== ===================================== =========================================================
+lic_job_queue                        lic_sequencer, lic_cost, lic_result   per-slot valid, fills complete, status, size, lambda, tag
+lic_sequencer                        lic_ref_read, lic_template_acc        main-path start and its candidate context
+lic_sequencer                        lic_template_left                     template start and its candidate context
+lic_template_left                    lic_template_acc                      left sums, held until the next start
+lic_interp_v                         lic_template_acc, lic_delay_line      N samples, row, group, last, candidate context
+lic_template_acc                     lic_derive                            the four sums and NT
+lic_derive                           lic_apply                             scale and offset with the candidate number
+lic_apply                            lic_satd                              N compensated samples, row, group, last, context
+lic_satd                             lic_cost                              SATD of a candidate, with scale and offset
+lic_cost                             lic_sequencer                         half-sample winner
+lic_cost                             lic_result                            best candidate of a job (valid/ready)
+lic_result                           lic_job_queue                         release of the head entry
+lic_regs                             lic_job_queue, lic_cost               enable, rate table
+lic_ref_read                         lic_ref_fill                          read enable and address for each reference macro
+lic_satd, lic_template_acc,          lic_cur_fill                          read enable and address for each current macro
+lic_template_left
+==================================== ===================================== =========================================================
+
+4 Clocks, resets and modes
+==========================
+
+The core clock ``clk`` runs at 1.125 GHz (0.888 ns) and the APB clock
+``pclk`` at 250 MHz (4.0 ns), asynchronous to each other. Uncertainty is 27 ps
+for setup and 8 ps for hold on ``clk``, and 120 ps and 8 ps on ``pclk``. Timing
+uses 5% on-chip variation, early and late, on cells and nets, and 10% on the
+memories, which have only a typical view.
+
+There are two modes. In ``func`` both clocks run at speed. In ``shift``,
+``scan_en`` and ``scan_mode`` are held high and both clocks run at 200 MHz
+(5.0 ns). Every chain stays in one clock domain, so no lockup latches are
+needed.
+
+Each reset is caught by ``lic_reset_sync`` in its own domain with asynchronous
+assertion. The reset synchronizers are the only flip-flops with an
+asynchronous reset and are on no scan chain. All other flip-flops take a
+synchronous reset. Clock gates are open while their domain is in reset, so
+gated registers clear too. In scan mode the synchronizers are bypassed.
+
+The APB bridge carries one access at a time. Address, data and the core side's
+response are held stable while a request or acknowledge toggle crosses through
+``lic_sync``, so each data crossing is qualified by a synchronizer. Every
+crossing has a ``set_max_delay`` of at most 0.888 ns with the hold check cut.
+
+Clock gates are instantiated through ``lic_clock_gate`` on the interpolator,
+line buffer, template unit, derivation, SATD and the fill write registers,
+with ``scan_en`` as their test enable.
+
+The design is flat, so timing across a hierarchy of hardened levels does not
+apply.
