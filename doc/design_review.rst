@@ -1,0 +1,54 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst   Plan review findings and their cover
+.. ----------------------------------------------------------------------------
+
+=========================
+lic_refine design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it: area and pins
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. A second reading of the plan
+added S1 and S2. The findings, their fixes and the test or run that covers each
+are given in the following table. Bench runs are those of the top-level
+testbench (``tb/lic_refine_tb.sv``), named by their ``+test`` plusarg.
+
+===== ================================================ ======== ================================================ ===============================================
+No.   Failing case                                     Severity Fix                                              Cover
+===== ================================================ ======== ================================================ ===============================================
+R1    A 14-cycle delay line counted from the vertical  high     The 14 cycles are counted from the accumulator   Assertion in lic_apply on the parameters in use
+      filter lets the first CU samples of a candidate           output, and the delay line is 14 + A = 17        at each candidate's first CU sample. Bench run
+      take the previous candidate's scale and offset            cycles from the vertical filter output           lic_params, bit-exact
+R2    A one-lane template unit finishes the left sums  high     Two lanes, one per bank, a 16-entry buffer, and  Bench run workload (candidate_cycles against the
+      of a stage's first candidate late, or the job             one candidate ahead. The main path starts a      goal). Assertion in lic_sequencer that the left
+      exceeds 168 cycles per candidate                          candidate only with its left sums complete       sums are complete at each main-path start
+R3    Narrow CUs need more words per row than one      high     R = max(W/N, P) cycles per row, with a stall and Bench run sizes (all nine sizes, all 48
+      single-port bank gives in W/N cycles                      a valid strobe. The SATD is the current SRAM's   positions). Assertions in lic_ref_fill and
+                                                                only reader during candidates                    lic_cur_fill: one access per macro per cycle
+R4    A clock gate shut during a synchronous reset     high     Every lic_clock_gate is enabled while its        Bench runs reset_core and reset_both (reset in
+      leaves gated registers uncleared                          domain is in reset                               mid-job, then bit-exact jobs). Gate-level runs
+                                                                                                                 from random and all-ones starts. Four-state run
+R5    Ready high on the edge at which reset clears     high     Ready and valid outputs fall at the first edge   Bench runs reset_core, reset_apb, reset_both (no
+      the fill counters loses a beat                            of the synchronized reset, the rest one edge     ready or valid in reset, access in the first
+                                                                later                                            cycle after reset)
+R6    Dropped unsupported descriptors and unframed     high     Unsupported descriptors are queued and return an Bench runs framing (unsupported descriptor
+      fills shift every later job's data                        error in order. A LAST bit on each fill's last   between jobs, misplaced LAST) and reset_core
+                                                                beat, checked against the beat count             (restart at a job boundary)
+R7    Rate-table writes land inside a running job      high     ENABLE gates descriptors. Rate writes end with   Bench run apb (rate write while enabled or busy,
+                                                                pslverr while enabled or not idle                unchanged results, enable after each reset)
+R8    Shift-mode pclk uncertainty too small in the     medium   The limits give pclk in shift its own entry      Sign-off sdc check in the shift mode
+      limits
+R9    The cell ceiling is twice the planned size       medium   No change. The ceiling allows for synthesis      First synthesis cell count and the choice of N,
+                                                                settings, and N is set from the first synthesis  recorded in runs/
+R10   The die estimate was sized as a core             low      Core about 176 um, die about 180 um, replaced by The floorplan check of utilization over the
+                                                                the first synthesis                              core less the keep-out
+S1    After a framing error the next job takes the     high     After a framing error each fill port discards    Bench run framing (one beat too many on job A
+      surplus beats, and every later job stays one              that job's beats through its own LAST beat, and  of three: only A fails)
+      window behind                                             only then moves to the next job
+S2    A core reset clears the bridge's core-side read  high     The core-side read-data and response registers   Bench runs reset_core and reset_both (core reset
+      data while the APB side samples it, so a read             are in no reset and change only on a new         swept over every cycle of an APB read)
+      returns wrong data without pslverr                        request
+===== ================================================ ======== ================================================ ===============================================

@@ -1,0 +1,127 @@
+// ----------------------------------------------------------------------------
+// lic_pkg.sv   Shared parameters, constants and types
+// ----------------------------------------------------------------------------
+
+package lic_pkg;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int SAMPLES_PER_CYCLE = 8;
+  localparam int SAMPLE_BITS       = 10;
+  localparam int INTER_BITS        = 16;
+  localparam int SCAN_CHAINS       = 20;
+  localparam int CANDIDATES        = 16;
+  localparam int RATE_BITS         = 12;
+  localparam int ACC_DEPTH         = 3;
+  localparam int DERIVE_BUDGET     = 14;
+  localparam int DELAY_DEPTH       = DERIVE_BUDGET + ACC_DEPTH;
+
+  localparam logic [7:0] VERSION   = 8'd1;
+
+  // ==========================================================================
+  // Formats
+  // ==========================================================================
+
+  localparam int BEAT_LAST_BIT = 127;
+
+  localparam logic [1:0] STATUS_DONE        = 2'd0;
+  localparam logic [1:0] STATUS_UNSUPPORTED = 2'd1;
+  localparam logic [1:0] STATUS_REF_FRAMING = 2'd2;
+  localparam logic [1:0] STATUS_CUR_FRAMING = 2'd3;
+
+  localparam logic [1:0] SIZE_UNSUPPORTED = 2'd3;
+
+  // Per-slot job state, from the job queue
+  typedef struct packed {
+    logic        valid;
+    logic        filled;
+    logic        taken;
+    logic [1:0]  status;
+    logic [1:0]  wcode;
+    logic [1:0]  hcode;
+    logic [15:0] lambda;
+    logic [7:0]  tag;
+  } slot_info_t;
+
+  // Candidate context, travels with the data
+  typedef struct packed {
+    logic              slot;
+    logic [1:0]        wcode;
+    logic [1:0]        hcode;
+    logic [3:0]        cand;
+    logic signed [2:0] qx;
+    logic signed [2:0] qy;
+  } cand_ctx_t;
+
+  // ==========================================================================
+  // Size codes
+  // ==========================================================================
+
+  function automatic logic [5:0] size_of(input logic [1:0] code);
+    case (code)
+      2'd0:    return 6'd8;
+      2'd1:    return 6'd16;
+      default: return 6'd32;
+    endcase
+  endfunction
+
+  // Reference words per window row, ceil((W+9)/12)
+  function automatic logic [2:0] words_per_row(input logic [1:0] wcode);
+    case (wcode)
+      2'd0:    return 3'd2;
+      2'd1:    return 3'd3;
+      default: return 3'd4;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Candidate offsets
+  // ==========================================================================
+
+  function automatic logic signed [2:0] neighbour_x(input logic [2:0] k);
+    case (k)
+      3'd0, 3'd3, 3'd5: return -3'sd1;
+      3'd1, 3'd6:       return 3'sd0;
+      default:          return 3'sd1;
+    endcase
+  endfunction
+
+  function automatic logic signed [2:0] neighbour_y(input logic [2:0] k);
+    case (k)
+      3'd0, 3'd1, 3'd2: return -3'sd1;
+      3'd3, 3'd4:       return 3'sd0;
+      default:          return 3'sd1;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Interpolation filters
+  // ==========================================================================
+
+  function automatic logic signed [7:0] filter_tap(input logic [1:0] phase, input logic [2:0] k);
+    logic signed [7:0] taps [8];
+    case (phase)
+      2'd0:    taps = '{8'sd0, 8'sd0, 8'sd0, 8'sd64, 8'sd0, 8'sd0, 8'sd0, 8'sd0};
+      2'd1:    taps = '{-8'sd1, 8'sd4, -8'sd10, 8'sd58, 8'sd17, -8'sd5, 8'sd1, 8'sd0};
+      2'd2:    taps = '{-8'sd1, 8'sd4, -8'sd11, 8'sd40, 8'sd40, -8'sd11, 8'sd4, -8'sd1};
+      default: taps = '{8'sd0, 8'sd1, -8'sd5, 8'sd17, 8'sd58, -8'sd10, 8'sd4, -8'sd1};
+    endcase
+    return taps[k];
+  endfunction
+
+  // ==========================================================================
+  // Reciprocal table
+  // ==========================================================================
+
+  function automatic logic [14:0] recip(input logic [5:0] d);
+    logic [15:0] quotient;
+    if (d == 6'd0) begin
+      return 15'd0;
+    end
+    quotient = (16'd16384 + 16'(d >> 1)) / 16'(d);
+    return quotient[14:0];
+  endfunction
+
+endpackage
