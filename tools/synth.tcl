@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# synth.tcl   Flat synthesis of lic_refine for gatesyn
+# ----------------------------------------------------------------------------
+# tools.mk runs it as gatesyn synth.tcl, with the settings in the environment.
+
+set top        $::env(DESIGN)
+set out_dir    $::env(SYNTH_DIR)
+set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
+set lef_dir    $::env(PLATFORM_DIR)/lef
+
+# ---- Libraries --------------------------------------------------------------
+# The first file sets the time unit (ps), so the SRAM view, in ns, comes last.
+set cell_libs {}
+foreach vt {L R SL} {
+    set tag [dict get {L LVT R RVT SL SLVT} $vt]
+    lappend cell_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${tag}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${tag}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${tag}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${tag}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+read_liberty {*}$cell_libs
+read_liberty $lib_dir/fakeram_256x128.lib
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeram_256x128.lef
+
+# ---- Cell choice ------------------------------------------------------------
+# Flip-flops stay LVT and plain DFFHQN, which has a scan twin (SDFH) for the
+# swap after the floorplan. DFFHQx4 has none. Latches and scan cells are
+# never inferred, and the fractional-drive cells crowd the M1 pins.
+set_dont_use [list \
+    *x1p*_ASAP7* *xp*_ASAP7* \
+    DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
+    SDF*_ASAP7_75t_* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL \
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL]
+
+# SLVT is capped at 32% of the cells and the leakage ECO needs slack to swap
+# toward RVT, so the leakiest twin is priced well above the default.
+set_layout_estimate -figures {leak_price 0.3}
+
+# ---- Registers --------------------------------------------------------------
+# Registers keep their source names and are neither joined nor dropped when
+# constant, so the sign-off rtl check can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ---- Design -----------------------------------------------------------------
+set_thread_count $::env(THREADS)
+read_rtl -top $top {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+
+# ---- Results ----------------------------------------------------------------
+report_results                > $out_dir/synth_results.txt
+report_cell_usage             > $out_dir/synth_cells.txt
+report_design_area            > $out_dir/synth_area.txt
+report_estimate               > $out_dir/synth_estimate.txt
+report_checks -path_count 20  > $out_dir/synth_paths.txt
+write_register_record         $out_dir/synth_registers.tsv
+write_netlist $::env(SYNTH_NETLIST)
