@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# Makefile   lic_refine from RTL to GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+DESIGN       := lic_refine
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+BUILD        := build/$(DESIGN)
+STAMPS       := $(BUILD)/stamps
+LOGS         := $(BUILD)/logs
+
+include tools/tools.mk
+
+# ---- Inputs -----------------------------------------------------------------
+RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC   := constraints/lic_refine_func.sdc
+SDC_SHIFT  := constraints/lic_refine_shift.sdc
+NETLIST    := $(BUILD)/synth/$(DESIGN).v
+FLOW_SETUP := flow/settings.tcl flow/setup.tcl tools/tools.mk
+
+export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
+export BUILD_DIR := $(BUILD)
+
+.PHONY: all synth floorplan place cts route finish gds views picture \
+        ci-flow floorplan-check route-check floorplan-check-bad clean FORCE
+all: gds views
+
+# ---- Stamps -----------------------------------------------------------------
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a date alone.
+# Each stamp also hashes the stamp of the stage before it.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one flow script in the router, with its log under the given name.
+define stage
+$(ROUTER_CMD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# ---- Synthesis --------------------------------------------------------------
+$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth
+	RTL_FILES="$(RTL)" SYNTH_DIR=$(BUILD)/synth SYNTH_NETLIST=$@ SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+synth: $(NETLIST)
+
+# ---- Floorplan, power grid and scan swap ------------------------------------
+$(STAMPS)/2_1_floorplan: flow/floorplan.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/synth FORCE
+	$(stamp)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan | $(NETLIST)
+	$(call stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(STAMPS)/2_2_power: flow/power.tcl $(FLOW_SETUP) $(STAMPS)/2_1_floorplan FORCE
+	$(stamp)
+$(BUILD)/2_2_power.odb: $(STAMPS)/2_2_power | $(BUILD)/2_1_floorplan.odb
+	$(call stage,flow/power.tcl,2_2_power)
+
+$(STAMPS)/2_3_scan_swap: flow/scan_swap.tcl $(FLOW_SETUP) $(STAMPS)/2_2_power FORCE
+	$(stamp)
+$(BUILD)/2_3_scan_swap.odb: $(STAMPS)/2_3_scan_swap | $(BUILD)/2_2_power.odb
+	$(call stage,flow/scan_swap.tcl,2_3_scan_swap)
+
+floorplan: $(BUILD)/2_3_scan_swap.odb
+
+# ---- Placement and scan stitching -------------------------------------------
+$(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_scan_swap FORCE
+	$(stamp)
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place | $(BUILD)/2_3_scan_swap.odb
+	$(call stage,flow/global_place.tcl,3_1_global_place)
+
+$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
+	$(stamp)
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch | $(BUILD)/3_1_global_place.odb
+	$(call stage,flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(STAMPS)/3_3_place: flow/place.tcl $(FLOW_SETUP) $(STAMPS)/3_2_scan_stitch FORCE
+	$(stamp)
+$(BUILD)/3_3_place.odb: $(STAMPS)/3_3_place | $(BUILD)/3_2_scan_stitch.odb
+	$(call stage,flow/place.tcl,3_3_place)
+
+place: $(BUILD)/3_3_place.odb
+
+# ---- Clock tree and timing repair -------------------------------------------
+$(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_3_place FORCE
+	$(stamp)
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_3_place.odb
+	$(call stage,flow/cts.tcl,4_cts)
+
+cts: $(BUILD)/4_cts.odb
+
+# ---- Routing ----------------------------------------------------------------
+$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
+	$(stamp)
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_cts.odb
+	$(call stage,flow/global_route.tcl,5_1_global_route)
+
+$(STAMPS)/5_2_route: flow/route.tcl $(FLOW_SETUP) $(STAMPS)/5_1_global_route FORCE
+	$(stamp)
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route | $(BUILD)/5_1_global_route.odb
+	$(call stage,flow/route.tcl,5_2_route)
+
+$(STAMPS)/5_3_route_repair: flow/route_repair.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_SETUP) $(STAMPS)/5_2_route FORCE
+	$(stamp)
+$(BUILD)/5_3_route_repair.odb: $(STAMPS)/5_3_route_repair | $(BUILD)/5_2_route.odb
+	$(call stage,flow/route_repair.tcl,5_3_route_repair)
+
+route: $(BUILD)/5_3_route_repair.odb
+
+# ---- Fill and GDS -----------------------------------------------------------
+$(STAMPS)/6_1_fill: flow/fill.tcl $(FLOW_SETUP) $(STAMPS)/5_3_route_repair FORCE
+	$(stamp)
+$(BUILD)/6_1_fill.odb: $(STAMPS)/6_1_fill | $(BUILD)/5_3_route_repair.odb
+	$(call stage,flow/fill.tcl,6_1_fill)
+
+$(STAMPS)/6_2_gds: flow/merge_gds.py $(STAMPS)/6_1_fill FORCE
+	$(stamp)
+$(BUILD)/final.gds: $(STAMPS)/6_2_gds | $(BUILD)/6_1_fill.odb
+	$(GDS_CMD) flow/merge_gds.py $(BUILD)/final.def $@ > $(LOGS)/6_2_gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_2_gds.log; exit 1; }
+
+$(BUILD)/final.def: $(BUILD)/6_1_fill.odb
+
+finish gds: $(BUILD)/final.gds
+
+# ---- Hand-off views ---------------------------------------------------------
+# Each corner's views come from a session that loads that corner alone.
+$(STAMPS)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/6_2_gds FORCE
+	$(stamp)
+$(BUILD)/views/$(DESIGN).lef: $(STAMPS)/6_3_views | $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/views
+	CORNERS=ff $(call stage,flow/views.tcl,6_3_views_ff)
+	CORNERS=ss $(call stage,flow/views.tcl,6_3_views_ss)
+
+views: $(BUILD)/views/$(DESIGN).lef
+
+# ---- Picture ----------------------------------------------------------------
+LAYOUT_DEF ?= $(BUILD)/final.def
+$(STAMPS)/picture: flow/picture.tcl $(LAYOUT_DEF) FORCE
+	$(stamp)
+doc/layout.png: $(STAMPS)/picture
+	LAYOUT_DEF=$(LAYOUT_DEF) PICTURE=$@ $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+picture: doc/layout.png
+
+# ---- Continuous integration -------------------------------------------------
+# Synthesis through placement, then the checks of constraints, macros and
+# supplies, and the floorplan and scan targets.
+$(STAMPS)/3_4_check: flow/check.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/3_3_place FORCE
+	$(stamp)
+$(BUILD)/3_4_check.log: $(STAMPS)/3_4_check | $(BUILD)/3_3_place.odb
+	CHECK_SDC=$(SDC_SHIFT) $(call stage,flow/check.tcl,3_4_check_shift)
+	CHECK_SDC=$(SDC_FUNC) $(call stage,flow/check.tcl,3_4_check_func)
+	@grep -h 'check:' $(LOGS)/3_4_check_shift.log $(LOGS)/3_4_check_func.log | tee $@
+
+floorplan-check: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_3_place.odb
+	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl --stage floorplan
+	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/3_3_place.def --settings flow/settings.tcl --stage place
+
+route-check: $(BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/final.def --settings flow/settings.tcl --stage route
+
+ci-flow: $(BUILD)/3_4_check.log floorplan-check
+
+# The known-bad placement must be refused with status 1, a failed target.
+floorplan-check-bad:
+	@$(PYTHON_EXE) checks/floorplan_check --def tests/cases/floorplan_bad.def \
+	    --settings flow/settings.tcl --stage place; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "floorplan-check-bad: refused, as it must be"; \
+	else echo "floorplan-check-bad: status $$status, not 1"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl   Die, macros, keep-out, rows and pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# ---- Netlist ----------------------------------------------------------------
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+read_verilog $::env(NETLIST)
+link_design $design
+set ::clock_tree_built 0
+read_constraints
+set_wire_models
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- Die size ---------------------------------------------------------------
+# The core is square and takes cells and macros at the target utilization,
+# plus the part of the keep-out that lies inside it.
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set sram_master [[lindex $macros 0] getMaster]
+set sram_width  [expr {[$sram_master getWidth]  / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+
+set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
+set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_in_core)}]
+
+# Two reference macros stand one above the other with a channel between their
+# read-data edges. A smaller netlist cannot shrink the die below that, and
+# then misses the utilization target.
+set least_side [expr {2 * $sram_height + 2 * $macro_halo + $ref_row_gap}]
+if {$core_side < $least_side} {
+    puts [format "floorplan: core of %.2f um is below the macro stack, widened to %.2f um" $core_side $least_side]
+    set core_side $least_side
+}
+set row_height 0.27
+set core_side [expr {ceil($core_side / $row_height) * $row_height}]
+set die_side  [expr {$core_side + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f um, die %.2f um" \
+    $cell_area $macro_area $core_side $die_side]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_side $die_side] \
+    -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_lx $core_margin
+set core_ly $core_margin
+set core_ux [expr {$die_side - $core_margin}]
+set core_uy [expr {$die_side - $core_margin}]
+
+# ---- Keep-out ---------------------------------------------------------------
+# The process and thermal monitor takes the northeast corner, with no cells
+# and no wires below M7.
+set keepout [list [expr {$die_side - $keepout_size}] [expr {$die_side - $keepout_size}] $die_side $die_side]
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    create_obstruction -region $keepout -layer $layer
+}
+
+# ---- Macros -----------------------------------------------------------------
+# The fakeram pins lie on its west edge, read data at the bottom, so MY faces
+# them east and R180 faces them east with read data on top.
+proc find_macro {pattern} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] eq $::macro_master && [string match $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} { error "floorplan: [llength $found] macros match $pattern" }
+    return [lindex $found 0]
+}
+
+# The reference window has a column per bank and a row per window half, with
+# read data toward the array's horizontal centre line.
+set west_x  $core_lx
+set east_x  [expr {$core_lx + $sram_width + $ref_column_gap}]
+set low_y   $core_ly
+# place_macro snaps pins onto the M4 tracks, which can lift a macro by up to
+# one track, so the upper row starts a track lower.
+set high_y  [expr {$core_uy - $sram_height - 0.048}]
+place_macro -macro_name [find_macro *ref_sram_w0_b0*] -location [list $west_x $low_y]  -orientation R180
+place_macro -macro_name [find_macro *ref_sram_w0_b1*] -location [list $east_x $low_y]  -orientation R180
+place_macro -macro_name [find_macro *ref_sram_w1_b0*] -location [list $west_x $high_y] -orientation MY
+place_macro -macro_name [find_macro *ref_sram_w1_b1*] -location [list $east_x $high_y] -orientation MY
+
+# The current-block pair faces itself against the north edge, west of the
+# keep-out, with the fill logic between the two pin edges.
+set cur_east_x [expr {$die_side - $keepout_size - $cur_keepout_gap - $sram_width}]
+set cur_west_x [expr {$cur_east_x - $cur_pair_gap - $sram_width}]
+place_macro -macro_name [find_macro *cur_sram_0*] -location [list $cur_west_x $high_y] -orientation MY
+place_macro -macro_name [find_macro *cur_sram_1*] -location [list $cur_east_x $high_y] -orientation R0
+
+foreach inst $macros { $inst setPlacementStatus FIRM }
+
+# ---- Rows -------------------------------------------------------------------
+# Rows stop short of the keep-out, so that no tap or filler lands there.
+set keepout_x [expr {([lindex $keepout 0] - $macro_halo) * $dbu}]
+set keepout_y [expr {([lindex $keepout 1] - $macro_halo) * $dbu}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} continue
+    set site_width [[$row getSite] getWidth]
+    set sites [expr {int(($keepout_x - [$box xMin]) / $site_width)}]
+    set origin [$row getOrigin]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set site_master [$row getSite]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_master [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $site_width
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---- Pins -------------------------------------------------------------------
+# Clocks enter at the south centre, where the trunk starts.
+set centre [expr {$die_side / 2}]
+place_pin -pin_name clk  -layer $pin_layer_ver -force_to_die_boundary \
+    -location [list [expr {$centre - $clock_pin_pitch / 2}] 0]
+place_pin -pin_name pclk -layer $pin_layer_ver -force_to_die_boundary \
+    -location [list [expr {$centre + $clock_pin_pitch / 2}] 0]
+
+proc ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    }
+    return $names
+}
+
+set keepout_edge [expr {$die_side - $keepout_size}]
+set_io_pin_constraint -region left:*   -pin_names [ports {ref_*}]
+set_io_pin_constraint -region top:0-$keepout_edge   -pin_names [ports {cur_* job_*}]
+set_io_pin_constraint -region right:0-$keepout_edge -pin_names [ports {res_*}]
+set_io_pin_constraint -region bottom:* -pin_names [ports {psel penable pwrite paddr* pwdata* pstrb* pprot* prdata* pready pslverr presetn rst_n scan_*}]
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.5 \
+    -exclude top:$keepout_edge-$die_side -exclude right:$keepout_edge-$die_side
+
+save_stage 2_1_floorplan

@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# place.tcl   Port buffers, electrical repair and legalization
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 3_2_scan_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ---- Repair -----------------------------------------------------------------
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# ---- Legalization -----------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---- Timing -----------------------------------------------------------------
+estimate_parasitics -placement
+report_stage_timing 3_3_place
+
+save_stage 3_3_place

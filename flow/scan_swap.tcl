@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# scan_swap.tcl   Plain flip-flops to scan flip-flops
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 2_2_power
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ---- Swap -------------------------------------------------------------------
+# SDFHxN has the pins D, CLK and QN of DFFHQNxN and the same next state of QN
+# while SE is low. odb swaps only masters of equal pins, so each flip-flop is
+# made again under its own name. The reset-synchronizer flip-flops (DFFASRHQN)
+# have no scan twin and stay.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} continue
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} { error "scan_swap: no SDFHx$drive for [$inst getName]" }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+global_connect
+puts "scan_swap: $swapped flip-flops swapped to scan flip-flops"
+
+save_stage 2_3_scan_swap

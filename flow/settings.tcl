@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# settings.tcl   Layout settings of lic_refine, by stage
+# ----------------------------------------------------------------------------
+
+# ---- Design -----------------------------------------------------------------
+set design     $::env(DESIGN)
+set build      $::env(BUILD_DIR)
+set platform   $::env(PLATFORM_DIR)
+set sdc_func   $::env(SDC_FUNC)
+set threads    $::env(THREADS)
+
+# ---- Libraries --------------------------------------------------------------
+set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_master fakeram_256x128
+set macro_lef    $platform/lef/$macro_master.lef
+set macro_lib    $platform/lib/NLDM/$macro_master.lib
+set site         asap7sc7p5t
+set vt_tags      {LVT RVT SLVT}
+
+# Fractional-drive cells crowd the M1 pins and DFFHQx4 has no scan twin.
+# Flip-flops, clock gates and the clock tree stay LVT.
+set dont_use [list \
+    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* \
+    DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL \
+    *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL]
+
+# ---- Floorplan --------------------------------------------------------------
+# Utilization counts cells and macros over the core less the keep-out.
+set utilization     0.53
+set core_margin     2.16
+set keepout_size    30.0
+set macro_halo      2.0
+set ref_column_gap  18.0
+set ref_row_gap     4.0
+set cur_pair_gap    20.0
+set cur_keepout_gap 4.0
+set tap_cell        TAPCELL_ASAP7_75t_L
+set tap_distance    20
+
+# ---- Pins -------------------------------------------------------------------
+set pin_layer_hor   M4
+set pin_layer_ver   M5
+set clock_pin_pitch 4.0
+
+# ---- Power grid -------------------------------------------------------------
+set power_net       VDD
+set ground_net      VSS
+set bump_pitch      50.0
+set bump_pad        16.0
+
+# ---- Placement --------------------------------------------------------------
+set place_density   0.60
+
+# ---- Scan -------------------------------------------------------------------
+set scan_chains_core 19
+set scan_chains_apb  1
+set scan_chain_max   1000
+
+# ---- Clock tree -------------------------------------------------------------
+set clock_buffer    BUFx12f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew  30
+
+# ---- Timing repair ----------------------------------------------------------
+# On the first full netlist a hold margin of 20 ps put a buffer on almost
+# every scan link (17,500 buffers), where 10 ps took 5,500.
+set setup_margin    10
+set hold_margin     10
+set route_hold_margin 5
+
+# ---- Routing ----------------------------------------------------------------
+set signal_layers   M2-M7
+set clock_layers    M4-M7
