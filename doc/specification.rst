@@ -288,9 +288,12 @@ needed.
 
 Each reset is caught by ``lic_reset_sync`` in its own domain with asynchronous
 assertion. The reset synchronizers are the only flip-flops with an
-asynchronous reset and are on no scan chain. All other flip-flops take a
-synchronous reset. Clock gates are open while their domain is in reset, so
-gated registers clear too. In scan mode the synchronizers are bypassed.
+asynchronous reset and are on no scan chain. Control flip-flops (valid flags,
+counters, state and every output register) take a synchronous reset. Datapath
+registers that are always written before they are used have no reset. Clock
+gates are open while their domain is in reset, so gated registers clear too.
+In scan mode the synchronizers are bypassed, and both resets must be held
+released while the chains shift.
 
 The APB bridge carries one access at a time. Address, data and the core side's
 response are held stable while a request or acknowledge toggle crosses through

@@ -1,0 +1,208 @@
+// ----------------------------------------------------------------------------
+// lic_apb_bridge.sv   APB4 slave and register access crossing
+// ----------------------------------------------------------------------------
+
+module lic_apb_bridge (
+  // APB domain
+  input  logic        pclk,
+  input  logic        prst_early,
+  input  logic        prst,
+  input  logic        apb_core_rst_early,
+  input  logic        apb_core_rst,
+  input  logic        psel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        penable,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  input  logic [3:0]  pstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  pprot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // Core domain
+  input  logic        clk,
+  input  logic        rst_early,
+  input  logic        rst,
+  input  logic        core_apb_rst_early,
+  input  logic        core_apb_rst,
+  output logic        reg_access,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  output logic [3:0]  reg_strobe,
+  output logic        reg_privileged,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
+);
+
+  // ==========================================================================
+  // APB side
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_RESPOND
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic        request_toggle;
+  logic        refused;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [3:0]  apb_strobe;
+  logic        apb_privileged;
+
+  logic        acknowledge_sync;
+  logic        core_in_reset;
+  logic        start;
+  logic        finish_refused;
+  logic        finish_normal;
+
+  logic        acknowledge_toggle;
+  logic [31:0] response_rdata;
+  logic        response_error;
+
+  // An access starts on psel alone. A setup phase that falls inside the
+  // synchronized APB reset is lost, and the master is then already in the
+  // access phase when the bridge comes out of reset.
+  assign core_in_reset  = apb_core_rst_early | apb_core_rst;
+  assign start          = (apb_state == APB_IDLE) & psel & !prst_early;
+  assign finish_refused = (apb_state == APB_WAIT) & (refused | core_in_reset);
+  assign finish_normal  = (apb_state == APB_WAIT) & !refused & !core_in_reset &
+                          (acknowledge_sync == request_toggle);
+
+  // Access state
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      apb_state      <= APB_IDLE;
+      request_toggle <= 1'b0;
+      refused        <= 1'b0;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (start) begin
+            apb_state      <= APB_WAIT;
+            refused        <= core_in_reset;
+            request_toggle <= request_toggle ^ !core_in_reset;
+          end
+        end
+        APB_WAIT: begin
+          if (finish_refused || finish_normal) begin
+            apb_state <= APB_RESPOND;
+          end
+        end
+        default: begin
+          apb_state <= APB_IDLE;
+        end
+      endcase
+
+      // The core side clears its acknowledge toggle in a core reset, so the
+      // request toggle is cleared with it to keep the pair in step.
+      if (core_in_reset) begin
+        request_toggle <= 1'b0;
+      end
+    end
+  end
+
+  // Request fields, held while the request crosses
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      apb_write      <= pwrite;
+      apb_addr       <= paddr;
+      apb_wdata      <= pwdata;
+      apb_strobe     <= pstrb;
+      apb_privileged <= pprot[0];
+    end
+  end
+
+  // Response
+  always_ff @(posedge pclk) begin
+    if (prst_early || prst) begin
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+    end else begin
+      pready  <= finish_refused | finish_normal;
+      pslverr <= finish_refused | (finish_normal & response_error);
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      prdata <= '0;
+    end else if (finish_refused) begin
+      prdata <= '0;
+    end else if (finish_normal) begin
+      prdata <= response_rdata;
+    end
+  end
+
+  lic_sync u_acknowledge_sync (
+    .clk      (pclk),
+    .data_in  (acknowledge_toggle),
+    .data_out (acknowledge_sync)
+  );
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  logic request_sync;
+  logic request_taken;
+  logic core_reset;
+  logic new_request;
+
+  lic_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (request_toggle),
+    .data_out (request_sync)
+  );
+
+  assign core_reset  = rst_early | rst | core_apb_rst_early | core_apb_rst;
+  assign new_request = (request_sync != request_taken) & !core_reset;
+
+  // Request and acknowledge toggles
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      request_taken      <= 1'b0;
+      reg_access         <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      reg_access <= new_request;
+      if (new_request) begin
+        request_taken <= request_sync;
+      end
+      if (reg_access) begin
+        acknowledge_toggle <= request_taken;
+      end
+    end
+  end
+
+  // Request fields, taken once the toggle has been synchronized
+  always_ff @(posedge clk) begin
+    if (new_request) begin
+      reg_write      <= apb_write;
+      reg_addr       <= apb_addr;
+      reg_wdata      <= apb_wdata;
+      reg_strobe     <= apb_strobe;
+      reg_privileged <= apb_privileged;
+    end
+  end
+
+  // The response registers have no reset and change only with an access.
+  // An acknowledge already on its way to the APB side therefore still
+  // carries the right data when a core reset follows it.
+  always_ff @(posedge clk) begin
+    if (reg_access && !core_reset) begin
+      response_rdata <= reg_rdata;
+      response_error <= reg_error;
+    end
+  end
+
+endmodule

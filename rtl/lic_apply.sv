@@ -1,0 +1,158 @@
+// ----------------------------------------------------------------------------
+// lic_apply.sv   LIC scale, offset and clipping
+// ----------------------------------------------------------------------------
+
+module lic_apply
+  import lic_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  // Delayed predictions
+  input  logic              delayed_valid,
+  input  logic [79:0]       delayed_sample,
+  input  logic [5:0]        delayed_row,
+  input  logic              delayed_last,
+  input  logic              delayed_first,
+  input  cand_ctx_t         delayed_ctx,
+
+  // Scale and offset
+  input  logic              param_valid,
+  input  logic [6:0]        param_scale,
+  input  logic signed [9:0] param_offset,
+  input  cand_ctx_t         param_ctx,
+
+  // Compensated samples, CU rows only
+  output logic              comp_valid,
+  output logic [79:0]       comp_sample,
+  output logic [4:0]        comp_row,
+  output logic              comp_last,
+  output cand_ctx_t         comp_ctx,
+  output logic [6:0]        comp_scale,
+  output logic signed [9:0] comp_offset
+);
+
+  localparam int LANES = SAMPLES_PER_CYCLE;
+
+  // ==========================================================================
+  // Parameter selection
+  // ==========================================================================
+
+  // The derivation may finish while the previous candidate's samples still
+  // pass, so its result waits here until the first CU sample arrives. The
+  // delay line flags that sample, to keep the row compare off the multiplier
+  // select.
+  logic              cu_sample;
+  logic              first_sample;
+  logic              next_valid;
+  logic [6:0]        next_scale;
+  logic signed [9:0] next_offset;
+  cand_ctx_t         next_ctx;
+  logic [6:0]        active_scale;
+  logic signed [9:0] active_offset;
+  logic [6:0]        use_scale;
+  logic signed [9:0] use_offset;
+
+  assign cu_sample    = delayed_valid && (delayed_row != 6'd0);
+  assign first_sample = delayed_valid && delayed_first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else if (param_valid) begin
+      next_valid <= 1'b1;
+    end else if (first_sample) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (param_valid) begin
+      next_scale  <= param_scale;
+      next_offset <= param_offset;
+      next_ctx    <= param_ctx;
+    end
+    if (first_sample) begin
+      active_scale  <= next_scale;
+      active_offset <= next_offset;
+    end
+  end
+
+  assign use_scale  = first_sample ? next_scale : active_scale;
+  assign use_offset = first_sample ? next_offset : active_offset;
+
+  // First CU sample of a candidate uses its own parameters
+  own_parameters: assert property (@(posedge clk) disable iff (rst)
+    !first_sample || (next_valid && (next_ctx == delayed_ctx)));
+  parameters_used: assert property (@(posedge clk) disable iff (rst)
+    !param_valid || (!next_valid && !first_sample));
+
+  // ==========================================================================
+  // Scale
+  // ==========================================================================
+
+  logic              scaled_valid;
+  logic [16:0]       scaled [LANES];
+  logic [4:0]        scaled_row;
+  logic              scaled_last;
+  cand_ctx_t         scaled_ctx;
+  logic [6:0]        scaled_scale;
+  logic signed [9:0] scaled_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= cu_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      scaled[lane] <= use_scale * delayed_sample[10*lane +: 10];
+    end
+    scaled_row    <= 5'(delayed_row - 6'd1);
+    scaled_last   <= delayed_last;
+    scaled_ctx    <= delayed_ctx;
+    scaled_scale  <= use_scale;
+    scaled_offset <= use_offset;
+  end
+
+  // ==========================================================================
+  // Offset and clipping
+  // ==========================================================================
+
+  logic [79:0] clipped;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic signed [12:0] shifted;
+      shifted = signed'(13'((scaled[lane] + 17'd32) >> 6)) + 13'(scaled_offset);
+      if (shifted < 13'sd0) begin
+        clipped[10*lane +: 10] = 10'd0;
+      end else if (shifted > 13'sd1023) begin
+        clipped[10*lane +: 10] = 10'd1023;
+      end else begin
+        clipped[10*lane +: 10] = shifted[9:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      comp_valid <= 1'b0;
+    end else begin
+      comp_valid <= scaled_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    comp_sample <= clipped;
+    comp_row    <= scaled_row;
+    comp_last   <= scaled_last;
+    comp_ctx    <= scaled_ctx;
+    comp_scale  <= scaled_scale;
+    comp_offset <= scaled_offset;
+  end
+
+endmodule

@@ -1,0 +1,278 @@
+// ----------------------------------------------------------------------------
+// lic_derive.sv   LIC scale and offset derivation
+// ----------------------------------------------------------------------------
+
+module lic_derive
+  import lic_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+
+  // Template sums
+  input  logic               sum_valid,
+  input  logic [15:0]        sum_x,
+  input  logic [15:0]        sum_y,
+  input  logic [25:0]        sum_xx,
+  input  logic [25:0]        sum_xy,
+  input  logic [6:0]         sum_nt,
+  input  cand_ctx_t          sum_ctx,
+
+  // Scale and offset
+  output logic               param_valid,
+  output logic [6:0]         param_scale,
+  output logic signed [9:0]  param_offset,
+  output cand_ctx_t          param_ctx
+);
+
+  localparam int STAGES = 11;
+
+  // ==========================================================================
+  // Reciprocal table
+  // ==========================================================================
+
+  logic [14:0] recip_rom [64];
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_recip
+    assign recip_rom[entry] = recip(6'(entry));
+  end
+
+  // ==========================================================================
+  // Valid pipeline and clock gate
+  // ==========================================================================
+
+  logic [STAGES-1:0] valid_pipe;
+  logic              busy;
+  logic              gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[STAGES-2:0], sum_valid};
+    end
+  end
+
+  assign busy        = |valid_pipe[STAGES-2:0];
+  assign param_valid = valid_pipe[STAGES-1];
+
+  lic_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (sum_valid | busy | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  // Candidates are at least 16 cycles apart, so the fields that later
+  // stages need are held once instead of travelling down the pipeline.
+  logic [3:0]  nt_eighth;
+  logic [15:0] held_sx;
+  logic [15:0] held_sy;
+
+  always_ff @(posedge gclk) begin
+    if (sum_valid) begin
+      nt_eighth <= sum_nt[6:3];
+      held_sx   <= sum_x;
+      held_sy   <= sum_y;
+      param_ctx <= sum_ctx;
+    end
+  end
+
+  spaced_sums: assert property (@(posedge clk) disable iff (rst) !sum_valid || !busy);
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+
+  // NT * S = (S * NT/8) << 3, and NT/8 is 2, 3, 4, 5, 6 or 8, so two
+  // shifted terms are enough.
+  function automatic logic [29:0] times_eighth(input logic [25:0] value, input logic [3:0] eighth);
+    logic [29:0] first;
+    logic [29:0] second;
+    first  = eighth[0] ? 30'(value) : ((eighth[1] && eighth[2]) ? 30'(value) << 1 : 30'd0);
+    second = (eighth[1] && !eighth[2]) ? 30'(value) << 1
+           : (eighth[2] ? 30'(value) << 2 : (eighth[3] ? 30'(value) << 3 : 30'd0));
+    return first + second;
+  endfunction
+
+  logic [29:0] nt_sxy;
+  logic [29:0] nt_sxx;
+  logic [23:0] sx_sy_low;
+  logic [23:0] sx_sy_high;
+  logic [23:0] sx_sx_low;
+  logic [23:0] sx_sx_high;
+
+  always_ff @(posedge gclk) begin
+    nt_sxy     <= times_eighth(sum_xy, sum_nt[6:3]);
+    nt_sxx     <= times_eighth(sum_xx, sum_nt[6:3]);
+    sx_sy_low  <= sum_x * sum_y[7:0];
+    sx_sy_high <= sum_x * sum_y[15:8];
+    sx_sx_low  <= sum_x * sum_x[7:0];
+    sx_sx_high <= sum_x * sum_x[15:8];
+  end
+
+  // ==========================================================================
+  // Numerator and denominator
+  // ==========================================================================
+
+  logic signed [33:0] num;
+  logic [32:0]        den;
+
+  always_ff @(posedge gclk) begin
+    num <= signed'({1'b0, nt_sxy, 3'b000}) - signed'(34'({sx_sy_high, 8'h00}) + 34'(sx_sy_low));
+    den <= 33'({nt_sxx, 3'b000}) - (33'({sx_sx_high, 8'h00}) + 33'(sx_sx_low));
+  end
+
+  // DEN is never negative by the Cauchy-Schwarz inequality
+  den_positive: assert property (@(posedge clk) disable iff (rst) !valid_pipe[1] || !den[32]);
+
+  // ==========================================================================
+  // Normalization
+  // ==========================================================================
+
+  logic [5:0] den_length;
+
+  always_comb begin
+    den_length = '0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (den[bit_index]) begin
+        den_length = 6'(bit_index + 1);
+      end
+    end
+  end
+
+  logic signed [33:0] num_3;
+  logic [31:0]        den_3;
+  logic [4:0]         shift_3;
+  logic               den_zero_3;
+
+  always_ff @(posedge gclk) begin
+    num_3      <= num;
+    den_3      <= den[31:0];
+    shift_3    <= (den_length > 6'd6) ? 5'(den_length - 6'd6) : 5'd0;
+    den_zero_3 <= (den_length == 6'd0);
+  end
+
+  logic [5:0]         den_shifted;
+  logic signed [33:0] num_shifted;
+  logic signed [8:0]  num_clipped;
+
+  assign den_shifted = 6'(den_3 >> shift_3);
+  assign num_shifted = num_3 >>> shift_3;
+
+  always_comb begin
+    if (num_shifted > 34'sd255) begin
+      num_clipped = 9'sd255;
+    end else if (num_shifted < -34'sd256) begin
+      num_clipped = -9'sd256;
+    end else begin
+      num_clipped = num_shifted[8:0];
+    end
+  end
+
+  logic [5:0]        den_index_4;
+  logic signed [8:0] n_4;
+  logic              den_zero_4;
+
+  always_ff @(posedge gclk) begin
+    den_index_4 <= den_shifted;
+    n_4         <= num_clipped;
+    den_zero_4  <= den_zero_3;
+  end
+
+  // ==========================================================================
+  // Scale
+  // ==========================================================================
+
+  logic [14:0]       recip_5;
+  logic signed [8:0] n_5;
+  logic              den_zero_5;
+
+  always_ff @(posedge gclk) begin
+    recip_5    <= recip_rom[den_index_4];
+    n_5        <= n_4;
+    den_zero_5 <= den_zero_4;
+  end
+
+  logic signed [24:0] scale_product_6;
+  logic               den_zero_6;
+
+  always_ff @(posedge gclk) begin
+    scale_product_6 <= n_5 * signed'({1'b0, recip_5});
+    den_zero_6      <= den_zero_5;
+  end
+
+  logic signed [16:0] scale_rounded;
+  logic [6:0]         scale_clipped;
+
+  assign scale_rounded = 17'((scale_product_6 + 25'sd128) >>> 8);
+
+  always_comb begin
+    if (den_zero_6) begin
+      scale_clipped = 7'd64;
+    end else if (scale_rounded < 17'sd0) begin
+      scale_clipped = 7'd0;
+    end else if (scale_rounded > 17'sd127) begin
+      scale_clipped = 7'd127;
+    end else begin
+      scale_clipped = scale_rounded[6:0];
+    end
+  end
+
+  logic [6:0] scale_7;
+
+  always_ff @(posedge gclk) begin
+    scale_7 <= scale_clipped;
+  end
+
+  // ==========================================================================
+  // Offset
+  // ==========================================================================
+
+  logic [16:0] scaled_sx_8;
+  logic [6:0]  scale_8;
+
+  always_ff @(posedge gclk) begin
+    scaled_sx_8 <= 17'((23'(scale_7) * 23'(held_sx)) >> 6);
+    scale_8     <= scale_7;
+  end
+
+  logic signed [17:0] deviation_9;
+  logic [13:0]        recip_9;
+  logic [6:0]         scale_9;
+
+  always_ff @(posedge gclk) begin
+    deviation_9 <= signed'({2'b00, held_sy}) - signed'({1'b0, scaled_sx_8});
+    recip_9     <= recip_rom[{2'b00, nt_eighth}][13:0];
+    scale_9     <= scale_8;
+  end
+
+  // 18 x 14 multiply, split over two stages
+  logic signed [25:0] offset_low_10;
+  logic signed [25:0] offset_high_10;
+  logic [6:0]         scale_10;
+
+  always_ff @(posedge gclk) begin
+    offset_low_10  <= deviation_9 * signed'({1'b0, recip_9[6:0]});
+    offset_high_10 <= deviation_9 * signed'({1'b0, recip_9[13:7]});
+    scale_10       <= scale_9;
+  end
+
+  logic signed [33:0] offset_sum;
+  logic signed [16:0] offset_rounded;
+
+  assign offset_sum     = (34'(offset_high_10) <<< 7) + 34'(offset_low_10) + 34'sd65536;
+  assign offset_rounded = 17'(offset_sum >>> 17);
+
+  always_ff @(posedge gclk) begin
+    if (offset_rounded > 17'sd511) begin
+      param_offset <= 10'sd511;
+    end else if (offset_rounded < -17'sd512) begin
+      param_offset <= -10'sd512;
+    end else begin
+      param_offset <= offset_rounded[9:0];
+    end
+    param_scale <= scale_10;
+  end
+
+endmodule

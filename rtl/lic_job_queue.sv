@@ -1,0 +1,242 @@
+// ----------------------------------------------------------------------------
+// lic_job_queue.sv   Two-slot descriptor queue and fill targets
+// ----------------------------------------------------------------------------
+
+module lic_job_queue (
+  input  logic                    clk,
+  input  logic                    rst_early,
+  input  logic                    rst,
+
+  // Descriptor port
+  input  logic                    job_valid,
+  output logic                    job_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]             job_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Registers
+  input  logic                    enable,
+  output logic                    idle,
+  output logic [1:0]              jobs,
+
+  // Slot state
+  output lic_pkg::slot_info_t [1:0] slot_info,
+  input  logic                    job_take,
+  input  logic                    job_take_slot,
+  input  logic                    head_release,
+  input  logic                    head_slot,
+
+  // Reference fill
+  output logic                    ref_target_valid,
+  output logic                    ref_target_slot,
+  output logic [1:0]              ref_target_wcode,
+  output logic [1:0]              ref_target_hcode,
+  input  logic                    ref_fill_end,
+  input  logic                    ref_fill_error,
+
+  // Current fill
+  output logic                    cur_target_valid,
+  output logic                    cur_target_slot,
+  output logic [1:0]              cur_target_wcode,
+  output logic [1:0]              cur_target_hcode,
+  input  logic                    cur_fill_end,
+  input  logic                    cur_fill_error
+);
+
+  import lic_pkg::*;
+
+  // ==========================================================================
+  // Slot registers
+  // ==========================================================================
+
+  logic [1:0]  slot_valid;
+  logic [1:0]  slot_taken;
+  logic [1:0]  unsupported;
+  logic [1:0]  ref_done;
+  logic [1:0]  cur_done;
+  logic [1:0]  ref_error;
+  logic [1:0]  cur_error;
+  logic [1:0]  wcode [2];
+  logic [1:0]  hcode [2];
+  logic [15:0] lambda [2];
+  logic [7:0]  tag [2];
+
+  logic        write_slot;
+  logic        ref_slot;
+  logic        cur_slot;
+
+  logic        accept;
+  logic        ref_skip;
+  logic        cur_skip;
+  logic [1:0]  valid_next;
+  logic        write_slot_next;
+
+  // ==========================================================================
+  // Descriptor acceptance
+  // ==========================================================================
+
+  assign accept          = job_valid & job_ready;
+  assign write_slot_next = write_slot ^ accept;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      valid_next[s] = (slot_valid[s] & !(head_release & (head_slot == 1'(s)))) |
+                      (accept & (write_slot == 1'(s)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_early || rst) begin
+      job_ready <= 1'b0;
+    end else begin
+      job_ready <= enable & !valid_next[write_slot_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      slot_valid <= 2'b00;
+    end else begin
+      write_slot <= write_slot_next;
+      slot_valid <= valid_next;
+    end
+  end
+
+  // Decode
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic load;
+
+    assign load = accept & (write_slot == 1'(s));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wcode[s]       <= 2'd0;
+        hcode[s]       <= 2'd0;
+        lambda[s]      <= '0;
+        tag[s]         <= '0;
+        unsupported[s] <= 1'b0;
+      end else if (load) begin
+        wcode[s]       <= job_data[1:0];
+        hcode[s]       <= job_data[3:2];
+        lambda[s]      <= job_data[43:28];
+        tag[s]         <= job_data[51:44];
+        unsupported[s] <= (job_data[1:0] == SIZE_UNSUPPORTED) | (job_data[3:2] == SIZE_UNSUPPORTED);
+      end
+    end
+
+    // Fill progress
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ref_done[s]  <= 1'b0;
+        ref_error[s] <= 1'b0;
+      end else if (load) begin
+        ref_done[s]  <= 1'b0;
+        ref_error[s] <= 1'b0;
+      end else if (ref_slot == 1'(s) && (ref_fill_end || ref_skip)) begin
+        ref_done[s]  <= 1'b1;
+        ref_error[s] <= ref_fill_end & ref_fill_error;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cur_done[s]  <= 1'b0;
+        cur_error[s] <= 1'b0;
+      end else if (load) begin
+        cur_done[s]  <= 1'b0;
+        cur_error[s] <= 1'b0;
+      end else if (cur_slot == 1'(s) && (cur_fill_end || cur_skip)) begin
+        cur_done[s]  <= 1'b1;
+        cur_error[s] <= cur_fill_end & cur_fill_error;
+      end
+    end
+
+    // Taken by the sequencer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_taken[s] <= 1'b0;
+      end else if (head_release && head_slot == 1'(s)) begin
+        slot_taken[s] <= 1'b0;
+      end else if (job_take && job_take_slot == 1'(s)) begin
+        slot_taken[s] <= 1'b1;
+      end
+    end
+
+    // Slot state out
+    always_comb begin
+      slot_info[s].valid  = slot_valid[s];
+      slot_info[s].filled = slot_valid[s] & (unsupported[s] | (ref_done[s] & cur_done[s]));
+      slot_info[s].taken  = slot_taken[s];
+      slot_info[s].wcode  = wcode[s];
+      slot_info[s].hcode  = hcode[s];
+      slot_info[s].lambda = lambda[s];
+      slot_info[s].tag    = tag[s];
+      if (unsupported[s]) begin
+        slot_info[s].status = STATUS_UNSUPPORTED;
+      end else if (ref_error[s]) begin
+        slot_info[s].status = STATUS_REF_FRAMING;
+      end else if (cur_error[s]) begin
+        slot_info[s].status = STATUS_CUR_FRAMING;
+      end else begin
+        slot_info[s].status = STATUS_DONE;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fill targets
+  // ==========================================================================
+
+  // Each port works through the jobs in order, and jobs alternate between the
+  // slots, so one pointer per port is enough. A done flag stays set until its
+  // slot takes a new descriptor, so a pointer that comes back to a slot still
+  // holding an older job waits there instead of passing it again.
+  assign ref_target_valid = slot_valid[ref_slot] & !ref_done[ref_slot] & !unsupported[ref_slot];
+  assign ref_skip         = slot_valid[ref_slot] & !ref_done[ref_slot] & unsupported[ref_slot];
+  assign ref_target_slot  = ref_slot;
+  assign ref_target_wcode = wcode[ref_slot];
+  assign ref_target_hcode = hcode[ref_slot];
+
+  assign cur_target_valid = slot_valid[cur_slot] & !cur_done[cur_slot] & !unsupported[cur_slot];
+  assign cur_skip         = slot_valid[cur_slot] & !cur_done[cur_slot] & unsupported[cur_slot];
+  assign cur_target_slot  = cur_slot;
+  assign cur_target_wcode = wcode[cur_slot];
+  assign cur_target_hcode = hcode[cur_slot];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_slot <= 1'b0;
+      cur_slot <= 1'b0;
+    end else begin
+      ref_slot <= ref_slot ^ (ref_fill_end | ref_skip);
+      cur_slot <= cur_slot ^ (cur_fill_end | cur_skip);
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign idle = !(slot_valid[0] | slot_valid[1]);
+  assign jobs = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_early && !rst) begin
+      // Fills end only for a job that the port was filling
+      assert (!ref_fill_end || ref_target_valid);
+      assert (!cur_fill_end || cur_target_valid);
+
+      // Jobs are taken once, after their fills
+      assert (!job_take || (slot_info[job_take_slot].filled && !slot_taken[job_take_slot]));
+
+      // Releases free a queued job
+      assert (!head_release || slot_valid[head_slot]);
+    end
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// ----------------------------------------------------------------------------
+// lic_line_buffer.sv   Seven rows of horizontal intermediates
+// ----------------------------------------------------------------------------
+
+module lic_line_buffer
+  import lic_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  input  logic              h_valid,
+  input  logic [1:0]        h_group,
+  input  logic [127:0]      h_sample,
+
+  output logic [6:0][127:0] lb_rows
+);
+
+  localparam int GROUPS = 4;
+  localparam int DEPTH  = 7;
+
+  // ==========================================================================
+  // Group chains
+  // ==========================================================================
+
+  // Every chain has its own clock gate and no load enable. A chain may
+  // shift garbage while reset holds its gate open, which is harmless because
+  // each candidate refills the chains with its own rows 0 to 6 before its
+  // first output row.
+  logic [GROUPS-1:0][DEPTH-1:0][127:0] chain;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                    gclk;
+    logic                    shift;
+    logic [DEPTH-1:0][127:0] rows;
+
+    assign shift = h_valid && (h_group == 2'(g));
+
+    lic_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (shift | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      rows <= {rows[DEPTH-2:0], h_sample};
+    end
+
+    assign chain[g] = rows;
+  end
+
+  // ==========================================================================
+  // Rows of the current group
+  // ==========================================================================
+
+  // Row 0 is the oldest (j-7) and row 6 the newest stored (j-1)
+  always_comb begin
+    for (int d = 0; d < DEPTH; d++) begin
+      lb_rows[d] = chain[h_group][DEPTH - 1 - d];
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// ----------------------------------------------------------------------------
+// lic_ref_fill.sv   Reference fill port and reference SRAM ports
+// ----------------------------------------------------------------------------
+
+module lic_ref_fill (
+  input  logic                 clk,
+  input  logic                 rst_early,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // Fill port
+  input  logic                 ref_valid,
+  output logic                 ref_ready,
+  input  logic [127:0]         ref_data,
+
+  // Job queue
+  input  logic                 ref_target_valid,
+  input  logic                 ref_target_slot,
+  input  logic [1:0]           ref_target_wcode,
+  input  logic [1:0]           ref_target_hcode,
+  output logic                 ref_fill_end,
+  output logic                 ref_fill_error,
+
+  // Reads from the main path and template unit
+  input  logic [3:0]           ref_rd_en,
+  input  logic [3:0][7:0]      ref_rd_addr,
+
+  // SRAM ports
+  output logic [3:0]           ref_sram_ce,
+  output logic [3:0]           ref_sram_we,
+  output logic [3:0][7:0]      ref_sram_addr,
+  output logic [127:0]         ref_sram_wdata
+);
+
+  import lic_pkg::*;
+
+  // ==========================================================================
+  // Beat counting and framing
+  // ==========================================================================
+
+  logic [5:0] row;
+  logic [1:0] word;
+  logic       discarding;
+
+  logic       accept;
+  logic       beat_last;
+  logic       last_word;
+  logic       last_row;
+  logic       expected_last;
+  logic       ending;
+  logic       missed_last;
+
+  // Window rows 0 to H+8, words 0 to P-1
+  assign last_word     = (word == 2'(words_per_row(ref_target_wcode) - 3'd1));
+  assign last_row      = (row == size_of(ref_target_hcode) + 6'd8);
+  assign expected_last = last_word & last_row;
+
+  assign accept      = ref_valid & ref_ready;
+  assign beat_last   = ref_data[BEAT_LAST_BIT];
+  assign ending      = accept & beat_last;
+  assign missed_last = accept & !discarding & expected_last & !beat_last;
+
+  always_ff @(posedge clk) begin
+    if (rst || ending) begin
+      row  <= '0;
+      word <= '0;
+    end else if (accept && !discarding) begin
+      if (last_word) begin
+        row  <= row + 6'd1;
+        word <= '0;
+      end else begin
+        word <= word + 2'd1;
+      end
+    end
+  end
+
+  // After a missing LAST the rest of the job's beats are taken and dropped
+  always_ff @(posedge clk) begin
+    if (rst || ending) begin
+      discarding <= 1'b0;
+    end else if (missed_last) begin
+      discarding <= 1'b1;
+    end
+  end
+
+  // The end is registered, so the job's last write lands before the job can
+  // be seen as filled and read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_fill_end   <= 1'b0;
+      ref_fill_error <= 1'b0;
+    end else begin
+      ref_fill_end   <= ending;
+      ref_fill_error <= ending & (discarding | !expected_last);
+    end
+  end
+
+  // Ready stays low for the two cycles in which an ended fill moves the
+  // job queue on to the next target.
+  always_ff @(posedge clk) begin
+    if (rst_early || rst) begin
+      ref_ready <= 1'b0;
+    end else begin
+      ref_ready <= ref_target_valid & !ending & !ref_fill_end;
+    end
+  end
+
+  // ==========================================================================
+  // Write pipeline
+  // ==========================================================================
+
+  logic         write_valid;
+  logic [1:0]   write_macro;
+  logic [7:0]   write_addr;
+  logic [127:0] write_data;
+  logic         data_clk;
+
+  // Window row r, word k is written to bank r mod 2 at 4 * floor(r/2) + k
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      write_macro <= '0;
+      write_addr  <= '0;
+    end else begin
+      write_valid <= accept & !discarding;
+      write_macro <= {ref_target_slot, row[0]};
+      write_addr  <= {1'b0, row[5:1], word};
+    end
+  end
+
+  lic_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (ref_ready | rst_early | rst),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (rst) begin
+      write_data <= '0;
+    end else begin
+      write_data <= ref_data;
+    end
+  end
+
+  // ==========================================================================
+  // SRAM ports
+  // ==========================================================================
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ref_sram_ce[i]   = ref_rd_en[i] | (write_valid & (write_macro == 2'(i)));
+      ref_sram_we[i]   = !ref_rd_en[i] & write_valid & (write_macro == 2'(i));
+      ref_sram_addr[i] = ref_rd_en[i] ? ref_rd_addr[i] : write_addr;
+    end
+  end
+
+  assign ref_sram_wdata = write_data;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_early && !rst) begin
+      // A fill writes only its own free half, so no read meets a write
+      assert (!write_valid || !ref_rd_en[write_macro]);
+
+      // Beats are taken only for a queued job
+      assert (!ref_ready || ref_target_valid);
+    end
+  end
+
+endmodule
