@@ -306,3 +306,92 @@ with ``scan_en`` as their test enable.
 
 The design is flat, so timing across a hierarchy of hardened levels does not
 apply.
+
+5 Size
+======
+
+The size parameter N is 8. The first full synthesis at N = 8 counted 57,527
+cells, and the netlist at RTL completion counted 75,517 cells with 16,646
+registers (runs/, first synthesis record). Both are over the plan's estimate
+of 50,000 placed cells, and within the limit of 100,000. N = 4 would halve the
+filter lanes, the delay line, the compensation and the row transform of the
+SATD, but not the line buffer, the template unit or the SATD's column sums,
+which together are about 40% of the cells. N = 8 was kept because N = 4 needs
+a different read schedule (groups of four columns) and a different SATD row
+assembly. This choice is listed as open in the README.
+
+Registers are a large share of the cells. Every flip-flop that can be scanned
+in the library has only an inverted output, so a register whose value is kept
+uninverted needs an inverter. The line buffer alone (3,584 bits) accounts for
+about 3,200 inverters.
+
+6 Floorplan
+===========
+
+6.1 Die
+-------
+
+The core is square and is sized for 53% utilization of cells and macros over
+the core less the keep-out:
+
+  core side = sqrt((cell area + macro area) / 0.53 + keep-out inside the core)
+
+The die adds a margin of 2.16 um on every side. With the macro area of 8,427
+um2 (six macros of 16.72 x 84 um) and 11,063 um2 of synthesized cells, the
+core is 193.86 um and the die 198.18 um square. The die is recomputed from each
+netlist, so these figures follow the RTL.
+
+6.2 Macros and regions
+----------------------
+
+The floorplan follows the data flow from west to east. The macro placement is
+given in the following table.
+
+=============================== ============================================== ===========
+Macros                          Place                                          Orientation
+=============================== ============================================== ===========
+u_ref_sram_w0_b0, _w0_b1        South-west, columns by bank, 18 um apart       R180
+u_ref_sram_w1_b0, _w1_b1        North-west, above them                         MY
+u_cur_sram_0                    North edge, west of u_cur_sram_1               MY
+u_cur_sram_1                    North edge, 4 um west of the keep-out          R0
+=============================== ============================================== ===========
+
+All macro pins are on one long edge. The reference macros face east, toward
+the filters, with their read-data pins turned toward the array's horizontal
+centre line. The current-block pair faces itself across a 20 um channel that
+holds the current fill logic and its read registers.
+
+The 30 x 30 um keep-out at the northeast corner has a placement blockage and
+routing obstructions on M1 to M6. No row reaches into it.
+
+6.3 Pins
+--------
+
+Reference fill pins are on the west edge, current-block and job pins on the
+north edge west of the keep-out, result pins on the east edge below the
+keep-out, and APB, scan, reset and clock pins on the south edge. ``clk`` and
+``pclk`` are at the south centre, where the clock trunk starts. Pins are on
+M4 (west and east) and M5 (north and south).
+
+6.4 Power grid
+--------------
+
+The grid has M1 and M2 followpins, M5 straps of 0.12 um every 5.4 um, M6
+straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 21.6 um, and M8
+and M9 straps of 1.6 um every 10.8 um. M5 straps at a 2.7 um pitch join each
+SRAM's M4 rails to the grid. Signals use M1 to M7 only.
+
+The supply is fed from the SoC's bump array, modelled as one bump for each
+rail every 50 um in both directions, with the VDD and VSS bumps half a pitch
+apart in x. Each bump is a 16 um pad, so every M9 strap under it is a feed
+point. The static drop must stay within 3% of the supply on each rail, with
+each SRAM taken at 3 mW.
+
+7 Clock tree
+============
+
+Both clocks enter at the south centre. The tree builder balances the
+registers and the SRAM clock pins of ``clk`` together. The clock wires are
+estimated on M5, and the tree uses LVT buffers. The project's clock script
+measures skew, insertion delay and the slew at every pin of each tree, at each
+corner and mode.

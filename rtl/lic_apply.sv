@@ -82,9 +82,9 @@ module lic_apply
   assign use_offset = first_sample ? next_offset : active_offset;
 
   // First CU sample of a candidate uses its own parameters
-  own_parameters: assert property (@(posedge clk) disable iff (rst)
+  own_parameters: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !first_sample || (next_valid && (next_ctx == delayed_ctx)));
-  parameters_used: assert property (@(posedge clk) disable iff (rst)
+  parameters_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !param_valid || (!next_valid && !first_sample));
 
   // ==========================================================================

@@ -82,7 +82,7 @@ module lic_cost
     end
   end
 
-  rate_ready: assert property (@(posedge clk) disable iff (rst)
+  rate_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !satd_valid || ((rate_term_ctx == satd_ctx) && !rate_valid && !partial_valid));
 
   // ==========================================================================
@@ -207,6 +207,6 @@ module lic_cost
     end
   end
 
-  result_not_lost: assert property (@(posedge clk) disable iff (rst) !cost_valid || !pending);
+  result_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) !cost_valid || !pending);
 
 endmodule

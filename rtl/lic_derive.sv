@@ -78,7 +78,7 @@ module lic_derive
     end
   end
 
-  spaced_sums: assert property (@(posedge clk) disable iff (rst) !sum_valid || !busy);
+  spaced_sums: assert property (@(posedge clk) disable iff (rst !== 1'b0) !sum_valid || !busy);
 
   // ==========================================================================
   // Products
@@ -124,7 +124,7 @@ module lic_derive
   end
 
   // DEN is never negative by the Cauchy-Schwarz inequality
-  den_positive: assert property (@(posedge clk) disable iff (rst) !valid_pipe[1] || !den[32]);
+  den_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !valid_pipe[1] || !den[32]);
 
   // ==========================================================================
   // Normalization

@@ -10,8 +10,6 @@ package lic_pkg;
 
   localparam int SAMPLES_PER_CYCLE = 8;
   localparam int SAMPLE_BITS       = 10;
-  localparam int INTER_BITS        = 16;
-  localparam int SCAN_CHAINS       = 20;
   localparam int CANDIDATES        = 16;
   localparam int RATE_BITS         = 12;
   localparam int ACC_DEPTH         = 3;
@@ -111,17 +109,43 @@ package lic_pkg;
     return taps[k];
   endfunction
 
+  // Shift-and-add form of the taps. A product is the sum of the set bits of
+  // the tap magnitude, and every tap keeps one sign in all phases. Unused
+  // terms hold shift 15.
+  typedef logic [3:0][7:0][3:0][3:0] shift_table_t;
+
+  function automatic shift_table_t term_shifts();
+    shift_table_t table_value;
+    int           magnitude;
+    int           count;
+    table_value = '1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 8; k++) begin
+        magnitude = int'(filter_tap(2'(p), 3'(k)));
+        magnitude = (magnitude < 0) ? -magnitude : magnitude;
+        count = 0;
+        for (int b = 0; b < 7; b++) begin
+          if (magnitude[b]) begin
+            table_value[p][k][count] = 4'(b);
+            count++;
+          end
+        end
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam shift_table_t FILTER_SHIFTS = term_shifts();
+
   // ==========================================================================
   // Reciprocal table
   // ==========================================================================
 
   function automatic logic [14:0] recip(input logic [5:0] d);
-    logic [15:0] quotient;
     if (d == 6'd0) begin
       return 15'd0;
     end
-    quotient = (16'd16384 + 16'(d >> 1)) / 16'(d);
-    return quotient[14:0];
+    return 15'((16'd16384 + 16'(d >> 1)) / 16'(d));
   endfunction
 
 endpackage

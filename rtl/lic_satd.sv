@@ -109,7 +109,7 @@ module lic_satd
   end
 
   // The read data must line up with the compensated samples
-  read_aligned: assert property (@(posedge clk) disable iff (rst) comp_valid == word_valid);
+  read_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0) comp_valid == word_valid);
 
   // ==========================================================================
   // Difference and horizontal transform

@@ -117,11 +117,25 @@ module lic_template_acc
     end
   end
 
+  // The lane sum gets its own stage, because the adder tree and the
+  // accumulate together missed the clock at the slow corner.
+  logic [12:0] word_sum_q;
+  logic        word_sum_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_sum_valid <= 1'b0;
+    end else begin
+      word_sum_valid <= word_valid;
+    end
+    word_sum_q <= word_sum;
+  end
+
   always_ff @(posedge clk) begin
     if (mp_start && (mp_ctx.cand == 4'd0)) begin
       top_sy <= '0;
-    end else if (word_valid) begin
-      top_sy <= top_sy + 15'(word_sum);
+    end else if (word_sum_valid) begin
+      top_sy <= top_sy + 15'(word_sum_q);
     end
   end
 
@@ -256,13 +270,13 @@ module lic_template_acc
   // The accumulators reload at mp_start, so the next start must wait until
   // the previous candidate's sums are out (ACC_DEPTH after its last top
   // sample). The top template must belong to the candidate that started.
-  start_after_sums: assert property (@(posedge clk) disable iff (rst)
+  start_after_sums: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !mp_start || !busy);
-  top_of_started: assert property (@(posedge clk) disable iff (rst)
+  top_of_started: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !top_valid || (busy && (vf_ctx == sum_ctx)));
-  top_in_order: assert property (@(posedge clk) disable iff (rst)
+  top_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !top_valid || (vf_group == top_group));
-  top_after_load: assert property (@(posedge clk) disable iff (rst)
-    !top_valid || (!read_active && !data_valid && !word_valid));
+  top_after_load: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !top_valid || (!read_active && !data_valid && !word_valid && !word_sum_valid));
 
 endmodule

@@ -199,33 +199,8 @@ module lic_template_left
   // Filter terms
   // ==========================================================================
 
-  // A product is the sum of the set bits of its coefficient magnitude, each
-  // a shifted sample chosen by phase. Every tap keeps one sign in all
-  // phases. Unused terms hold shift 15.
-  typedef logic [3:0][TAPS-1:0][3:0][3:0] shift_table_t;
 
-  function automatic shift_table_t term_shifts();
-    shift_table_t table_value;
-    int           magnitude;
-    int           count;
-    table_value = '1;
-    for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        magnitude = int'(filter_tap(2'(p), 3'(k)));
-        magnitude = (magnitude < 0) ? -magnitude : magnitude;
-        count = 0;
-        for (int b = 0; b < 7; b++) begin
-          if (magnitude[b]) begin
-            table_value[p][k][count] = 4'(b);
-            count++;
-          end
-        end
-      end
-    end
-    return table_value;
-  endfunction
-
-  localparam shift_table_t SHIFT = term_shifts();
+  localparam shift_table_t SHIFT = FILTER_SHIFTS;
 
   // ==========================================================================
   // Lane horizontal filter
