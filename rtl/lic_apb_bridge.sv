@@ -51,7 +51,7 @@ module lic_apb_bridge (
   } apb_state_t;
 
   apb_state_t  apb_state;
-  logic        request_toggle;
+  logic        request;
   logic        refused;
   logic        apb_write;
   logic [11:0] apb_addr;
@@ -65,37 +65,38 @@ module lic_apb_bridge (
   logic        finish_refused;
   logic        finish_normal;
 
-  logic        acknowledge_toggle;
+  logic        acknowledge;
   logic [31:0] response_rdata;
   logic        response_error;
 
-  // An access starts on psel alone. A setup phase that falls inside the
-  // synchronized APB reset is lost, and the master is then already in the
-  // access phase when the bridge comes out of reset.
+  // The request and acknowledge are levels (four-phase), so neither side
+  // can mistake a reset of the other for a new access. An access starts on
+  // psel alone, because a setup phase inside the synchronized APB reset is
+  // lost, and only once the previous acknowledge has fallen.
   assign core_in_reset  = apb_core_rst_early | apb_core_rst;
-  assign start          = (apb_state == APB_IDLE) & psel & !prst_early;
+  assign start          = (apb_state == APB_IDLE) & psel & !prst_early & !acknowledge_sync;
   assign finish_refused = (apb_state == APB_WAIT) & (refused | core_in_reset);
-  assign finish_normal  = (apb_state == APB_WAIT) & !refused & !core_in_reset &
-                          (acknowledge_sync == request_toggle);
+  assign finish_normal  = (apb_state == APB_WAIT) & !refused & !core_in_reset & acknowledge_sync;
 
   // Access state
   always_ff @(posedge pclk) begin
     if (prst) begin
-      apb_state      <= APB_IDLE;
-      request_toggle <= 1'b0;
-      refused        <= 1'b0;
+      apb_state <= APB_IDLE;
+      request   <= 1'b0;
+      refused   <= 1'b0;
     end else begin
       case (apb_state)
         APB_IDLE: begin
           if (start) begin
-            apb_state      <= APB_WAIT;
-            refused        <= core_in_reset;
-            request_toggle <= request_toggle ^ !core_in_reset;
+            apb_state <= APB_WAIT;
+            refused   <= core_in_reset;
+            request   <= !core_in_reset;
           end
         end
         APB_WAIT: begin
           if (finish_refused || finish_normal) begin
             apb_state <= APB_RESPOND;
+            request   <= 1'b0;
           end
         end
         default: begin
@@ -103,10 +104,9 @@ module lic_apb_bridge (
         end
       endcase
 
-      // The core side clears its acknowledge toggle in a core reset, so the
-      // request toggle is cleared with it to keep the pair in step.
+      // A core reset drops the request, which lets the core side rearm
       if (core_in_reset) begin
-        request_toggle <= 1'b0;
+        request <= 1'b0;
       end
     end
   end
@@ -145,7 +145,7 @@ module lic_apb_bridge (
 
   lic_sync u_acknowledge_sync (
     .clk      (pclk),
-    .data_in  (acknowledge_toggle),
+    .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
@@ -154,37 +154,39 @@ module lic_apb_bridge (
   // ==========================================================================
 
   logic request_sync;
-  logic request_taken;
+  logic armed;
   logic core_reset;
   logic new_request;
 
   lic_sync u_request_sync (
     .clk      (clk),
-    .data_in  (request_toggle),
+    .data_in  (request),
     .data_out (request_sync)
   );
 
+  // After either reset the core side waits to see the request low before it
+  // takes one. A request still high from before the reset, which the APB
+  // side has not yet dropped, is therefore never carried out.
   assign core_reset  = rst_early | rst | core_apb_rst_early | core_apb_rst;
-  assign new_request = (request_sync != request_taken) & !core_reset;
+  assign new_request = armed & request_sync & !acknowledge & !reg_access & !core_reset;
 
-  // Request and acknowledge toggles
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      request_taken      <= 1'b0;
-      reg_access         <= 1'b0;
-      acknowledge_toggle <= 1'b0;
+      armed       <= 1'b0;
+      reg_access  <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       reg_access <= new_request;
-      if (new_request) begin
-        request_taken <= request_sync;
-      end
-      if (reg_access) begin
-        acknowledge_toggle <= request_taken;
+      if (!request_sync) begin
+        armed       <= 1'b1;
+        acknowledge <= 1'b0;
+      end else if (reg_access) begin
+        acknowledge <= 1'b1;
       end
     end
   end
 
-  // Request fields, taken once the toggle has been synchronized
+  // Request fields, taken when the request is carried out
   always_ff @(posedge clk) begin
     if (new_request) begin
       reg_write      <= apb_write;
