@@ -11,6 +11,8 @@ STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/simulation.mk
 
 # ---- Inputs -----------------------------------------------------------------
 RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -23,7 +25,9 @@ export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan place cts route finish gds views picture \
-        ci-flow floorplan-check route-check floorplan-check-bad clean FORCE
+        ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
+        signoff signoff-checks scan-shift clock-tree vt-share \
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad
 all: gds views
 
 # ---- Stamps -----------------------------------------------------------------
@@ -176,6 +180,65 @@ floorplan-check-bad:
 	    --settings flow/settings.tcl --stage place; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "floorplan-check-bad: refused, as it must be"; \
 	else echo "floorplan-check-bad: status $$status, not 1"; exit 1; fi
+
+# ---- Own sign-off checks ----------------------------------------------------
+# What the sign-off command does not measure, on the final layout.
+CHECKS        := $(BUILD)/checks
+CHECK_MODES   := func shift
+CHECK_CORNERS := ss tt ff
+
+signoff-checks: scan-shift clock-tree vt-share
+
+scan-shift: $(BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/3_2_scan_stitch.log \
+	    --work $(CHECKS)/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+
+# ASAP7 has one set of extraction rules, so the slow corner's SPEF serves
+# every corner.
+clock-tree: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    CORNERS=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    CHECK_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(CHECKS)/clock_tree_$${mode}_$$corner.txt \
+	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
+	    grep -h '^clock_tree:' $(LOGS)/clock_tree_$${mode}_$$corner.log; \
+	    if [ $$status -ne 0 ]; then failed=1; tail -3 $(LOGS)/clock_tree_$${mode}_$$corner.log; fi; \
+	done; done; exit $$failed
+
+vt-share: $(BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/vt_share --def $(BUILD)/final.def --settings flow/settings.tcl
+
+# ---- Refusals of the own checks ---------------------------------------------
+# Each check must refuse its known-bad input with status 1, a failed target.
+define refuse
+	@$(1); status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$@: refused, as it must be"; \
+	else echo "$@: status $$status, not 1"; exit 1; fi
+endef
+
+signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad
+
+scan-shift-bad:
+	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
+	    --stitch-log tests/cases/scan_shift_bad_chains.txt --work $(CHECKS)/scan_shift_bad --simulator '$(SCAN_SHIFT_SIM)' > /dev/null)
+
+clock-tree-bad: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	$(call refuse,CORNERS=ss CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
+	    CHECK_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(CHECKS)/clock_tree_bad.txt \
+	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_bad.log 2>&1)
+
+vt-share-bad:
+	$(call refuse,$(PYTHON_EXE) checks/vt_share --def tests/cases/vt_share_bad.def --settings flow/settings.tcl > /dev/null)
+
+# ---- Sign-off ---------------------------------------------------------------
+# The whole run takes over 20 minutes and about 36 GB at this size, so it
+# stays out of CI. The own checks run even where the command fails.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+signoff: gds views
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

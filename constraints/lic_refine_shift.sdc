@@ -33,10 +33,8 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]   ;# synchronized crossing, no hold relation
 
 # ---- Resets -----------------------------------------------------------------
-# Both resets assert asynchronously into lic_reset_sync and leave it through two
-# flip-flops, so only their wire delay is bounded.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]   ;# asynchronous reset inputs, caught by synchronizers
+# The case analysis above holds both resets released, so they start no path in
+# this mode and need no bound of their own.
 
 # ---- Port drivers and loads -------------------------------------------------
 set_load 4 [all_outputs]

@@ -71,14 +71,16 @@ Bits     Field      Meaning
 ======== ========== =========================================================
 1:0      WCODE      CU width: 0 = 8, 1 = 16, 2 = 32, 3 = unsupported
 3:2      HCODE      CU height, coded as WCODE
-15:4     MVX        Integer vector x, two's complement (returned only as context)
-27:16    MVY        Integer vector y, two's complement
+15:4     MVX        Integer vector x, two's complement, for the sender's records
+27:16    MVY        Integer vector y, two's complement, for the sender's records
 43:28    LAMBDA     Rate weight, unsigned
 51:44    TAG        Returned unchanged in the result
 63:52    reserved   Ignored
 ======== ========== =========================================================
 
-A descriptor with WCODE or HCODE equal to 3 is unsupported. It is queued like
+The unit does not read MVX and MVY, because the reference window is cut
+around the integer vector by the sender. The result gives the best vector as an
+offset from it. A descriptor with WCODE or HCODE equal to 3 is unsupported. It is queued like
 any other, takes no fill beats on either fill port, and returns a result with
 status 1 in order.
 

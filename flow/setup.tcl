@@ -33,9 +33,13 @@ proc set_wire_models {} {
 
 # ---- Constraints ------------------------------------------------------------
 # Behind the clock tree the port budgets count from the mean clock arrival,
-# so the constraints are read again once the tree is built.
+# so the constraints are read again once the tree is built. The functional
+# constraints hold scan_en at 0, and the timer then gives its tree no slew,
+# so repair would leave it over the Liberty limit. The flow frees the pin,
+# which also puts the shift paths under hold repair.
 proc read_constraints {} {
     read_sdc $::sdc_func
+    unset_case_analysis [get_ports scan_en]
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 

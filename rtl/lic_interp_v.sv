@@ -127,7 +127,7 @@ module lic_interp_v
   // The last level compresses a sum and two carries, so the two low bits of
   // the carry vector are always zero and are not stored.
   logic [WIDTH-1:0] sum_vector   [LANES];
-  logic [WIDTH-1:2] carry_vector [LANES];
+  logic [WIDTH-3:0] carry_vector [LANES];
   logic [5:0]       partial_row;
   logic [1:0]       partial_group;
   logic             partial_last;
