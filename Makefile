@@ -12,6 +12,7 @@ LOGS         := $(BUILD)/logs
 
 include tools/tools.mk
 include tools/equivalence.mk
+include tools/sim.mk
 include tools/simulation.mk
 
 # ---- Inputs -----------------------------------------------------------------
@@ -187,7 +188,7 @@ CHECKS        := $(BUILD)/checks
 CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
-signoff-checks: scan-shift clock-tree vt-share
+signoff-checks: scan-shift clock-tree vt-share fourstate
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/3_2_scan_stitch.log \
@@ -239,6 +240,13 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 signoff: gds views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+
+# ---- Tests -----------------------------------------------------------------
+# The continuous-integration list: function checks, the flow through
+# placement with its checks, equivalence and the early sign-off run.
+.PHONY: test
+test:
+	THREADS=$(THREADS) checks/run_tests
 
 clean:
 	rm -rf $(BUILD)

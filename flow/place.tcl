@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl   Port buffers, electrical repair and legalization
+# place.tcl   Port buffers, repair and legalization
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,6 +13,10 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# Setup repair before the tree, on ideal clocks, so that the tree and the
+# later repair start from a placement within the margin.
+repair_timing -setup -setup_margin $setup_margin
 
 # ---- Legalization -----------------------------------------------------------
 detailed_placement
