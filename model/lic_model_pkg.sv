@@ -17,23 +17,13 @@ package lic_model_pkg;
   // Constants
   // ==========================================================================
 
-  function automatic int neighbour_x(int k);
-    int table_x [8] = '{-1, 0, 1, -1, 1, -1, 0, 1};
-    return table_x[k];
-  endfunction
+  localparam int NEIGHBOUR_X [8] = '{-1, 0, 1, -1, 1, -1, 0, 1};
+  localparam int NEIGHBOUR_Y [8] = '{-1, -1, -1, 0, 0, 1, 1, 1};
 
-  function automatic int neighbour_y(int k);
-    int table_y [8] = '{-1, -1, -1, 0, 0, 1, 1, 1};
-    return table_y[k];
-  endfunction
-
-  function automatic int tap(int phase, int k);
-    int taps [4][8] = '{'{ 0, 0,   0, 64,  0,   0, 0,  0},
-                        '{-1, 4, -10, 58, 17,  -5, 1,  0},
-                        '{-1, 4, -11, 40, 40, -11, 4, -1},
-                        '{ 0, 1,  -5, 17, 58, -10, 4, -1}};
-    return taps[phase][k];
-  endfunction
+  localparam int TAPS [4][8] = '{'{ 0, 0,   0, 64,  0,   0, 0,  0},
+                                 '{-1, 4, -10, 58, 17,  -5, 1,  0},
+                                 '{-1, 4, -11, 40, 40, -11, 4, -1},
+                                 '{ 0, 1,  -5, 17, 58, -10, 4, -1}};
 
   function automatic longint recip(int d);
     if (d == 0) return 0;
@@ -52,14 +42,6 @@ package lic_model_pkg;
       1:       return 16;
       2:       return 32;
       default: return 0;
-    endcase
-  endfunction
-
-  function automatic int code_of(int size);
-    case (size)
-      8:       return 0;
-      16:      return 1;
-      default: return 2;
     endcase
   endfunction
 
@@ -124,6 +106,7 @@ package lic_model_pkg;
     longint sxy;
     longint num;
     longint den;
+    longint numerator;    // NUM >> s, before the clip to n
     int     scale;
     int     offset;
     longint satd;
@@ -173,10 +156,14 @@ package lic_model_pkg;
       tag      = 0;
       reserved = 0;
       status   = STATUS_DONE;
-      foreach (window[r, c]) window[r][c] = 0;
-      foreach (cur_top[i]) cur_top[i] = 0;
-      foreach (cur_left[i]) cur_left[i] = 0;
-      foreach (cur_block[y, x]) cur_block[y][x] = 0;
+      for (int r = 0; r < window_height(); r++) begin
+        for (int c = 0; c < window_width(); c++) window[r][c] = 0;
+      end
+      for (int x = 0; x < width; x++) cur_top[x] = 0;
+      for (int y = 0; y < height; y++) cur_left[y] = 0;
+      for (int y = 0; y < height; y++) begin
+        for (int x = 0; x < width; x++) cur_block[y][x] = 0;
+      end
     endfunction
 
     function void set_size(int new_wcode, int new_hcode);
@@ -279,7 +266,7 @@ package lic_model_pkg;
       for (int y = -5; y <= height + 3; y++) begin
         for (int x = -1; x < width; x++) begin
           sum = 0;
-          for (int k = 0; k < 8; k++) sum += tap(px, k) * sample(x + fx + k - 3, y);
+          for (int k = 0; k < 8; k++) sum += TAPS[px][k] * sample(x + fx + k - 3, y);
           inter[y + 5][x + 1] = sum >>> 2;
         end
       end
@@ -295,7 +282,7 @@ package lic_model_pkg;
     local function int vertical(int x, int y, int fy, int py);
       int sum;
       sum = 0;
-      for (int k = 0; k < 8; k++) sum += tap(py, k) * inter[y + fy + k - 3 + 5][x + 1];
+      for (int k = 0; k < 8; k++) sum += TAPS[py][k] * inter[y + fy + k - 3 + 5][x + 1];
       return int'(clip(0, 1023, (sum + 512) >>> 10));
     endfunction
 
@@ -331,6 +318,7 @@ package lic_model_pkg;
       candidate.num = count * candidate.sxy - candidate.sx * candidate.sy;
       candidate.den = count * candidate.sxx - candidate.sx * candidate.sx;
 
+      candidate.numerator = 0;
       if (candidate.den == 0) begin
         scale = 64;
       end else begin
@@ -340,6 +328,7 @@ package lic_model_pkg;
         d     = candidate.den >> shift;
         n     = clip(-256, 255, candidate.num >>> shift);
         scale = clip(0, 127, (n * recip(int'(d)) + 128) >>> 8);
+        candidate.numerator = candidate.num >>> shift;
       end
 
       difference       = candidate.sy - ((scale * candidate.sx) >>> 6);
@@ -353,9 +342,7 @@ package lic_model_pkg;
 
     function longint satd(int scale, int offset);
       longint total;
-      int     error [8][8];
-      int     rows [8][8];
-      int     coefficient;
+      int     block [8][8];
       longint block_sum;
 
       total = 0;
@@ -366,33 +353,40 @@ package lic_model_pkg;
               int compensated;
               compensated = int'(clip(0, 1023,
                                  ((scale * pred_block[by + y][bx + x] + 32) >>> 6) + offset));
-              error[y][x] = cur_block[by + y][bx + x] - compensated;
+              block[y][x] = cur_block[by + y][bx + x] - compensated;
             end
           end
 
-          // H8 * E, then * H8
-          for (int i = 0; i < 8; i++) begin
-            for (int x = 0; x < 8; x++) begin
-              rows[i][x] = 0;
-              for (int y = 0; y < 8; y++) rows[i][x] += hadamard(i, y) * error[y][x];
+          // H8 * E * H8 as fast Walsh-Hadamard passes, natural (Sylvester) order
+          for (int span = 1; span < 8; span *= 2) begin
+            for (int i = 0; i < 8; i++) begin
+              if ((i & span) == 0) begin
+                for (int x = 0; x < 8; x++) begin
+                  int upper;
+                  int lower;
+                  upper           = block[i][x];
+                  lower           = block[i + span][x];
+                  block[i][x]        = upper + lower;
+                  block[i + span][x] = upper - lower;
+                end
+                for (int y = 0; y < 8; y++) begin
+                  int left;
+                  int right;
+                  left               = block[y][i];
+                  right              = block[y][i + span];
+                  block[y][i]        = left + right;
+                  block[y][i + span] = left - right;
+                end
+              end
             end
           end
+
           block_sum = 0;
-          for (int i = 0; i < 8; i++) begin
-            for (int j = 0; j < 8; j++) begin
-              coefficient = 0;
-              for (int x = 0; x < 8; x++) coefficient += rows[i][x] * hadamard(x, j);
-              block_sum += (coefficient < 0) ? -coefficient : coefficient;
-            end
-          end
+          foreach (block[i, j]) block_sum += (block[i][j] < 0) ? -block[i][j] : block[i][j];
           total += (block_sum + 2) >>> 2;
         end
       end
       return total;
-    endfunction
-
-    local function int hadamard(int i, int j);
-      return ($countones(i & j) % 2) ? -1 : 1;
     endfunction
 
     function void evaluate_candidate(int index, int qx, int qy, const ref int rate [CANDIDATES]);
@@ -420,7 +414,7 @@ package lic_model_pkg;
       if (status != STATUS_DONE) return error_result(status, tag);
 
       for (int k = 0; k < 8; k++) begin
-        evaluate_candidate(k, 2 * neighbour_x(k), 2 * neighbour_y(k), rate);
+        evaluate_candidate(k, 2 * NEIGHBOUR_X[k], 2 * NEIGHBOUR_Y[k], rate);
       end
       half_winner = 0;
       for (int k = 1; k < 8; k++) begin
@@ -430,7 +424,7 @@ package lic_model_pkg;
       hx = candidates[half_winner].qx;
       hy = candidates[half_winner].qy;
       for (int k = 0; k < 8; k++) begin
-        evaluate_candidate(8 + k, hx + neighbour_x(k), hy + neighbour_y(k), rate);
+        evaluate_candidate(8 + k, hx + NEIGHBOUR_X[k], hy + NEIGHBOUR_Y[k], rate);
       end
       best = 0;
       for (int k = 1; k < CANDIDATES; k++) begin
