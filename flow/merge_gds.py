@@ -32,9 +32,15 @@ top = layout.top_cell()
 
 # ---- Cell layouts -----------------------------------------------------------
 # The cells that the DEF places are empty until the libraries' GDS fills them.
-# fakeram_256x128 has no layout and keeps its LEF abstract.
 for vt in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# fakeram_256x128 has no layout. Its cell is left empty, as a black box,
+# because the abstract's own pins lie 24 nm from its M4 rails and would read
+# as spacing faults of the block.
+for cell in layout.each_cell():
+    if re.match(r"fakeram", cell.name):
+        cell.clear_shapes()
 
 empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and cell.cell_index() != top.cell_index() and not re.match(r"fakeram", cell.name)]

@@ -142,8 +142,8 @@ module lic_interp_v
   end
 
   always_ff @(posedge gclk) begin
-    sum_vector <= sum_next;
     for (int lane = 0; lane < LANES; lane++) begin
+      sum_vector[lane]   <= sum_next[lane];
       carry_vector[lane] <= carry_next[lane][WIDTH-1:2];
     end
     partial_row   <= h_row - 6'd7;
