@@ -28,7 +28,11 @@ Reference fill      440                   440
 Current fill, job   355                   355
 Result              400                   400
 APB                 1600                  1600
+Scan                400                   400
 =================== ===================== =====================
+
+In shift mode every interface keeps its functional budget, and both clocks
+run at 200 MHz.
 
 Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 4 fF load.

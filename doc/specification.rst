@@ -311,8 +311,10 @@ apply.
 ======
 
 The size parameter N is 8. The first full synthesis at N = 8 counted 57,527
-cells, and the netlist at RTL completion counted 75,517 cells with 16,646
-registers (runs/, first synthesis record). Both are over the plan's estimate
+cells on an incomplete RTL, and the complete RTL counted 75,517 cells with
+16,646 registers (run 01). The frozen RTL synthesizes to 74,980 cells, and
+the routed block holds about 87,000 placed cells, hold buffers and the clock
+tree included. Both are over the plan's estimate
 of 50,000 placed cells, and within the limit of 100,000. N = 4 would halve the
 filter lanes, the delay line, the compensation and the row transform of the
 SATD, but not the line buffer, the template unit or the SATD's column sums,
@@ -395,3 +397,45 @@ registers and the SRAM clock pins of ``clk`` together. The clock wires are
 estimated on M5, and the tree uses LVT buffers. The project's clock script
 measures skew, insertion delay and the slew at every pin of each tree, at each
 corner and mode.
+
+8 Verification
+==============
+
+The self-checking testbench drives every port and compares every result with
+the reference model, bit-exact and in order. Its runs are given in the
+following table.
+
+=============== ============================================================
+Run             Content
+=============== ============================================================
+workload        Eight back-to-back 32x32 jobs with fills kept ahead. Prints
+                candidate_cycles and samples_per_cycle
+sizes           All nine CU sizes, with every one of the 48 quarter-sample
+                positions as the best candidate
+backpressure    Random gaps on every port, one fill port a job ahead
+lic_params      Consecutive candidates and jobs with very different scale and
+                offset, DEN = 0, saturated n and b
+framing         Unsupported descriptors between jobs, a surplus beat, an early
+                and a missing LAST, both ports failing one job
+apb             Every register access rule and reset value
+reset_core      Core resets in mid-traffic, at the minimum length and as short
+                pulses, swept over the cycles of an APB access and of a fill
+reset_apb       APB resets alone, swept likewise
+reset_both      Both resets together, and a reset in scan mode
+random          Mixed random traffic, seeds 1 and 2
+=============== ============================================================
+
+The RTL carries assertions for the architecture's invariants: the
+compensation uses the candidate's own scale and offset from its first sample
+(lic_apply), the left sums belong to the candidate that the main path starts
+(lic_sequencer), and no memory sees two accesses in one cycle (lic_ref_fill,
+lic_cur_fill).
+
+A short four-state run from reset checks that no control output is unknown
+after reset. The project's own scripts also shift a pattern through every
+scan chain of the final netlist, measure clock skew, insertion delay and
+slew at every clock-tree pin at each corner and mode, and check Vt shares,
+utilization, the keep-out, pin sides, macro orientation and routing layers.
+
+The RTL is frozen at commit dbda9e2. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.

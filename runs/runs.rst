@@ -1,0 +1,29 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst   Table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+========
+Runs
+========
+
+Each run that decided something has a record in this folder. The table gives
+the stage it reached and its main figures. Slack is the worst of the
+functional mode, setup at SS and hold at FF, and overflow is the number of
+global-routing cells over capacity.
+
+===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
+Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC    Cells (um2)   Outcome
+===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
+01    f495c38  Synthesis         -242 est.   not kept   n/a       n/a        n/a    11,063        N = 8 kept
+02    f495c38  GDS               +31.65      0          +7.37     not kept   0      not kept      placed -70.08 ps
+03    c1370d0  Whole sign-off    +43.4       0          +3.4      not kept   102    13,344        FAIL, 19 passed
+04    c1370d0  Bench             n/a         n/a        n/a       n/a        n/a    n/a           5 of 11 runs pass
+05    4c89afb  Whole sign-off    +32.2       0          +5.2      1          86     13,274        FAIL, 26 passed
+06    dbda9e2  Whole sign-off    +32.2       0          +5.2      1          0      13,274        SIGNOFF PASS
+===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
+
+The DRC column counts markers of rules beyond those that stock blocks break,
+as the sign-off command counts them. Router violations were 0 in every
+routed run. Placement before timing repair read -121.5 ps and -8,562 ps of
+TNS over 280 endpoints in runs 05 and 06, and +24.5 ps with TNS 0 after the
+placement-stage repair.
