@@ -219,7 +219,7 @@ row each R cycles while a candidate runs, and two rows a cycle while the main
 path is idle. It works one candidate ahead: it starts candidate c+1 when the
 main path starts candidate c, and the main path starts a candidate only once
 its left-template sums are complete. At the start of each stage it runs alone,
-on both banks, for about 25 cycles. The change from the half-sample to the
+on both banks, for 28 cycles at H = 32. The change from the half-sample to the
 quarter-sample stage waits for the last half-sample cost, about 40 cycles after
 the last read.
 
@@ -240,8 +240,9 @@ last candidate of the previous job, from the next job's own buffer half.
 3.4 Throughput
 --------------
 
-A 32x32 job takes 16 x 160 cycles of reads plus about 65 cycles for the stage
-change, so back-to-back jobs take about 164 cycles for each candidate. The
+A 32x32 job takes 16 x 160 cycles of reads plus 68 cycles for the stage
+change. The testbench's workload run measures 164.59 cycles for each
+candidate, counted from the first job's fills to the last result. The
 specification's goal is at most 1,344 / N = 168 cycles.
 
 3.5 Unit connections
