@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 .PHONY: all synth floorplan place cts route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share
 all: gds views
 
 # ---- Stamps -----------------------------------------------------------------
@@ -146,6 +146,45 @@ $(BUILD)/views/$(DESIGN).lef: $(STAMPS)/6_3_views | $(BUILD)/final.gds
 
 views: $(BUILD)/views/$(DESIGN).lef
 
+# ---- Leakage ECO ------------------------------------------------------------
+# The threshold swap works on the closed design's routed database and writes
+# into a build folder of its own. TT is loaded for the leakage report only.
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_STAMP := $(ECO_BUILD)/stamps
+
+$(ECO_STAMP)/6_1_fill: eco/vt_swap.tcl $(FLOW_SETUP) $(STAMPS)/6_1_fill FORCE
+	$(stamp)
+$(ECO_BUILD)/6_1_fill.odb: $(ECO_STAMP)/6_1_fill | $(BUILD)/6_1_fill.odb
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_DIR=$(ECO_BUILD) CORNERS="ss ff tt" $(ROUTER_CMD) eco/vt_swap.tcl > $(ECO_BUILD)/logs/6_1_vt_swap.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/6_1_vt_swap.log; exit 1; }
+	@grep -E '^(vt|slack|leakage):' $(ECO_BUILD)/logs/6_1_vt_swap.log
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_fill.odb
+
+$(ECO_STAMP)/6_2_gds: flow/merge_gds.py $(ECO_STAMP)/6_1_fill FORCE
+	$(stamp)
+$(ECO_BUILD)/final.gds: $(ECO_STAMP)/6_2_gds | $(ECO_BUILD)/6_1_fill.odb
+	$(GDS_CMD) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/logs/6_2_gds.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/6_2_gds.log; exit 1; }
+
+# The closed design's view script serves, pointed at the ECO's folder.
+$(ECO_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(ECO_STAMP)/6_2_gds FORCE
+	$(stamp)
+$(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_STAMP)/6_3_views | $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_BUILD)/views
+	BUILD_DIR=$(ECO_BUILD) CORNERS=ff $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ff.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ff.log; exit 1; }
+	BUILD_DIR=$(ECO_BUILD) CORNERS=ss $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ss.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ss.log; exit 1; }
+
+eco: $(ECO_BUILD)/6_1_fill.odb
+eco-gds: $(ECO_BUILD)/final.gds
+eco-views: $(ECO_BUILD)/views/$(DESIGN).lef
+
+eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
+
 # ---- Picture ----------------------------------------------------------------
 LAYOUT_DEF ?= $(BUILD)/final.def
 $(STAMPS)/picture: flow/picture.tcl $(LAYOUT_DEF) FORCE
@@ -237,9 +276,10 @@ vt-share-bad:
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-checks eco-vt-share || status=1; exit $$status
 
 # ---- Tests -----------------------------------------------------------------
 # The continuous-integration list: function checks, the flow through
