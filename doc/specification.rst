@@ -440,3 +440,25 @@ utilization, the keep-out, pin sides, macro orientation and routing layers.
 
 The RTL is frozen at commit dbda9e2. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit message.
+
+9 Leakage ECO
+=============
+
+The leakage ECO is a script on the closed, routed database, which swaps cells
+toward RVT without moving a cell or changing a wire. ASAP7's threshold
+flavours share one footprint, so only the masters change, and the GDS is
+merged again. Flip-flops, clock gates, the clock tree and the SRAMs are left
+alone.
+
+The swap works in slack bins from 300 ps down to 15 ps, with the most slack
+first, and times the design again after each bin at SS and FF with the closed
+design's parasitics. A swapped cell that ends up on a path below the flow's
+setup margin of 10 ps, or below the routed hold margin, is put back. SLVT
+cells that cannot go to RVT are moved to LVT where slack allows. Fillers and
+decaps take the flavour of their neighbour, as at closure.
+
+The ECO has its own sign-off configuration with the closed design's limits, a
+frozen table against the closed layout (placement, pins, outline, logic,
+clock tree and every metal and via layer), and its own goals of no negative
+slack. Its Vt shares are checked by the project's script (RVT at least 30%,
+SLVT at most 32% of cells).

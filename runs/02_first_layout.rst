@@ -27,5 +27,5 @@ Hold WNS at FF                not judged   +7.37 ps
 Router DRC violations                      0
 ============================= ============ ============
 
-The issue's bound for placement is -44 ps (5% of the period), so this run
-missed it. The later runs were placed with the pipelined sum.
+The placement target is a worst slack of -44 ps (5% of the period), so this run
+missed it. From run 05 on, setup repair at placement brings it to +24.5 ps.
