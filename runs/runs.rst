@@ -20,6 +20,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 04    c1370d0  Bench             n/a         n/a        n/a       n/a        n/a    n/a           5 of 11 runs pass
 05    4c89afb  Whole sign-off    +32.2       0          +5.2      1          86     13,274        FAIL, 26 passed
 06    dbda9e2  Whole sign-off    +32.2       0          +5.2      1          0      13,274        SIGNOFF PASS
+07    f1c9bb6  ECO sign-off      +14.2       0          +5.2      1          0      13,274        SIGNOFF PASS
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
