@@ -203,7 +203,7 @@ Address   Name      Access Reset      Fields
 ========= ========= ====== ========== ================================================
 0x000     CTRL      RW     0x00000000 [0] ENABLE: accept descriptors
 0x004     STATUS    RO     0x00000001 [0] IDLE, [2:1] JOBS queued (0 to 2)
-0x008     CONFIG    RO     0x00000108 [7:0] samples per cycle (8), [15:8] version (1)
+0x008     CONFIG    RO     0x00000104 [7:0] samples per cycle (4), [15:8] version (1)
 0x040+4i  RATE[i]   RW     0x00000000 [11:0] rate of candidate i, i = 0 to 15
 ========= ========= ====== ========== ================================================
 

@@ -27,7 +27,7 @@ against the reference model in ``model/``.
 
 The unit is implemented flat as one level, ``lic_refine``, on ASAP7 with six
 ``fakeram_256x128`` macros. Its size parameter is ``SAMPLES_PER_CYCLE`` (N),
-the number of prediction samples produced in a cycle, set to 8.
+the number of prediction samples produced in a cycle, set to 4.
 
 2 Function
 ==========
@@ -200,52 +200,112 @@ meets a read on one macro.
 3.3 Candidate schedule
 ----------------------
 
-The main path reads the rows of the window that a candidate needs in raster
-order. Window row fy + 1 + j, for j = 0 to H+7, is read as P words in P
-consecutive cycles from its bank, so a row takes R = max(W/N, P) cycles (2, 3
-and 4 for W = 8, 16, 32). The horizontal filter produces column group g (8
-columns) of a row one cycle after the row's word g+1 is read (word 1 for group
-0), from a window of the last three words. The vertical filter produces its
-output row j - 7 from the intermediates of rows j - 7 to j. Output row 0 is the
-top template and rows 1 to H are the CU rows. A candidate therefore takes
-(H+8) R cycles of reads, 160 for a 32x32 CU.
+N is 4, so the datapath works on column groups of four samples. A CU of width
+W has W/4 groups in a row. Window row fy + 1 + j, for j = 0 to H+7, is read by
+the main path as P = ceil((W+9)/12) words from its bank, word k in cycle k of
+the row's slot. A row's slot takes R cycles, with
+
+    R = max(W/4, P)
+
+which is 2, 4 and 8 cycles for W = 8, 16 and 32, and equal to W/4 for every
+width. The bank is free in the last R - P cycles of each slot (1 and 4 cycles
+for W = 16 and 32). A candidate therefore takes (H+8) R cycles of reads, 320
+for a 32x32 CU and 32 for an 8x8 CU.
+
+The following table gives the read slot of one row for each width. The
+horizontal filter takes one group a cycle, in order, beginning the cycle after
+word 1 of the row is held. Group g needs row columns 4g + fx + 2 to
+4g + fx + 12 (fx is -1 or 0), which lie in words floor((4g+1)/12) to
+floor(g/3) + 1.
+
+====== === === ======================== ==========================================
+Width  P   R   Words read in the slot   Words needed by groups 0, 1, ...
+====== === === ======================== ==========================================
+8      2   2   0, 1                     0-1, 0-1
+16     3   4   0, 1, 2, idle            0-1, 0-1, 0-1, 1-2
+32     4   8   0, 1, 2, 3, idle x 4     0-1, 0-1, 0-1, 1-2, 1-2, 1-2, 2-3, 2-3
+====== === === ======================== ==========================================
+
+Group g of a row is taken g + 2 cycles after the row's word 0 arrives at the
+filter, so the last group of a row is taken W/4 + 1 cycles after it, while the
+next row's words arrive from cycle R onward. The filter must therefore keep a
+row's words until its last group is taken. At W = 8 the next row's word 0
+arrives one cycle before group 1 of the row is taken, and group 1 still needs
+the old word 0. The filter keeps a second copy of word 0 for this case. At
+W = 16 and 32 every group is taken before the next row overwrites a word that
+it reads.
+
+The line buffer holds seven rows of W intermediates as W/4 chains of four
+lanes, and the vertical filter produces group g of its output row j - 7 from
+the intermediates of rows j - 7 to j. Output row 0 is the top template and
+rows 1 to H are the CU rows. Groups leave the vertical filter one a cycle, in
+order, at a fixed latency after the horizontal filter takes them, and a row's
+groups are consecutive at every width.
 
 The left template of a candidate is computed by the template unit from word 0
 of window rows fy + 2 to fy + H + 8, which holds columns -5 to 6. The unit has
 two horizontal lanes, one for each bank, and a buffer of 16 column
 intermediates. It reads only in cycles in which the main path leaves a bank
-free. Because the main path keeps one bank busy at a time, the unit reads one
-row each R cycles while a candidate runs, and two rows a cycle while the main
-path is idle. It works one candidate ahead: it starts candidate c+1 when the
-main path starts candidate c, and the main path starts a candidate only once
-its left-template sums are complete. At the start of each stage it runs alone,
-on both banks, for 28 cycles at H = 32. The change from the half-sample to the
-quarter-sample stage waits for the last half-sample cost, about 40 cycles after
-the last read.
+free. The main path keeps at most one bank busy in a cycle, so the unit reads
+at least one row each R cycles while a candidate runs, and two rows a cycle
+while the main path is idle. It works one candidate ahead: it starts candidate
+c+1 when the main path starts candidate c, and the main path starts a
+candidate only once its left-template sums are complete. At the start of each
+stage it runs alone, on both banks, for 28 cycles at H = 32. The change from
+the half-sample to the quarter-sample stage waits for the last half-sample
+cost, about 40 cycles after the last read.
 
 The current top template is loaded into registers from the current SRAM when
 the main path starts the first candidate of a job, and the left template when
 the template unit starts it. The SATD is then the current SRAM's only reader
 during the job's candidates.
 
-The template sums are complete A = 3 cycles after the last top-template sample
-leaves the vertical filter. The derivation delivers scale and offset at most
-14 cycles after that. CU samples therefore wait in a delay line of 14 + A = 17
-cycles of N samples, counted from the vertical filter's output, so the first CU
-sample reaches the compensation stage with the candidate's own scale and offset.
+The top template leaves the vertical filter as W/4 groups of output row 0.
+The template sums are complete A = 3 cycles after its last group. The
+derivation delivers scale and offset at most 14 cycles after that. CU samples
+therefore wait in a delay line of 14 + A = 17 cycles of four samples, counted
+from the vertical filter's output. The first CU group (row 1, group 0) leaves
+the vertical filter R - W/4 + 1 = 1 cycle after the last top-template group at
+every width, so it reaches the compensation stage 18 cycles after that group,
+one cycle after scale and offset are ready. The budget of 14 cycles is counted
+in cycles and does not depend on R.
 
 The template unit of the next job starts while the main path evaluates the
 last candidate of the previous job, from the next job's own buffer half.
 
-3.4 Throughput
+3.4 Compensation and SATD
+-------------------------
+
+The compensation stage applies the candidate's scale and offset to four
+samples a cycle, with the rounding and clipping of section 2.5. The SATD
+works on 8x8 blocks in raster order. A block row of eight samples arrives as
+two half rows: group 2b and group 2b + 1 of a CU row, for block column b,
+in consecutive cycles. The SATD reads the current SRAM word of the block row
+(address 4y + b) once, for the first half row, and keeps it for the second.
+For each half row it takes the four differences and their 4-point Hadamard
+transform. The coefficients of the first half wait one cycle in a register,
+and with the second half the last butterfly level forms the eight
+coefficients of the block row. The vertical accumulation over the eight rows
+of a block is unchanged from an 8-lane design: one bank of 64 partial
+coefficients for each open block column, advanced once for each block row.
+The SATD of a candidate is the sum of the absolute values of the 64
+coefficients of each block, over all blocks of the CU, and is the same
+whatever order the coefficients are formed in.
+
+Nothing between the reference read and the cost stalls. Back-pressure on the
+result port holds the job queue's head entry and, through it, the start of a
+new job, never a candidate in flight. A half row therefore never waits for
+its second half.
+
+3.5 Throughput
 --------------
 
-A 32x32 job takes 16 x 160 cycles of reads plus 68 cycles for the stage
-change. The testbench's workload run measures 164.59 cycles for each
-candidate, counted from the first job's fills to the last result. The
-specification's goal is at most 1,344 / N = 168 cycles.
+A 32x32 job takes 16 x 320 cycles of reads plus about 70 cycles for the stage
+change, about 325 cycles for each candidate. The specification's goal is at
+most 1,344 / N = 336 cycles, measured by the testbench's workload run from
+the first job's fills to the last result.
 
-3.5 Unit connections
+3.6 Unit connections
 --------------------
 
 The connections between units are given in the following table. ``cand_ctx_t``
