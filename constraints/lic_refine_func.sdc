@@ -19,9 +19,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # ---- Clock domain crossings -------------------------------------------------
-# The APB bridge holds address and data stable while a request toggle crosses
-# by lic_sync, and the acknowledge returns the same way. Only the wire delay of
-# each crossing is bounded, to one core period.
+# The APB bridge uses a four-phase request and acknowledge. Each level crosses
+# through lic_sync, and the address, data and response stay stable until the
+# level has been seen on the other side. Only the wire delay of each crossing
+# is bounded, to one core period.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]   ;# synchronized crossing, no hold relation
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

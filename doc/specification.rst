@@ -356,9 +356,10 @@ gates are open while their domain is in reset, so gated registers clear too.
 In scan mode the synchronizers are bypassed, and both resets must be held
 released while the chains shift.
 
-The APB bridge carries one access at a time. Address, data and the core side's
-response are held stable while a request or acknowledge toggle crosses through
-``lic_sync``, so each data crossing is qualified by a synchronizer. Every
+The APB bridge carries one access at a time, with a four-phase request and
+acknowledge. Address, data and the core side's response are held stable while
+the request or acknowledge level crosses through ``lic_sync``, so each data
+crossing is qualified by a synchronizer. Every
 crossing has a ``set_max_delay`` of at most 0.888 ns with the hold check cut.
 
 Clock gates are instantiated through ``lic_clock_gate`` on the interpolator,
