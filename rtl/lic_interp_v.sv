@@ -58,7 +58,6 @@ module lic_interp_v
   // Filter terms
   // ==========================================================================
 
-
   localparam shift_table_t SHIFT = FILTER_SHIFTS;
 
   function automatic int slot_base(input int k);
@@ -156,21 +155,13 @@ module lic_interp_v
   // Stage 2: add, round and clip
   // ==========================================================================
 
-  logic signed [WIDTH-1:0]      sum     [LANES];
-  logic signed [15:0]           rounded [LANES];
+  logic signed [WIDTH-1:0]      sum [LANES];
   logic        [LANES-1:0][9:0] prediction;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane]     = sum_vector[lane] + {carry_vector[lane], 2'b00} + CORRECTION;
-      rounded[lane] = 16'(sum[lane] >>> 10);
-      if (rounded[lane] < 0) begin
-        prediction[lane] = 10'd0;
-      end else if (rounded[lane] > 16'sd1023) begin
-        prediction[lane] = 10'd1023;
-      end else begin
-        prediction[lane] = rounded[lane][9:0];
-      end
+      sum[lane]        = sum_vector[lane] + {carry_vector[lane], 2'b00} + CORRECTION;
+      prediction[lane] = round_clip(sum[lane]);
     end
   end
 

@@ -137,6 +137,20 @@ package lic_pkg;
 
   localparam shift_table_t FILTER_SHIFTS = term_shifts();
 
+  // Prediction from a vertical sum that already holds the rounding constant
+  // (512), so that the constant can join the sum's own correction terms.
+  function automatic logic [9:0] round_clip(input logic signed [25:0] sum);
+    logic signed [15:0] rounded;
+    rounded = 16'(sum >>> 10);
+    if (rounded < 0) begin
+      return 10'd0;
+    end
+    if (rounded > 16'sd1023) begin
+      return 10'd1023;
+    end
+    return rounded[9:0];
+  endfunction
+
   // ==========================================================================
   // Reciprocal table
   // ==========================================================================

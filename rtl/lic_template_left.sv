@@ -199,7 +199,6 @@ module lic_template_left
   // Filter terms
   // ==========================================================================
 
-
   localparam shift_table_t SHIFT = FILTER_SHIFTS;
 
   // ==========================================================================
@@ -329,7 +328,6 @@ module lic_template_left
   logic signed [23:0]      vertical_pair      [2][4];
   logic signed [23:0]      vertical_pair_next [2][4];
   logic signed [25:0]      vertical_sum       [2];
-  logic signed [15:0]      vertical_rounded   [2];
   logic        [1:0][9:0]  prediction_next;
 
   always_comb begin
@@ -358,14 +356,7 @@ module lic_template_left
       end
       vertical_sum[o] = 26'(vertical_pair[o][0]) + 26'(vertical_pair[o][1]) + 26'(vertical_pair[o][2])
                       + 26'(vertical_pair[o][3]) + 26'sd512;
-      vertical_rounded[o] = 16'(vertical_sum[o] >>> 10);
-      if (vertical_rounded[o] < 0) begin
-        prediction_next[o] = 10'd0;
-      end else if (vertical_rounded[o] > 16'sd1023) begin
-        prediction_next[o] = 10'd1023;
-      end else begin
-        prediction_next[o] = vertical_rounded[o][9:0];
-      end
+      prediction_next[o] = round_clip(vertical_sum[o]);
     end
   end
 
