@@ -160,7 +160,7 @@ lic_ref_fill            Reference fill port, framing, reference SRAM ports
 lic_cur_fill            Current fill port, framing, current SRAM ports
 lic_sequencer           Job and candidate sequencing, stages
 lic_ref_read            Reference read scheduling, main path and template lanes
-lic_interp_h            Horizontal filter, N lanes, three-word window
+lic_interp_h            Horizontal filter, N lanes, row word registers
 lic_line_buffer         Seven rows of W intermediates
 lic_interp_v            Vertical filter, N lanes, rounding and clipping
 lic_template_left       Left-template filter, two lanes, and its partial sums
@@ -212,9 +212,12 @@ width. The bank is free in the last R - P cycles of each slot (1 and 4 cycles
 for W = 16 and 32). A candidate therefore takes (H+8) R cycles of reads, 320
 for a 32x32 CU and 32 for an 8x8 CU.
 
-The following table gives the read slot of one row for each width. The
-horizontal filter takes one group a cycle, in order, beginning the cycle after
-word 1 of the row is held. Group g needs row columns 4g + fx + 2 to
+The following table gives the read slot of one row for each width. Word k
+of a row is read in slot cycle k and arrives at the horizontal filter two
+cycles later, in slot cycle k + 2, at the end of which it is written into the
+filter's register for word k. The filter takes one group a cycle, in order,
+and group g reads the word registers in slot cycle g + 4, the cycle after
+word 1 is written for g = 0. Group g needs row columns 4g + fx + 2 to
 4g + fx + 12 (fx is -1 or 0), which lie in words floor((4g+1)/12) to
 floor(g/3) + 1.
 
@@ -226,14 +229,16 @@ Width  P   R   Words read in the slot   Words needed by groups 0, 1, ...
 32     4   8   0, 1, 2, 3, idle x 4     0-1, 0-1, 0-1, 1-2, 1-2, 1-2, 2-3, 2-3
 ====== === === ======================== ==========================================
 
-Group g of a row is taken g + 2 cycles after the row's word 0 arrives at the
-filter, so the last group of a row is taken W/4 + 1 cycles after it, while the
-next row's words arrive from cycle R onward. The filter must therefore keep a
-row's words until its last group is taken. At W = 8 the next row's word 0
-arrives one cycle before group 1 of the row is taken, and group 1 still needs
-the old word 0. The filter keeps a second copy of word 0 for this case. At
-W = 16 and 32 every group is taken before the next row overwrites a word that
-it reads.
+The last group of a row reads the registers in slot cycle W/4 + 3, while
+the next row's word k is written at the end of slot cycle R + k + 2. A word
+register therefore holds a row's word k until slot cycle R + k + 2, and the
+filter keeps one register for each word of a row (four, not a shifting
+window). Group g can read word k only if g + 4 <= R + k + 2. At W = 8 this
+fails for group 1, which still needs word 0 in slot cycle 5, after the next
+row's word 0 has replaced it. The filter keeps a second copy of word 0 for
+this case. At W = 16 and 32 every group meets the condition, group 0 at
+W = 8 and groups 2 and 3 at W = 16 in the last cycle before the word is
+replaced.
 
 The line buffer holds seven rows of W intermediates as W/4 chains of four
 lanes, and the vertical filter produces group g of its output row j - 7 from
@@ -253,7 +258,9 @@ c+1 when the main path starts candidate c, and the main path starts a
 candidate only once its left-template sums are complete. At the start of each
 stage it runs alone, on both banks, for 28 cycles at H = 32. The change from
 the half-sample to the quarter-sample stage waits for the last half-sample
-cost, about 40 cycles after the last read.
+cost, about 46 cycles after the last read at W = 32, because the last group of
+a row leaves the horizontal filter seven cycles after the row's last word is
+read.
 
 The current top template is loaded into registers from the current SRAM when
 the main path starts the first candidate of a job, and the left template when
@@ -281,16 +288,18 @@ samples a cycle, with the rounding and clipping of section 2.5. The SATD
 works on 8x8 blocks in raster order. A block row of eight samples arrives as
 two half rows: group 2b and group 2b + 1 of a CU row, for block column b,
 in consecutive cycles. The SATD reads the current SRAM word of the block row
-(address 4y + b) once, for the first half row, and keeps it for the second.
+once, for the first half row, and keeps it for the second. For output row r
+(CU row y = r - 1) the address is 4(r - 1) + b.
 For each half row it takes the four differences and their 4-point Hadamard
 transform. The coefficients of the first half wait one cycle in a register,
 and with the second half the last butterfly level forms the eight
 coefficients of the block row. The vertical accumulation over the eight rows
 of a block is unchanged from an 8-lane design: one bank of 64 partial
 coefficients for each open block column, advanced once for each block row.
-The SATD of a candidate is the sum of the absolute values of the 64
-coefficients of each block, over all blocks of the CU, and is the same
-whatever order the coefficients are formed in.
+Each block's SATD8 is (sum of the absolute values of its 64 coefficients +
+2) >> 2, and the candidate's SATD is the sum of SATD8 over its blocks, as
+section 2.6 gives. Neither depends on the order in which a block's
+coefficients are formed.
 
 Nothing between the reference read and the cost stalls. Back-pressure on the
 result port holds the job queue's head entry and, through it, the start of a
@@ -300,10 +309,12 @@ its second half.
 3.5 Throughput
 --------------
 
-A 32x32 job takes 16 x 320 cycles of reads plus about 70 cycles for the stage
-change, about 325 cycles for each candidate. The specification's goal is at
-most 1,344 / N = 336 cycles, measured by the testbench's workload run from
-the first job's fills to the last result.
+A 32x32 job takes 16 x 320 cycles of reads plus about 74 cycles for the stage
+change, about 324.6 cycles for each candidate. The testbench's workload run
+measures from the first job's fills to the last result, which adds the first
+fill, the template unit's first run and the last result, about 240 cycles
+over its 128 candidates, so about 327 cycles are expected there. The
+specification's goal is at most 1,344 / N = 336 cycles.
 
 3.6 Unit connections
 --------------------
@@ -372,22 +383,18 @@ apply.
 5 Size
 ======
 
-The size parameter N is 8. The first full synthesis at N = 8 counted 57,527
-cells on an incomplete RTL, and the complete RTL counted 75,517 cells with
-16,646 registers (run 01). The frozen RTL synthesizes to 74,980 cells, and
-the routed block holds about 87,000 placed cells, hold buffers and the clock
-tree included. Both are over the plan's estimate
-of 50,000 placed cells, and within the limit of 100,000. N = 4 would halve the
-filter lanes, the delay line, the compensation and the row transform of the
-SATD, but not the line buffer, the template unit or the SATD's column sums,
-which together are about 40% of the cells. N = 8 was kept because N = 4 needs
-a different read schedule (groups of four columns) and a different SATD row
-assembly. This choice is listed as open in the README.
+The size parameter N is 4. The first complete synthesis at N = 8 counted
+75,517 cells with 16,646 registers (run 01), and the routed N = 8 block held
+86,170 placed cells, against the plan's estimate of 50,000 placed cells. N = 4
+is the value in the accepted range of 4 to 8 that comes nearest the estimate.
+It halves the filter lanes, the delay line, the compensation and the SATD's
+row transform, but not the line buffer, the template unit or the SATD's column
+sums. The planned size is the count of the first N = 4 synthesis, given here
+once it is measured. Nothing is added or removed to reach a cell count.
 
 Registers are a large share of the cells. Every flip-flop that can be scanned
 in the library has only an inverted output, so a register whose value is kept
-uninverted needs an inverter. The line buffer alone (3,584 bits) accounts for
-about 3,200 inverters.
+uninverted needs an inverter.
 
 6 Floorplan
 ===========
@@ -499,8 +506,10 @@ scan chain of the final netlist, measure clock skew, insertion delay and
 slew at every clock-tree pin at each corner and mode, and check Vt shares,
 utilization, the keep-out, pin sides, macro orientation and routing layers.
 
-The RTL is frozen at commit dbda9e2. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message.
+The RTL frozen at commit dbda9e2 was reopened for the change to N = 4. Every
+RTL change gives its reason from a report, a review or a failing test in its
+commit message, and the RTL is frozen again once the N = 4 design is signed
+off.
 
 9 Leakage ECO
 =============
