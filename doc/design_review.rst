@@ -52,22 +52,22 @@ S1    After a framing error the next job takes the     high     After a framing 
 S2    A core reset clears the bridge's core-side read  high     The core-side read-data and response registers   Bench runs reset_core and reset_both (core reset
       data while the APB side samples it, so a read             are in no reset and change only on a new         swept over every cycle of an APB read)
       returns wrong data without pslverr                        request
-F1    A 16x8 CU with the same nine-sample error in    high     Section 3.4 restates SATD8 per block with its    Bench runs sizes and workload, bit-exact against
-      both blocks: one sum over the CU gives 316 or             rounding, summed over blocks, as section 2.6     the model's cost and winner
-      79, section 2.6 gives 80
-F2    Section 5 still set N to 8, so the goal would   medium   Section 5 rewritten for N = 4, and the freeze    CONFIG read in bench run apb (0x104). Workload
-      read 168 and 325 cycles would miss it                     of section 8 marked as reopened                  run's samples_per_cycle and candidate_cycles
-F3    At W = 32 group 2 needs words 0 and 1 after     medium   The unit table gives lic_interp_h one register   Bench run sizes (every width, fx = -1 and 0)
-      word 3 has arrived, so a three-word window                for each word of a row
-      filters wrong samples
-F4    Undefined cycle in which an arriving word is    medium   Section 3.3 fixes the time base: word k is       Bench run sizes at W = 8 and 16 (groups that
+F1    A 16x8 CU with the same nine-sample error in     high     Section 3.4 restates SATD8 per block with its    Bench runs sizes and workload, bit-exact
+      both blocks: one sum over the CU gives 316 or             rounding, summed over blocks, as section 2.6     against the model's cost and winner
+      79, section 2.6 gives 80                                  does
+F2    Section 5 still set N to 8, so the goal would    medium   Section 5 rewritten for N = 4, and the freeze of CONFIG read in bench run apb (0x104). Workload
+      read 168 and 325 cycles would miss it                     section 8 marked as reopened                     run's samples_per_cycle and candidate_cycles
+F3    At W = 32 group 2 needs words 0 and 1 after word medium   The unit table gives lic_interp_h one register   Bench run sizes (every width, fx = -1 and 0)
+      3 has arrived, so a three-word window filters             for each word of a row
+      wrong samples
+F4    Undefined cycle in which an arriving word is     medium   Section 3.3 fixes the time base: word k is       Bench run sizes at W = 8 and 16 (groups that
       usable: at W = 16 group 3 could read the next             written at the end of slot cycle k + 2, group g  read a word in its last cycle)
       row's word 1                                              reads in slot cycle g + 4, with the condition
                                                                 g + 4 <= R + k + 2
-F5    The stage change was given as about 40 cycles   low      Restated as about 46 and 74 cycles, and about    Bench run workload (candidate_cycles against 336)
-      of drain, but the last group now leaves seven             327 cycles expected in the measured window
+F5    The stage change was given as about 40 cycles of low      Restated as about 46 and 74 cycles, and about    Bench run workload (candidate_cycles against
+      drain, but the last group now leaves seven                327 cycles expected in the measured window       336)
       cycles after the last read
-F6    The SATD address used y while the data carries  low      Address given as 4(r - 1) + b for output row r   Bench run sizes (32-row CUs, bit-exact)
-      the output row, which reaches a template word
-      at r = 32
+F6    The SATD address used y while the data carries   low      Address given as 4(r - 1) + b for output row r   Bench run sizes (32-row CUs, bit-exact)
+      the output row, which reaches a template word at
+      r = 32
 ===== ================================================ ======== ================================================ ===============================================
