@@ -9,6 +9,7 @@
     "rtl/lic_cur_fill.sv",
     "rtl/lic_delay_line.sv",
     "rtl/lic_derive.sv",
+    "rtl/lic_fill_framing.sv",
     "rtl/lic_interp_h.sv",
     "rtl/lic_interp_v.sv",
     "rtl/lic_job_queue.sv",

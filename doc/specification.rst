@@ -158,6 +158,7 @@ lic_regs                Core-domain registers: control, status, rate table
 lic_job_queue           Two-entry descriptor queue, decode, fill targets
 lic_ref_fill            Reference fill port, framing, reference SRAM ports
 lic_cur_fill            Current fill port, framing, current SRAM ports
+lic_fill_framing        Fill port ready, LAST check and discard, one per port
 lic_sequencer           Job and candidate sequencing, stages
 lic_ref_read            Reference read scheduling, main path and template lanes
 lic_interp_h            Horizontal filter, N lanes, three-word window

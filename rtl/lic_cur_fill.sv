@@ -55,16 +55,13 @@ module lic_cur_fill (
   part_t      part;
   logic [1:0] group;
   logic [4:0] row;
-  logic       discarding;
 
-  logic       accept;
-  logic       beat_last;
   logic [1:0] last_group;
   logic [1:0] last_left;
   logic       group_end;
   logic       expected_last;
   logic       ending;
-  logic       missed_last;
+  logic       store;
 
   // W/8 top-template beats, H/8 left-template beats, then H rows of W/8
   assign last_group    = 2'((size_of(cur_target_wcode) >> 3) - 6'd1);
@@ -73,17 +70,27 @@ module lic_cur_fill (
   assign expected_last = (part == PART_BODY) & group_end &
                          (row == 5'(size_of(cur_target_hcode) - 6'd1));
 
-  assign accept      = cur_valid & cur_ready;
-  assign beat_last   = cur_data[BEAT_LAST_BIT];
-  assign ending      = accept & beat_last;
-  assign missed_last = accept & !discarding & expected_last & !beat_last;
+  lic_fill_framing u_framing (
+    .clk           (clk),
+    .rst_early     (rst_early),
+    .rst           (rst),
+    .valid         (cur_valid),
+    .ready         (cur_ready),
+    .beat_last     (cur_data[BEAT_LAST_BIT]),
+    .target_valid  (cur_target_valid),
+    .fill_end      (cur_fill_end),
+    .fill_error    (cur_fill_error),
+    .expected_last (expected_last),
+    .ending        (ending),
+    .store         (store)
+  );
 
   always_ff @(posedge clk) begin
     if (rst || ending) begin
       part  <= PART_TOP;
       group <= '0;
       row   <= '0;
-    end else if (accept && !discarding && !expected_last) begin
+    end else if (store && !expected_last) begin
       if (!group_end) begin
         group <= group + 2'd1;
       end else begin
@@ -94,35 +101,6 @@ module lic_cur_fill (
           default:   row  <= row + 5'd1;
         endcase
       end
-    end
-  end
-
-  // After a missing LAST the rest of the job's beats are taken and dropped
-  always_ff @(posedge clk) begin
-    if (rst || ending) begin
-      discarding <= 1'b0;
-    end else if (missed_last) begin
-      discarding <= 1'b1;
-    end
-  end
-
-  // The end is registered, so the job's last write lands before the job can
-  // be seen as filled and read.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cur_fill_end   <= 1'b0;
-      cur_fill_error <= 1'b0;
-    end else begin
-      cur_fill_end   <= ending;
-      cur_fill_error <= ending & (discarding | !expected_last);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_early || rst) begin
-      cur_ready <= 1'b0;
-    end else begin
-      cur_ready <= cur_target_valid & !ending & !cur_fill_end;
     end
   end
 
@@ -143,7 +121,7 @@ module lic_cur_fill (
       write_slot  <= 1'b0;
       write_addr  <= '0;
     end else begin
-      write_valid <= accept & !discarding;
+      write_valid <= store;
       write_slot  <= cur_target_slot;
       case (part)
         PART_TOP:  write_addr <= {6'b100000, group};
@@ -211,9 +189,6 @@ module lic_cur_fill (
       // At most one access to each macro in a cycle
       assert ((access[0] & (access[0] - 4'd1)) == 4'd0);
       assert ((access[1] & (access[1] - 4'd1)) == 4'd0);
-
-      // Beats are taken only for a queued job
-      assert (!cur_ready || cur_target_valid);
     end
   end
 

@@ -40,68 +40,44 @@ module lic_ref_fill (
 
   logic [5:0] row;
   logic [1:0] word;
-  logic       discarding;
 
-  logic       accept;
-  logic       beat_last;
   logic       last_word;
   logic       last_row;
   logic       expected_last;
   logic       ending;
-  logic       missed_last;
+  logic       store;
 
   // Window rows 0 to H+8, words 0 to P-1
   assign last_word     = (word == 2'(words_per_row(ref_target_wcode) - 3'd1));
   assign last_row      = (row == size_of(ref_target_hcode) + 6'd8);
   assign expected_last = last_word & last_row;
 
-  assign accept      = ref_valid & ref_ready;
-  assign beat_last   = ref_data[BEAT_LAST_BIT];
-  assign ending      = accept & beat_last;
-  assign missed_last = accept & !discarding & expected_last & !beat_last;
+  lic_fill_framing u_framing (
+    .clk           (clk),
+    .rst_early     (rst_early),
+    .rst           (rst),
+    .valid         (ref_valid),
+    .ready         (ref_ready),
+    .beat_last     (ref_data[BEAT_LAST_BIT]),
+    .target_valid  (ref_target_valid),
+    .fill_end      (ref_fill_end),
+    .fill_error    (ref_fill_error),
+    .expected_last (expected_last),
+    .ending        (ending),
+    .store         (store)
+  );
 
   always_ff @(posedge clk) begin
     if (rst || ending) begin
       row  <= '0;
       word <= '0;
-    end else if (accept && !discarding) begin
+    end else if (store) begin
       if (last_word) begin
         row  <= row + 6'd1;
         word <= '0;
       end else begin
         word <= word + 2'd1;
       end
-    end
-  end
-
-  // After a missing LAST the rest of the job's beats are taken and dropped
-  always_ff @(posedge clk) begin
-    if (rst || ending) begin
-      discarding <= 1'b0;
-    end else if (missed_last) begin
-      discarding <= 1'b1;
-    end
-  end
-
-  // The end is registered, so the job's last write lands before the job can
-  // be seen as filled and read.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_fill_end   <= 1'b0;
-      ref_fill_error <= 1'b0;
-    end else begin
-      ref_fill_end   <= ending;
-      ref_fill_error <= ending & (discarding | !expected_last);
-    end
-  end
-
-  // Ready stays low for the two cycles in which an ended fill moves the
-  // job queue on to the next target.
-  always_ff @(posedge clk) begin
-    if (rst_early || rst) begin
-      ref_ready <= 1'b0;
-    end else begin
-      ref_ready <= ref_target_valid & !ending & !ref_fill_end;
     end
   end
 
@@ -122,7 +98,7 @@ module lic_ref_fill (
       write_macro <= '0;
       write_addr  <= '0;
     end else begin
-      write_valid <= accept & !discarding;
+      write_valid <= store;
       write_macro <= {ref_target_slot, row[0]};
       write_addr  <= {1'b0, row[5:1], word};
     end
@@ -165,9 +141,6 @@ module lic_ref_fill (
     if (!rst_early && !rst) begin
       // A fill writes only its own free half, so no read meets a write
       assert (!write_valid || !ref_rd_en[write_macro]);
-
-      // Beats are taken only for a queued job
-      assert (!ref_ready || ref_target_valid);
     end
   end
 
