@@ -49,27 +49,27 @@ module lic_job_queue (
   // Slot registers
   // ==========================================================================
 
-  logic [1:0]  slot_valid;
-  logic [1:0]  slot_taken;
-  logic [1:0]  unsupported;
-  logic [1:0]  ref_done;
-  logic [1:0]  cur_done;
-  logic [1:0]  ref_error;
-  logic [1:0]  cur_error;
-  logic [1:0]  wcode [2];
-  logic [1:0]  hcode [2];
-  logic [15:0] lambda [2];
-  logic [7:0]  tag [2];
+  localparam int PORT_REF = 0;
+  localparam int PORT_CUR = 1;
 
-  logic        write_slot;
-  logic        ref_slot;
-  logic        cur_slot;
+  logic [1:0]      slot_valid;
+  logic [1:0]      slot_taken;
+  logic [1:0]      unsupported;
+  logic [1:0]      wcode [2];
+  logic [1:0]      hcode [2];
+  logic [15:0]     lambda [2];
+  logic [7:0]      tag [2];
 
-  logic        accept;
-  logic        ref_skip;
-  logic        cur_skip;
-  logic [1:0]  valid_next;
-  logic        write_slot_next;
+  // Fill state, indexed by port and then by slot
+  logic [1:0][1:0] fill_done;
+  logic [1:0][1:0] fill_failed;
+
+  logic            write_slot;
+
+  logic            accept;
+  logic [1:0]      load;
+  logic [1:0]      valid_next;
+  logic            write_slot_next;
 
   // ==========================================================================
   // Descriptor acceptance
@@ -80,8 +80,8 @@ module lic_job_queue (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      valid_next[s] = (slot_valid[s] & !(head_release & (head_slot == 1'(s)))) |
-                      (accept & (write_slot == 1'(s)));
+      load[s]       = accept & (write_slot == 1'(s));
+      valid_next[s] = (slot_valid[s] & !(head_release & (head_slot == 1'(s)))) | load[s];
     end
   end
 
@@ -105,10 +105,6 @@ module lic_job_queue (
 
   // Decode
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic load;
-
-    assign load = accept & (write_slot == 1'(s));
-
     always_ff @(posedge clk) begin
       if (rst) begin
         wcode[s]       <= 2'd0;
@@ -116,39 +112,12 @@ module lic_job_queue (
         lambda[s]      <= '0;
         tag[s]         <= '0;
         unsupported[s] <= 1'b0;
-      end else if (load) begin
+      end else if (load[s]) begin
         wcode[s]       <= job_data[1:0];
         hcode[s]       <= job_data[3:2];
         lambda[s]      <= job_data[43:28];
         tag[s]         <= job_data[51:44];
         unsupported[s] <= (job_data[1:0] == SIZE_UNSUPPORTED) | (job_data[3:2] == SIZE_UNSUPPORTED);
-      end
-    end
-
-    // Fill progress
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        ref_done[s]  <= 1'b0;
-        ref_error[s] <= 1'b0;
-      end else if (load) begin
-        ref_done[s]  <= 1'b0;
-        ref_error[s] <= 1'b0;
-      end else if (ref_slot == 1'(s) && (ref_fill_end || ref_skip)) begin
-        ref_done[s]  <= 1'b1;
-        ref_error[s] <= ref_fill_end & ref_fill_error;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        cur_done[s]  <= 1'b0;
-        cur_error[s] <= 1'b0;
-      end else if (load) begin
-        cur_done[s]  <= 1'b0;
-        cur_error[s] <= 1'b0;
-      end else if (cur_slot == 1'(s) && (cur_fill_end || cur_skip)) begin
-        cur_done[s]  <= 1'b1;
-        cur_error[s] <= cur_fill_end & cur_fill_error;
       end
     end
 
@@ -166,7 +135,7 @@ module lic_job_queue (
     // Slot state out
     always_comb begin
       slot_info[s].valid  = slot_valid[s];
-      slot_info[s].filled = slot_valid[s] & (unsupported[s] | (ref_done[s] & cur_done[s]));
+      slot_info[s].filled = slot_valid[s] & (unsupported[s] | (fill_done[PORT_REF][s] & fill_done[PORT_CUR][s]));
       slot_info[s].taken  = slot_taken[s];
       slot_info[s].wcode  = wcode[s];
       slot_info[s].hcode  = hcode[s];
@@ -174,9 +143,9 @@ module lic_job_queue (
       slot_info[s].tag    = tag[s];
       if (unsupported[s]) begin
         slot_info[s].status = STATUS_UNSUPPORTED;
-      end else if (ref_error[s]) begin
+      end else if (fill_failed[PORT_REF][s]) begin
         slot_info[s].status = STATUS_REF_FRAMING;
-      end else if (cur_error[s]) begin
+      end else if (fill_failed[PORT_CUR][s]) begin
         slot_info[s].status = STATUS_CUR_FRAMING;
       end else begin
         slot_info[s].status = STATUS_DONE;
@@ -188,31 +157,70 @@ module lic_job_queue (
   // Fill targets
   // ==========================================================================
 
+  logic [1:0]      fill_end;
+  logic [1:0]      fill_error;
+  logic [1:0]      target_valid;
+  logic [1:0]      target_slot;
+  logic [1:0][1:0] target_wcode;
+  logic [1:0][1:0] target_hcode;
+
+  assign fill_end[PORT_REF]   = ref_fill_end;
+  assign fill_end[PORT_CUR]   = cur_fill_end;
+  assign fill_error[PORT_REF] = ref_fill_error;
+  assign fill_error[PORT_CUR] = cur_fill_error;
+
   // Each port works through the jobs in order, and jobs alternate between the
   // slots, so one pointer per port is enough. A done flag stays set until its
   // slot takes a new descriptor, so a pointer that comes back to a slot still
   // holding an older job waits there instead of passing it again.
-  assign ref_target_valid = slot_valid[ref_slot] & !ref_done[ref_slot] & !unsupported[ref_slot];
-  assign ref_skip         = slot_valid[ref_slot] & !ref_done[ref_slot] & unsupported[ref_slot];
-  assign ref_target_slot  = ref_slot;
-  assign ref_target_wcode = wcode[ref_slot];
-  assign ref_target_hcode = hcode[ref_slot];
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic pending;
+    logic skip;
 
-  assign cur_target_valid = slot_valid[cur_slot] & !cur_done[cur_slot] & !unsupported[cur_slot];
-  assign cur_skip         = slot_valid[cur_slot] & !cur_done[cur_slot] & unsupported[cur_slot];
-  assign cur_target_slot  = cur_slot;
-  assign cur_target_wcode = wcode[cur_slot];
-  assign cur_target_hcode = hcode[cur_slot];
+    assign pending         = slot_valid[target_slot[p]] & !fill_done[p][target_slot[p]];
+    assign target_valid[p] = pending & !unsupported[target_slot[p]];
+    assign skip            = pending & unsupported[target_slot[p]];
+    assign target_wcode[p] = wcode[target_slot[p]];
+    assign target_hcode[p] = hcode[target_slot[p]];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_slot <= 1'b0;
-      cur_slot <= 1'b0;
-    end else begin
-      ref_slot <= ref_slot ^ (ref_fill_end | ref_skip);
-      cur_slot <= cur_slot ^ (cur_fill_end | cur_skip);
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        target_slot[p] <= 1'b0;
+      end else begin
+        target_slot[p] <= target_slot[p] ^ (fill_end[p] | skip);
+      end
+    end
+
+    // Fill progress
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < 2; s++) begin
+        if (rst || load[s]) begin
+          fill_done[p][s]   <= 1'b0;
+          fill_failed[p][s] <= 1'b0;
+        end else if (target_slot[p] == 1'(s) && (fill_end[p] || skip)) begin
+          fill_done[p][s]   <= 1'b1;
+          fill_failed[p][s] <= fill_end[p] & fill_error[p];
+        end
+      end
+    end
+
+    // Fills end only for a job that the port was filling
+    always_ff @(posedge clk) begin
+      if (!rst_early && !rst) begin
+        assert (!fill_end[p] || target_valid[p]);
+      end
     end
   end
+
+  assign ref_target_valid = target_valid[PORT_REF];
+  assign ref_target_slot  = target_slot[PORT_REF];
+  assign ref_target_wcode = target_wcode[PORT_REF];
+  assign ref_target_hcode = target_hcode[PORT_REF];
+
+  assign cur_target_valid = target_valid[PORT_CUR];
+  assign cur_target_slot  = target_slot[PORT_CUR];
+  assign cur_target_wcode = target_wcode[PORT_CUR];
+  assign cur_target_hcode = target_hcode[PORT_CUR];
 
   // ==========================================================================
   // Status
@@ -227,10 +235,6 @@ module lic_job_queue (
 
   always_ff @(posedge clk) begin
     if (!rst_early && !rst) begin
-      // Fills end only for a job that the port was filling
-      assert (!ref_fill_end || ref_target_valid);
-      assert (!cur_fill_end || cur_target_valid);
-
       // Jobs are taken once, after their fills
       assert (!job_take || (slot_info[job_take_slot].filled && !slot_taken[job_take_slot]));
 
