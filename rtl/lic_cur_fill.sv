@@ -40,7 +40,10 @@ module lic_cur_fill (
 
   import lic_pkg::*;
 
-  localparam int WORD_BITS = SAMPLES_PER_CYCLE * SAMPLE_BITS;
+  // A beat and a current SRAM word hold eight samples at any N, so the width
+  // does not follow SAMPLES_PER_CYCLE.
+  localparam int BEAT_SAMPLES = 8;
+  localparam int WORD_BITS    = BEAT_SAMPLES * SAMPLE_BITS;
 
   // ==========================================================================
   // Beat counting and framing
