@@ -5,31 +5,33 @@
 module lic_apply
   import lic_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
+  input  logic                         clk,
+  input  logic                         rst,
 
   // Delayed predictions
-  input  logic              delayed_valid,
-  input  logic [79:0]       delayed_sample,
-  input  logic [5:0]        delayed_row,
-  input  logic              delayed_last,
-  input  logic              delayed_first,
-  input  cand_ctx_t         delayed_ctx,
+  input  logic                         delayed_valid,
+  input  logic [GROUP_SAMPLE_BITS-1:0] delayed_sample,
+  input  logic [5:0]                   delayed_row,
+  input  logic                         delayed_half,
+  input  logic                         delayed_last,
+  input  logic                         delayed_first,
+  input  cand_ctx_t                    delayed_ctx,
 
   // Scale and offset
-  input  logic              param_valid,
-  input  logic [6:0]        param_scale,
-  input  logic signed [9:0] param_offset,
-  input  cand_ctx_t         param_ctx,
+  input  logic                         param_valid,
+  input  logic [6:0]                   param_scale,
+  input  logic signed [9:0]            param_offset,
+  input  cand_ctx_t                    param_ctx,
 
   // Compensated samples, CU rows only
-  output logic              comp_valid,
-  output logic [79:0]       comp_sample,
-  output logic [4:0]        comp_row,
-  output logic              comp_last,
-  output cand_ctx_t         comp_ctx,
-  output logic [6:0]        comp_scale,
-  output logic signed [9:0] comp_offset
+  output logic                         comp_valid,
+  output logic [GROUP_SAMPLE_BITS-1:0] comp_sample,
+  output logic [4:0]                   comp_row,
+  output logic                         comp_half,
+  output logic                         comp_last,
+  output cand_ctx_t                    comp_ctx,
+  output logic [6:0]                   comp_scale,
+  output logic signed [9:0]            comp_offset
 );
 
   localparam int LANES = SAMPLES_PER_CYCLE;
@@ -94,6 +96,7 @@ module lic_apply
   logic              scaled_valid;
   logic [16:0]       scaled [LANES];
   logic [4:0]        scaled_row;
+  logic              scaled_half;
   logic              scaled_last;
   cand_ctx_t         scaled_ctx;
   logic [6:0]        scaled_scale;
@@ -112,6 +115,7 @@ module lic_apply
       scaled[lane] <= use_scale * delayed_sample[10*lane +: 10];
     end
     scaled_row    <= 5'(delayed_row - 6'd1);
+    scaled_half   <= delayed_half;
     scaled_last   <= delayed_last;
     scaled_ctx    <= delayed_ctx;
     scaled_scale  <= use_scale;
@@ -122,7 +126,7 @@ module lic_apply
   // Offset and clipping
   // ==========================================================================
 
-  logic [79:0] clipped;
+  logic [GROUP_SAMPLE_BITS-1:0] clipped;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -149,6 +153,7 @@ module lic_apply
   always_ff @(posedge clk) begin
     comp_sample <= clipped;
     comp_row    <= scaled_row;
+    comp_half   <= scaled_half;
     comp_last   <= scaled_last;
     comp_ctx    <= scaled_ctx;
     comp_scale  <= scaled_scale;

@@ -5,34 +5,34 @@
 module lic_delay_line
   import lic_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic                         clk,
+  input  logic                         rst,
 
   // Vertical filter output
-  input  logic        vf_valid,
-  input  logic [79:0] vf_sample,
-  input  logic [5:0]  vf_row,
-  input  logic [1:0]  vf_group,
-  input  logic        vf_last,
-  input  cand_ctx_t   vf_ctx,
+  input  logic                         vf_valid,
+  input  logic [GROUP_SAMPLE_BITS-1:0] vf_sample,
+  input  logic [5:0]                   vf_row,
+  input  logic [GROUP_INDEX_BITS-1:0]  vf_group,
+  input  logic                         vf_last,
+  input  cand_ctx_t                    vf_ctx,
 
   // Delayed copy
-  output logic        delayed_valid,
-  output logic [79:0] delayed_sample,
-  output logic [5:0]  delayed_row,
-  output logic [1:0]  delayed_group,
-  output logic        delayed_last,
-  output logic        delayed_first,
-  output cand_ctx_t   delayed_ctx
+  output logic                         delayed_valid,
+  output logic [GROUP_SAMPLE_BITS-1:0] delayed_sample,
+  output logic [5:0]                   delayed_row,
+  output logic [GROUP_INDEX_BITS-1:0]  delayed_group,
+  output logic                         delayed_last,
+  output logic                         delayed_first,
+  output cand_ctx_t                    delayed_ctx
 );
 
   typedef struct packed {
-    logic [79:0] sample;
-    logic [5:0]  row;
-    logic [1:0]  group;
-    logic        last;
-    logic        first;
-    cand_ctx_t   ctx;
+    logic [GROUP_SAMPLE_BITS-1:0] sample;
+    logic [5:0]                   row;
+    logic [GROUP_INDEX_BITS-1:0]  group;
+    logic                         last;
+    logic                         first;
+    cand_ctx_t                    ctx;
   } entry_t;
 
   logic [DELAY_DEPTH-1:0] valid_pipe;
@@ -48,7 +48,7 @@ module lic_delay_line
 
   always_ff @(posedge clk) begin
     entry_pipe[0] <= '{sample: vf_sample, row: vf_row, group: vf_group, last: vf_last,
-                       first: (vf_row == 6'd1) && (vf_group == 2'd0), ctx: vf_ctx};
+                       first: (vf_row == 6'd1) && (vf_group == '0), ctx: vf_ctx};
     for (int stage = 1; stage < DELAY_DEPTH; stage++) begin
       entry_pipe[stage] <= entry_pipe[stage-1];
     end

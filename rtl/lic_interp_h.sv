@@ -5,23 +5,23 @@
 module lic_interp_h
   import lic_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               scan_en,
 
-  input  logic              rd_valid,
-  input  logic [119:0]      rd_word,
-  input  logic [5:0]        rd_row,
-  input  logic [1:0]        rd_index,
-  input  logic              rd_last,
-  input  cand_ctx_t         rd_ctx,
+  input  logic                               rd_valid,
+  input  logic [119:0]                       rd_word,
+  input  logic [5:0]                         rd_row,
+  input  logic [1:0]                         rd_index,
+  input  logic                               rd_last,
+  input  cand_ctx_t                          rd_ctx,
 
-  output logic              h_valid,
-  output logic [127:0]      h_sample,
-  output logic [5:0]        h_row,
-  output logic [1:0]        h_group,
-  output logic              h_last,
-  output cand_ctx_t         h_ctx
+  output logic                               h_valid,
+  output logic [GROUP_INTERMEDIATE_BITS-1:0] h_sample,
+  output logic [5:0]                         h_row,
+  output logic [GROUP_INDEX_BITS-1:0]        h_group,
+  output logic                               h_last,
+  output cand_ctx_t                          h_ctx
 );
 
   localparam int LANES        = SAMPLES_PER_CYCLE;
@@ -29,6 +29,7 @@ module lic_interp_h
   localparam int WORD_SAMPLES = 12;
   localparam int ROW_SAMPLES  = 4 * WORD_SAMPLES;
   localparam int SPAN         = LANES + TAPS - 1;
+  localparam int COPY_FIRST   = LANES + 1;
 
   // ==========================================================================
   // Clock gate
@@ -36,12 +37,11 @@ module lic_interp_h
 
   logic gclk;
   logic busy;
-  logic pending_valid;
   logic command_valid;
   logic window_valid;
   logic partial_valid;
 
-  assign busy = rd_valid | pending_valid | command_valid | window_valid | partial_valid;
+  assign busy = rd_valid | command_valid | window_valid | partial_valid;
 
   lic_clock_gate u_clock_gate (
     .clk         (clk),
@@ -51,15 +51,20 @@ module lic_interp_h
   );
 
   // ==========================================================================
-  // Row words and group issue
+  // Row words
   // ==========================================================================
 
-  // One clock gate per word replaces a load enable on 480 flops
-  logic [3:0][119:0] row_words;
+  // One clock gate per word replaces a load enable on each word. Column 0
+  // serves only the left template, and columns above 40 no width at all, so
+  // they are not stored.
+  logic [ROW_SAMPLES-1:0][9:0] row_sample;
 
   for (genvar w = 0; w < 4; w++) begin : g_word
-    logic         word_gclk;
-    logic [119:0] word;
+    localparam int FIRST = (w == 0) ? 1 : 0;
+    localparam int LAST  = (w == 3) ? 4 : WORD_SAMPLES - 1;
+
+    logic                   word_gclk;
+    logic [LAST:FIRST][9:0] word;
 
     lic_clock_gate u_clock_gate (
       .clk         (clk),
@@ -69,71 +74,70 @@ module lic_interp_h
     );
 
     always_ff @(posedge word_gclk) begin
-      word <= rd_word;
+      word <= rd_word[10 * FIRST +: 10 * (LAST - FIRST + 1)];
     end
 
-    assign row_words[w] = word;
-  end
-
-  // Group g is issued once word g+1 of its row is stored. A 32-wide row has
-  // only four words, so its last group follows one cycle after the third.
-  logic       issue_now;
-  logic       pending_set;
-  logic [1:0] issue_group;
-  logic [2:0] row_groups;
-
-  assign row_groups  = 3'(size_of(rd_ctx.wcode) >> 3);
-  assign issue_group = rd_index - 2'd1;
-  assign issue_now   = rd_valid && (rd_index != 2'd0) && ({1'b0, issue_group} < row_groups);
-  assign pending_set = rd_valid && (rd_index == 2'd3) && (rd_ctx.wcode == 2'd2);
-
-  logic      [5:0] pending_row;
-  logic            pending_last;
-  cand_ctx_t       pending_ctx;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_valid <= 1'b0;
-    end else begin
-      pending_valid <= pending_set;
+    for (genvar c = 0; c < WORD_SAMPLES; c++) begin : g_column
+      if ((c < FIRST) || (c > LAST)) begin : g_unused
+        assign row_sample[WORD_SAMPLES * w + c] = '0;
+      end else begin : g_stored
+        assign row_sample[WORD_SAMPLES * w + c] = word[c];
+      end
     end
   end
 
-  always_ff @(posedge gclk) begin
-    pending_row  <= rd_row;
-    pending_last <= rd_last;
-    pending_ctx  <= rd_ctx;
+  // Group 1 reads columns 5 to 11 from a copy of word 0, taken when word 1
+  // arrives. At W = 8 the next row's word 0 replaces the original one cycle
+  // before group 1 is taken.
+  logic                                  copy_gclk;
+  logic [WORD_SAMPLES-1:COPY_FIRST][9:0] word_copy;
+
+  lic_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      ((rd_valid && (rd_index == 2'd1)) | rst),
+    .test_enable (scan_en),
+    .gclk        (copy_gclk)
+  );
+
+  always_ff @(posedge copy_gclk) begin
+    word_copy <= row_sample[WORD_SAMPLES-1:COPY_FIRST];
   end
 
   // ==========================================================================
   // Stage 1: group command
   // ==========================================================================
 
-  logic      [1:0] command_group;
-  logic      [5:0] command_row;
-  logic            command_last;
-  cand_ctx_t       command_ctx;
+  // Group 0 is issued when word 1 arrives and reads the word registers in
+  // the next cycle. The other groups follow one a cycle, and a row's slot is
+  // W/N cycles, so the next row's group 0 follows the last group.
+  logic                        row_start;
+  logic [GROUP_INDEX_BITS-1:0] command_group;
+  logic [GROUP_INDEX_BITS-1:0] command_last_group;
+  logic [5:0]                  command_row;
+  logic                        command_last_row;
+  cand_ctx_t                   command_ctx;
+  logic                        command_end;
+
+  assign row_start   = rd_valid && (rd_index == 2'd1);
+  assign command_end = (command_group == command_last_group);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= 1'b0;
     end else begin
-      command_valid <= pending_valid | issue_now;
+      command_valid <= row_start || (command_valid && !command_end);
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (pending_valid) begin
-      command_group <= 2'd3;
-      command_row   <= pending_row;
-      command_last  <= pending_last;
-      command_ctx   <= pending_ctx;
+    if (row_start) begin
+      command_group      <= '0;
+      command_last_group <= row_last_group(rd_ctx.wcode);
+      command_row        <= rd_row;
+      command_last_row   <= rd_last;
+      command_ctx        <= rd_ctx;
     end else begin
-      // The last group of a 32-wide row is the pending one
-      command_group <= issue_group;
-      command_row   <= rd_row;
-      command_last  <= rd_last && !pending_set;
-      command_ctx   <= rd_ctx;
+      command_group <= command_group + 1'b1;
     end
   end
 
@@ -141,28 +145,29 @@ module lic_interp_h
   // Stage 2: sample window
   // ==========================================================================
 
-  // Group g needs row columns 8g+fx+2 to 8g+fx+16, fx being -1 or 0
-  logic [ROW_SAMPLES-1:0][9:0] row_sample;
-  logic [SPAN:0][9:0]          chunk;
-  logic [SPAN-1:0][9:0]        window_next;
+  // Group g needs row columns 4g+fx+2 to 4g+fx+12, fx being -1 or 0
+  logic [SPAN:0][9:0]   chunk;
+  logic [SPAN-1:0][9:0] window_next;
 
   always_comb begin
-    for (int c = 0; c < ROW_SAMPLES; c++) begin
-      row_sample[c] = row_words[c / WORD_SAMPLES][10 * (c % WORD_SAMPLES) +: 10];
-    end
     for (int p = 0; p <= SPAN; p++) begin
-      chunk[p] = row_sample[8 * command_group + 1 + p];
+      chunk[p] = row_sample[LANES * command_group + 1 + p];
+    end
+    if (command_group == GROUP_INDEX_BITS'(1)) begin
+      for (int p = 0; p < WORD_SAMPLES - COPY_FIRST; p++) begin
+        chunk[p] = word_copy[COPY_FIRST + p];
+      end
     end
     for (int p = 0; p < SPAN; p++) begin
       window_next[p] = command_ctx.qx[2] ? chunk[p] : chunk[p + 1];
     end
   end
 
-  logic [SPAN-1:0][9:0] window;
-  logic           [1:0] window_group;
-  logic           [5:0] window_row;
-  logic                 window_last;
-  cand_ctx_t            window_ctx;
+  logic [SPAN-1:0][9:0]        window;
+  logic [GROUP_INDEX_BITS-1:0] window_group;
+  logic [5:0]                  window_row;
+  logic                        window_last;
+  cand_ctx_t                   window_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -176,14 +181,13 @@ module lic_interp_h
     window       <= window_next;
     window_group <= command_group;
     window_row   <= command_row;
-    window_last  <= command_last;
+    window_last  <= command_last_row && command_end;
     window_ctx   <= command_ctx;
   end
 
   // ==========================================================================
   // Stage 3: tap products and pair sums
   // ==========================================================================
-
 
   localparam shift_table_t SHIFT = FILTER_SHIFTS;
 
@@ -220,11 +224,11 @@ module lic_interp_h
     end
   end
 
-  logic signed [18:0] pair [LANES][4];
-  logic        [1:0]  partial_group;
-  logic        [5:0]  partial_row;
-  logic               partial_last;
-  cand_ctx_t          partial_ctx;
+  logic signed [18:0]          pair [LANES][4];
+  logic [GROUP_INDEX_BITS-1:0] partial_group;
+  logic [5:0]                  partial_row;
+  logic                        partial_last;
+  cand_ctx_t                   partial_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -276,9 +280,10 @@ module lic_interp_h
   // Checks
   // ==========================================================================
 
+  // A row starts only after the previous row's last group
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(pending_valid && issue_now));
+      assert (!(row_start && command_valid && !command_end));
     end
   end
 

@@ -5,24 +5,24 @@
 module lic_interp_v
   import lic_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
 
-  input  logic              h_valid,
-  input  logic [127:0]      h_sample,
-  input  logic [5:0]        h_row,
-  input  logic [1:0]        h_group,
-  input  logic              h_last,
-  input  cand_ctx_t         h_ctx,
-  input  logic [6:0][127:0] lb_rows,
+  input  logic                                    h_valid,
+  input  logic [GROUP_INTERMEDIATE_BITS-1:0]      h_sample,
+  input  logic [5:0]                              h_row,
+  input  logic [GROUP_INDEX_BITS-1:0]             h_group,
+  input  logic                                    h_last,
+  input  cand_ctx_t                               h_ctx,
+  input  logic [6:0][GROUP_INTERMEDIATE_BITS-1:0] lb_rows,
 
-  output logic              vf_valid,
-  output logic [79:0]       vf_sample,
-  output logic [5:0]        vf_row,
-  output logic [1:0]        vf_group,
-  output logic              vf_last,
-  output cand_ctx_t         vf_ctx
+  output logic                                    vf_valid,
+  output logic [GROUP_SAMPLE_BITS-1:0]            vf_sample,
+  output logic [5:0]                              vf_row,
+  output logic [GROUP_INDEX_BITS-1:0]             vf_group,
+  output logic                                    vf_last,
+  output cand_ctx_t                               vf_ctx
 );
 
   localparam int LANES  = SAMPLES_PER_CYCLE;
@@ -75,14 +75,14 @@ module lic_interp_v
 
   // Output row j-7 needs intermediate rows j-7 to j, so rows 0 to 6 only fill
   // the line buffer.
-  logic                          output_row;
-  logic        [1:0]             phase;
-  logic        [TAPS-1:0][127:0] column;
-  logic signed [WIDTH-1:0]       raw;
-  logic        [WIDTH-1:0]       level      [SLOTS];
-  logic        [WIDTH-1:0]       next_level [SLOTS];
-  logic        [WIDTH-1:0]       sum_next   [LANES];
-  logic        [WIDTH-1:0]       carry_next [LANES];
+  logic                                            output_row;
+  logic        [1:0]                               phase;
+  logic        [TAPS-1:0][GROUP_INTERMEDIATE_BITS-1:0] column;
+  logic signed [WIDTH-1:0]                         raw;
+  logic        [WIDTH-1:0]                         level      [SLOTS];
+  logic        [WIDTH-1:0]                         next_level [SLOTS];
+  logic        [WIDTH-1:0]                         sum_next   [LANES];
+  logic        [WIDTH-1:0]                         carry_next [LANES];
 
   assign output_row = h_valid && (h_row >= 6'd7);
   assign phase      = h_ctx.qy[1:0];
@@ -125,12 +125,12 @@ module lic_interp_v
 
   // The last level compresses a sum and two carries, so the two low bits of
   // the carry vector are always zero and are not stored.
-  logic [WIDTH-1:0] sum_vector   [LANES];
-  logic [WIDTH-3:0] carry_vector [LANES];
-  logic [5:0]       partial_row;
-  logic [1:0]       partial_group;
-  logic             partial_last;
-  cand_ctx_t        partial_ctx;
+  logic [WIDTH-1:0]            sum_vector   [LANES];
+  logic [WIDTH-3:0]            carry_vector [LANES];
+  logic [5:0]                  partial_row;
+  logic [GROUP_INDEX_BITS-1:0] partial_group;
+  logic                        partial_last;
+  cand_ctx_t                   partial_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -5,19 +5,18 @@
 module lic_line_buffer
   import lic_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    scan_en,
 
-  input  logic              h_valid,
-  input  logic [1:0]        h_group,
-  input  logic [127:0]      h_sample,
+  input  logic                                    h_valid,
+  input  logic [GROUP_INDEX_BITS-1:0]             h_group,
+  input  logic [GROUP_INTERMEDIATE_BITS-1:0]      h_sample,
 
-  output logic [6:0][127:0] lb_rows
+  output logic [6:0][GROUP_INTERMEDIATE_BITS-1:0] lb_rows
 );
 
-  localparam int GROUPS = 4;
-  localparam int DEPTH  = 7;
+  localparam int DEPTH = 7;
 
   // ==========================================================================
   // Group chains
@@ -27,14 +26,14 @@ module lic_line_buffer
   // shift garbage while reset holds its gate open, which is harmless because
   // each candidate refills the chains with its own rows 0 to 6 before its
   // first output row.
-  logic [GROUPS-1:0][DEPTH-1:0][127:0] chain;
+  logic [ROW_GROUPS-1:0][DEPTH-1:0][GROUP_INTERMEDIATE_BITS-1:0] chain;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic                    gclk;
-    logic                    shift;
-    logic [DEPTH-1:0][127:0] rows;
+  for (genvar g = 0; g < ROW_GROUPS; g++) begin : g_group
+    logic                                          gclk;
+    logic                                          shift;
+    logic [DEPTH-1:0][GROUP_INTERMEDIATE_BITS-1:0] rows;
 
-    assign shift = h_valid && (h_group == 2'(g));
+    assign shift = h_valid && (h_group == GROUP_INDEX_BITS'(g));
 
     lic_clock_gate u_clock_gate (
       .clk         (clk),

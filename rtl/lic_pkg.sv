@@ -8,15 +8,20 @@ package lic_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int SAMPLES_PER_CYCLE = 8;
-  localparam int SAMPLE_BITS       = 10;
-  localparam int CANDIDATES        = 16;
-  localparam int RATE_BITS         = 12;
-  localparam int ACC_DEPTH         = 3;
-  localparam int DERIVE_BUDGET     = 14;
-  localparam int DELAY_DEPTH       = DERIVE_BUDGET + ACC_DEPTH;
+  localparam int SAMPLES_PER_CYCLE       = 4;
+  localparam int SAMPLE_BITS             = 10;
+  localparam int MAX_SIZE                = 32;
+  localparam int ROW_GROUPS              = MAX_SIZE / SAMPLES_PER_CYCLE;
+  localparam int GROUP_INDEX_BITS        = $clog2(ROW_GROUPS);
+  localparam int GROUP_SAMPLE_BITS       = SAMPLES_PER_CYCLE * SAMPLE_BITS;
+  localparam int GROUP_INTERMEDIATE_BITS = SAMPLES_PER_CYCLE * 16;
+  localparam int CANDIDATES              = 16;
+  localparam int RATE_BITS               = 12;
+  localparam int ACC_DEPTH               = 3;
+  localparam int DERIVE_BUDGET           = 14;
+  localparam int DELAY_DEPTH             = DERIVE_BUDGET + ACC_DEPTH;
 
-  localparam logic [7:0] VERSION   = 8'd1;
+  localparam logic [7:0] VERSION         = 8'd1;
 
   // ==========================================================================
   // Formats
@@ -72,6 +77,11 @@ package lic_pkg;
       2'd1:    return 3'd3;
       default: return 3'd4;
     endcase
+  endfunction
+
+  // Last column group of a row, W/N - 1
+  function automatic logic [GROUP_INDEX_BITS-1:0] row_last_group(input logic [1:0] wcode);
+    return GROUP_INDEX_BITS'(size_of(wcode) / 6'(SAMPLES_PER_CYCLE) - 6'd1);
   endfunction
 
   // ==========================================================================

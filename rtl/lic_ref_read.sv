@@ -33,20 +33,32 @@ module lic_ref_read
   // Main-path read in progress
   // ==========================================================================
 
-  // These registers describe the read that the macros carry out in the
-  // current cycle. Intermediate row j of a candidate is window row fy+1+j.
+  // These registers describe the slot cycle of the current clock. A row's
+  // slot takes max(W/N, P) cycles and reads word k in cycle k. Intermediate
+  // row j of a candidate is window row fy+1+j.
   logic            mp_active;
   logic      [5:0] mp_row;
-  logic      [1:0] mp_word;
+  logic      [2:0] mp_cycle;
   logic      [5:0] mp_window_row;
+  logic      [2:0] mp_last_cycle;
   logic      [1:0] mp_last_word;
   logic      [5:0] mp_last_row;
   cand_ctx_t       mp_read_ctx;
 
+  logic mp_read;
   logic mp_last;
 
-  assign mp_last   = mp_active && (mp_word == mp_last_word) && (mp_row == mp_last_row);
+  assign mp_read   = mp_active && (mp_cycle <= {1'b0, mp_last_word});
+  assign mp_last   = mp_active && (mp_cycle == mp_last_cycle) && (mp_row == mp_last_row);
   assign mp_accept = !mp_active || mp_last;
+
+  function automatic logic [2:0] slot_last_cycle(input logic [1:0] wcode);
+    logic [3:0] groups;
+    logic [3:0] words;
+    groups = 4'(size_of(wcode) / 6'(SAMPLES_PER_CYCLE));
+    words  = 4'(words_per_row(wcode));
+    return 3'(((groups > words) ? groups : words) - 4'd1);
+  endfunction
 
   // ==========================================================================
   // Next main-path read
@@ -54,35 +66,39 @@ module lic_ref_read
 
   logic            next_active;
   logic      [5:0] next_row;
-  logic      [1:0] next_word;
+  logic      [2:0] next_cycle;
   logic      [5:0] next_window_row;
+  logic      [2:0] next_last_cycle;
   logic      [1:0] next_last_word;
   logic      [5:0] next_last_row;
   cand_ctx_t       next_ctx;
+  logic            next_read;
   logic      [1:0] next_macro;
 
   always_comb begin
     next_active     = mp_active;
     next_row        = mp_row;
-    next_word       = mp_word;
+    next_cycle      = mp_cycle;
     next_window_row = mp_window_row;
+    next_last_cycle = mp_last_cycle;
     next_last_word  = mp_last_word;
     next_last_row   = mp_last_row;
     next_ctx        = mp_read_ctx;
 
     if (mp_active && !mp_last) begin
-      if (mp_word == mp_last_word) begin
-        next_word       = 2'd0;
+      if (mp_cycle == mp_last_cycle) begin
+        next_cycle      = 3'd0;
         next_row        = mp_row + 6'd1;
         next_window_row = mp_window_row + 6'd1;
       end else begin
-        next_word = mp_word + 2'd1;
+        next_cycle = mp_cycle + 3'd1;
       end
     end else if (mp_launch) begin
       next_active     = 1'b1;
       next_row        = 6'd0;
-      next_word       = 2'd0;
+      next_cycle      = 3'd0;
       next_window_row = mp_launch_ctx.qy[2] ? 6'd0 : 6'd1;
+      next_last_cycle = slot_last_cycle(mp_launch_ctx.wcode);
       next_last_word  = 2'(words_per_row(mp_launch_ctx.wcode) - 3'd1);
       next_last_row   = size_of(mp_launch_ctx.hcode) + 6'd7;
       next_ctx        = mp_launch_ctx;
@@ -91,6 +107,7 @@ module lic_ref_read
     end
   end
 
+  assign next_read  = next_active && (next_cycle <= {1'b0, next_last_word});
   assign next_macro = {next_ctx.slot, next_window_row[0]};
 
   always_ff @(posedge clk) begin
@@ -100,8 +117,9 @@ module lic_ref_read
       mp_active <= next_active;
     end
     mp_row        <= next_row;
-    mp_word       <= next_word;
+    mp_cycle      <= next_cycle;
     mp_window_row <= next_window_row;
+    mp_last_cycle <= next_last_cycle;
     mp_last_word  <= next_last_word;
     mp_last_row   <= next_last_row;
     mp_read_ctx   <= next_ctx;
@@ -112,7 +130,8 @@ module lic_ref_read
   // ==========================================================================
 
   // The main path always wins its macro, and a template lane waits for a
-  // cycle in which its bank is free.
+  // cycle in which its bank is free. The idle cycles at the end of a slot
+  // leave both banks to the lanes.
   // Window rows use addresses 0 to 83, so bit 7 of an address is not stored
   logic [3:0]      main_en;
   logic [3:0]      lane_en;
@@ -122,15 +141,15 @@ module lic_ref_read
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      tl_rd_grant[b] = tl_rd_req[b] && !(next_active && (next_macro == {tl_rd_half, 1'(b)}));
+      tl_rd_grant[b] = tl_rd_req[b] && !(next_read && (next_macro == {tl_rd_half, 1'(b)}));
     end
 
     for (int m = 0; m < 4; m++) begin
-      main_en[m] = next_active && (next_macro == 2'(m));
+      main_en[m] = next_read && (next_macro == 2'(m));
       lane_en[m] = tl_rd_grant[m % 2] && (tl_rd_half == 1'(m / 2));
       en_next[m] = main_en[m] || lane_en[m];
       if (main_en[m]) begin
-        addr_next[m] = {next_window_row[5:1], next_word};
+        addr_next[m] = {next_window_row[5:1], next_cycle[1:0]};
       end else begin
         addr_next[m] = tl_rd_addr[m % 2][6:0];
       end
@@ -167,18 +186,19 @@ module lic_ref_read
   logic            data_last;
   cand_ctx_t       data_ctx;
 
+  // rd_last marks every word of the candidate's last row
   always_ff @(posedge clk) begin
     if (rst) begin
       data_active <= 1'b0;
       rd_valid    <= 1'b0;
     end else begin
-      data_active <= mp_active;
+      data_active <= mp_read;
       rd_valid    <= data_active;
     end
     data_macro <= {mp_read_ctx.slot, mp_window_row[0]};
     data_row   <= mp_row;
-    data_word  <= mp_word;
-    data_last  <= mp_last;
+    data_word  <= mp_cycle[1:0];
+    data_last  <= (mp_row == mp_last_row);
     data_ctx   <= mp_read_ctx;
     rd_word    <= ref_rd_data[data_macro][119:0];
     rd_row     <= data_row;
@@ -195,7 +215,7 @@ module lic_ref_read
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!mp_launch || mp_accept);
-      assert (!(mp_active && lane_read[{mp_read_ctx.slot, mp_window_row[0]}]));
+      assert (!(mp_read && lane_read[{mp_read_ctx.slot, mp_window_row[0]}]));
     end
   end
 

@@ -417,19 +417,19 @@ module lic_refine (
   // Interpolation
   // ==========================================================================
 
-  logic              h_valid;
-  logic [127:0]      h_sample;
-  logic [5:0]        h_row;
-  logic [1:0]        h_group;
-  logic              h_last;
-  cand_ctx_t         h_ctx;
-  logic [6:0][127:0] lb_rows;
-  logic              vf_valid;
-  logic [79:0]       vf_sample;
-  logic [5:0]        vf_row;
-  logic [1:0]        vf_group;
-  logic              vf_last;
-  cand_ctx_t         vf_ctx;
+  logic                                    h_valid;
+  logic [GROUP_INTERMEDIATE_BITS-1:0]      h_sample;
+  logic [5:0]                              h_row;
+  logic [GROUP_INDEX_BITS-1:0]             h_group;
+  logic                                    h_last;
+  cand_ctx_t                               h_ctx;
+  logic [6:0][GROUP_INTERMEDIATE_BITS-1:0] lb_rows;
+  logic                                    vf_valid;
+  logic [GROUP_SAMPLE_BITS-1:0]            vf_sample;
+  logic [5:0]                              vf_row;
+  logic [GROUP_INDEX_BITS-1:0]             vf_group;
+  logic                                    vf_last;
+  cand_ctx_t                               vf_ctx;
 
   lic_interp_h u_interp_h (
     .clk      (clk),
@@ -568,25 +568,26 @@ module lic_refine (
   // Compensation and cost
   // ==========================================================================
 
-  logic               delayed_valid;
-  logic [79:0]        delayed_sample;
-  logic [5:0]         delayed_row;
-  logic [1:0]         delayed_group;
-  logic               delayed_last;
-  logic               delayed_first;
-  cand_ctx_t          delayed_ctx;
-  logic               comp_valid;
-  logic [79:0]        comp_sample;
-  logic [4:0]         comp_row;
-  logic               comp_last;
-  cand_ctx_t          comp_ctx;
-  logic [6:0]         comp_scale;
-  logic signed [9:0]  comp_offset;
-  logic               satd_valid;
-  logic [23:0]        satd_sum;
-  logic [6:0]         satd_scale;
-  logic signed [9:0]  satd_offset;
-  cand_ctx_t          satd_ctx;
+  logic                         delayed_valid;
+  logic [GROUP_SAMPLE_BITS-1:0] delayed_sample;
+  logic [5:0]                   delayed_row;
+  logic [GROUP_INDEX_BITS-1:0]  delayed_group;
+  logic                         delayed_last;
+  logic                         delayed_first;
+  cand_ctx_t                    delayed_ctx;
+  logic                         comp_valid;
+  logic [GROUP_SAMPLE_BITS-1:0] comp_sample;
+  logic [4:0]                   comp_row;
+  logic                         comp_half;
+  logic                         comp_last;
+  cand_ctx_t                    comp_ctx;
+  logic [6:0]                   comp_scale;
+  logic signed [9:0]            comp_offset;
+  logic                         satd_valid;
+  logic [23:0]                  satd_sum;
+  logic [6:0]                   satd_scale;
+  logic signed [9:0]            satd_offset;
+  cand_ctx_t                    satd_ctx;
 
   lic_delay_line u_delay_line (
     .clk            (clk),
@@ -612,6 +613,7 @@ module lic_refine (
     .delayed_valid  (delayed_valid),
     .delayed_sample (delayed_sample),
     .delayed_row    (delayed_row),
+    .delayed_half   (delayed_group[0]),
     .delayed_last   (delayed_last),
     .delayed_first  (delayed_first),
     .delayed_ctx    (delayed_ctx),
@@ -622,6 +624,7 @@ module lic_refine (
     .comp_valid     (comp_valid),
     .comp_sample    (comp_sample),
     .comp_row       (comp_row),
+    .comp_half      (comp_half),
     .comp_last      (comp_last),
     .comp_ctx       (comp_ctx),
     .comp_scale     (comp_scale),
@@ -642,6 +645,7 @@ module lic_refine (
     .comp_valid       (comp_valid),
     .comp_sample      (comp_sample),
     .comp_row         (comp_row),
+    .comp_half        (comp_half),
     .comp_last        (comp_last),
     .comp_ctx         (comp_ctx),
     .comp_scale       (comp_scale),

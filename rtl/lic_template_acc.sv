@@ -5,40 +5,40 @@
 module lic_template_acc
   import lic_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                         clk,
+  input  logic                         rst,
+  input  logic                         scan_en,
 
   // Main path start
-  input  logic              mp_start,
-  input  cand_ctx_t         mp_ctx,
+  input  logic                         mp_start,
+  input  cand_ctx_t                    mp_ctx,
 
   // Left template sums
-  input  logic [14:0]       left_sx,
-  input  logic [14:0]       left_sy,
-  input  logic [24:0]       left_sxx,
-  input  logic [24:0]       left_sxy,
+  input  logic [14:0]                  left_sx,
+  input  logic [14:0]                  left_sy,
+  input  logic [24:0]                  left_sxx,
+  input  logic [24:0]                  left_sxy,
 
   // Vertical filter output
-  input  logic              vf_valid,
-  input  logic [79:0]       vf_sample,
-  input  logic [5:0]        vf_row,
-  input  logic [1:0]        vf_group,
-  input  cand_ctx_t         vf_ctx,
+  input  logic                         vf_valid,
+  input  logic [GROUP_SAMPLE_BITS-1:0] vf_sample,
+  input  logic [5:0]                   vf_row,
+  input  logic [GROUP_INDEX_BITS-1:0]  vf_group,
+  input  cand_ctx_t                    vf_ctx,
 
   // Current SRAM reads
-  output logic [1:0]        ta_cur_rd_en,
-  output logic [7:0]        ta_cur_rd_addr,
-  input  logic [1:0][127:0] cur_rd_data,
+  output logic [1:0]                   ta_cur_rd_en,
+  output logic [7:0]                   ta_cur_rd_addr,
+  input  logic [1:0][127:0]            cur_rd_data,
 
   // Template sums
-  output logic              sum_valid,
-  output logic [15:0]       sum_x,
-  output logic [15:0]       sum_y,
-  output logic [25:0]       sum_xx,
-  output logic [25:0]       sum_xy,
-  output logic [6:0]        sum_nt,
-  output cand_ctx_t         sum_ctx
+  output logic                         sum_valid,
+  output logic [15:0]                  sum_x,
+  output logic [15:0]                  sum_y,
+  output logic [25:0]                  sum_xx,
+  output logic [25:0]                  sum_xy,
+  output logic [6:0]                   sum_nt,
+  output cand_ctx_t                    sum_ctx
 );
 
   localparam int LANES = SAMPLES_PER_CYCLE;
@@ -47,9 +47,9 @@ module lic_template_acc
   // Top template load
   // ==========================================================================
 
-  // Groups are read from the highest down, so group g ends in word g
+  // Words are read from the highest down, so word w ends in template_word[w]
   logic       read_active;
-  logic [1:0] read_group;
+  logic [1:0] read_word;
   logic       read_slot;
   logic       data_valid;
   logic       data_slot;
@@ -60,23 +60,23 @@ module lic_template_acc
       read_active <= 1'b0;
     end else if (mp_start && (mp_ctx.cand == 4'd0)) begin
       read_active <= 1'b1;
-    end else if (read_active && (read_group == 2'd0)) begin
+    end else if (read_active && (read_word == 2'd0)) begin
       read_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (mp_start && (mp_ctx.cand == 4'd0)) begin
-      read_group <= 2'((size_of(mp_ctx.wcode) >> 3) - 6'd1);
-      read_slot  <= mp_ctx.slot;
+      read_word <= 2'((size_of(mp_ctx.wcode) >> 3) - 6'd1);
+      read_slot <= mp_ctx.slot;
     end else if (read_active) begin
-      read_group <= read_group - 2'd1;
+      read_word <= read_word - 2'd1;
     end
   end
 
   assign ta_cur_rd_en[0] = read_active && !read_slot;
   assign ta_cur_rd_en[1] = read_active && read_slot;
-  assign ta_cur_rd_addr  = 8'd128 + 8'(read_group);
+  assign ta_cur_rd_addr  = 8'd128 + 8'(read_word);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,14 +106,14 @@ module lic_template_acc
     template_word[3] <= template_word[2];
   end
 
-  // Top template sum, from the newest word
+  // Top template sum, eight samples of the newest word
   logic [12:0] word_sum;
   logic [14:0] top_sy;
 
   always_comb begin
     word_sum = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      word_sum = word_sum + 13'(template_word[0][10*lane +: 10]);
+    for (int position = 0; position < 8; position++) begin
+      word_sum = word_sum + 13'(template_word[0][10*position +: 10]);
     end
   end
 
@@ -143,16 +143,17 @@ module lic_template_acc
   // Products
   // ==========================================================================
 
-  logic        top_valid;
-  logic        product_valid;
-  logic        product_last;
-  logic [19:0] product_xx [LANES];
-  logic [19:0] product_xy [LANES];
-  logic [12:0] lane_sum;
-  logic        product_clk;
-  logic        reduce_valid;
-  logic [1:0]  top_group;
-  logic [79:0] template_y;
+  logic                         top_valid;
+  logic                         product_valid;
+  logic                         product_last;
+  logic [19:0]                  product_xx [LANES];
+  logic [19:0]                  product_xy [LANES];
+  logic [12:0]                  lane_sum;
+  logic                         product_clk;
+  logic                         reduce_valid;
+  logic [GROUP_INDEX_BITS-1:0]  top_group;
+  logic [GROUP_INDEX_BITS-1:0]  next_group;
+  logic [GROUP_SAMPLE_BITS-1:0] template_y;
 
   assign top_valid = vf_valid && (vf_row == 6'd0);
 
@@ -160,14 +161,29 @@ module lic_template_acc
   // multiplexer out of the multiplier path
   always_ff @(posedge clk) begin
     if (rst || mp_start) begin
-      top_group <= 2'd0;
+      top_group <= '0;
     end else if (top_valid) begin
-      top_group <= top_group + 2'd1;
+      top_group <= top_group + 1'b1;
     end
   end
 
+  // A template word holds two groups
+  logic [1:0][GROUP_SAMPLE_BITS-1:0] next_word;
+
+  assign next_group = top_valid ? top_group + 1'b1 : top_group;
+  assign next_word  = template_word[next_group[GROUP_INDEX_BITS-1:1]];
+
   always_ff @(posedge clk) begin
-    template_y <= template_word[top_valid ? top_group + 2'd1 : top_group];
+    template_y <= next_word[next_group[0]];
+  end
+
+  logic [12:0] lane_total;
+
+  always_comb begin
+    lane_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_total = lane_total + 13'(vf_sample[10*lane +: 10]);
+    end
   end
 
   lic_clock_gate u_product_gate (
@@ -190,9 +206,8 @@ module lic_template_acc
       product_xx[lane] <= vf_sample[10*lane +: 10] * vf_sample[10*lane +: 10];
       product_xy[lane] <= vf_sample[10*lane +: 10] * template_y[10*lane +: 10];
     end
-    lane_sum     <= 13'(vf_sample[9:0]) + 13'(vf_sample[19:10]) + 13'(vf_sample[29:20]) + 13'(vf_sample[39:30])
-                  + 13'(vf_sample[49:40]) + 13'(vf_sample[59:50]) + 13'(vf_sample[69:60]) + 13'(vf_sample[79:70]);
-    product_last <= (vf_group == 2'((size_of(vf_ctx.wcode) >> 3) - 6'd1));
+    lane_sum     <= lane_total;
+    product_last <= (vf_group == row_last_group(vf_ctx.wcode));
   end
 
   // ==========================================================================
