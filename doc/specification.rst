@@ -211,7 +211,9 @@ the row's slot. A row's slot takes R cycles, with
 which is 2, 4 and 8 cycles for W = 8, 16 and 32, and equal to W/4 for every
 width. The bank is free in the last R - P cycles of each slot (1 and 4 cycles
 for W = 16 and 32). A candidate therefore takes (H+8) R cycles of reads, 320
-for a 32x32 CU and 32 for an 8x8 CU.
+for a 32x32 CU and 32 for an 8x8 CU. The next candidate's first slot begins
+after the last cycle of this slot, idle cycles included, so the rows of
+consecutive candidates keep the same spacing.
 
 The following table gives the read slot of one row for each width. Word k
 of a row is read in slot cycle k and arrives at the horizontal filter two
@@ -240,6 +242,12 @@ row's word 0 has replaced it. The filter keeps a second copy of word 0 for
 this case. At W = 16 and 32 every group meets the condition, group 0 at
 W = 8 and groups 2 and 3 at W = 16 in the last cycle before the word is
 replaced.
+
+The copy holds columns 5 to 11, the part of word 0 that group 1 reads. It
+is written with word 1, at the end of slot cycle 3, and holds through slot
+cycle R + 3, so group 1 reads word 0 from the copy at every width and the
+select does not depend on W. Column 0 and columns 41 to 47 are read by no
+group and are not stored.
 
 The line buffer holds seven rows of W intermediates as W/4 chains of four
 lanes, and the vertical filter produces group g of its output row j - 7 from
@@ -297,6 +305,10 @@ and with the second half the last butterfly level forms the eight
 coefficients of the block row. The vertical accumulation over the eight rows
 of a block is unchanged from an 8-lane design: one bank of 64 partial
 coefficients for each open block column, advanced once for each block row.
+Block rows arrive at most every other cycle, so a finished block stays in
+its bank for the two cycles after its last row. Its absolute values are
+summed over the lower 32 coefficients in the first of these cycles and over
+the upper 32 in the second, which halves the adder tree.
 Each block's SATD8 is (sum of the absolute values of its 64 coefficients +
 2) >> 2, and the candidate's SATD is the sum of SATD8 over its blocks, as
 section 2.6 gives. Neither depends on the order in which a block's
