@@ -85,3 +85,8 @@ max    = 8
 figure = "candidate_sample_cycles"
 value  = "bench_candidate_cycles * bench_samples_per_cycle"
 max    = 1344
+
+# Outline at RTL freeze: 198.18 x 198.18 um at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 39276
