@@ -402,8 +402,10 @@ The size parameter N is 4. The first complete synthesis at N = 8 counted
 is the value in the accepted range of 4 to 8 that comes nearest the estimate.
 It halves the filter lanes, the delay line, the compensation and the SATD's
 row transform, but not the line buffer, the template unit or the SATD's column
-sums. The planned size is the count of the first N = 4 synthesis, given here
-once it is measured. Nothing is added or removed to reach a cell count.
+sums. The first synthesis at N = 4 counted 61,388 cells with 14,998 registers
+(run 08), 13,598 fewer than at N = 8. This count is the block's planned size,
+in place of the estimate of 50,000. Nothing was added or removed to reach a
+cell count.
 
 Registers are a large share of the cells. Every flip-flop that can be scanned
 in the library has only an inverted output, so a register whose value is kept
