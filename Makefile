@@ -25,11 +25,11 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl tools/tools.mk
 export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place cts route finish gds views picture \
+.PHONY: all synth floorplan power-sources place cts route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
         signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share
-all: gds views
+all: power-sources gds views
 
 # ---- Stamps -----------------------------------------------------------------
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -68,12 +68,20 @@ $(STAMPS)/2_2_power: flow/power.tcl $(FLOW_SETUP) $(STAMPS)/2_1_floorplan FORCE
 $(BUILD)/2_2_power.odb: $(STAMPS)/2_2_power | $(BUILD)/2_1_floorplan.odb
 	$(call stage,flow/power.tcl,2_2_power)
 
+# Both sign-off configurations read the bump feed points from the committed
+# copy. Where it no longer matches the die, it is rewritten and make stops, so
+# that the new copy is committed with the change that moved the die.
+POWER_SOURCES := signoff/power_sources.toml
+power-sources: $(BUILD)/2_2_power.odb
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || { cp $(BUILD)/power_sources.toml $(POWER_SOURCES); \
+	    echo "power-sources: $(POWER_SOURCES) did not match the die and was rewritten; commit it"; exit 1; }
+
 $(STAMPS)/2_3_scan_swap: flow/scan_swap.tcl $(FLOW_SETUP) $(STAMPS)/2_2_power FORCE
 	$(stamp)
 $(BUILD)/2_3_scan_swap.odb: $(STAMPS)/2_3_scan_swap | $(BUILD)/2_2_power.odb
 	$(call stage,flow/scan_swap.tcl,2_3_scan_swap)
 
-floorplan: $(BUILD)/2_3_scan_swap.odb
+floorplan: $(BUILD)/2_3_scan_swap.odb power-sources
 
 # ---- Placement and scan stitching -------------------------------------------
 $(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_scan_swap FORCE
@@ -212,7 +220,7 @@ floorplan-check: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_3_place.odb
 route-check: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/final.def --settings flow/settings.tcl --stage route
 
-ci-flow: $(BUILD)/3_4_check.log floorplan-check
+ci-flow: $(BUILD)/3_4_check.log floorplan-check power-sources
 
 # The known-bad placement must be refused with status 1, a failed target.
 floorplan-check-bad:
@@ -276,7 +284,7 @@ vt-share-bad:
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff: gds views eco-gds eco-views
+signoff: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks eco-vt-share || status=1; exit $$status

@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# lic_refine_common.toml   Sign-off settings of the design and its ECO
+# ----------------------------------------------------------------------------
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/lic_refine/synth/lic_refine.v"
+
+# ---- Modes ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lic_refine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lic_refine_shift.sdc"]
+
+# ---- Memories ---------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+# ---- Scan -------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# ---- Clock domain crossings -------------------------------------------------
+# One APB access is in flight at a time. The request and acknowledge levels
+# cross through lic_sync, and the address, data and response that they carry
+# are held until the level has been seen on the other side.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "APB request and acknowledge levels of a four-phase handshake, each through a two-stage lic_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.apb_write", "u_apb_bridge.apb_addr", "u_apb_bridge.apb_wdata",
+          "u_apb_bridge.apb_strobe", "u_apb_bridge.apb_privileged"]
+reason = "held by the APB side from the request until the acknowledge returns, and loaded on the clk side when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
+reason = "held by the core side from the acknowledge until the next request, and loaded on the pclk side when the synchronized acknowledge rises"
+
+# Both resets assert asynchronously into lic_reset_sync and release through
+# its two flip-flops in each domain. Shift mode only moves the chains, which
+# never cross, and has no entries of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2",
+          "u_core_reset_sync_apb.sync_stage1", "u_core_reset_sync_apb.sync_stage2"]
+modes  = ["func"]
+reason = "core reset, synchronized in the clk and the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.sync_stage1", "u_apb_reset_sync.sync_stage2",
+          "u_apb_reset_sync_core.sync_stage1", "u_apb_reset_sync_core.sync_stage2"]
+modes  = ["func"]
+reason = "APB reset, synchronized in the pclk and the clk domain"
+
+# Synthesis builds the scan bypass of u_core_reset_sync glitch-free, as a
+# mux with its consensus term, because the core reset also holds the clock
+# gates open. That term wires rst_n to the clk-domain reset net, but with
+# scan_mode at 0 it cannot change it, and the equivalence proof holds
+# scan_mode at 0.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "redundant consensus term of the glitch-free scan bypass mux in u_core_reset_sync, no effect while scan_mode is 0"
+
+# ---- Port budgets outside the specification's table --------------------------
+# The chains shift at 200 MHz from the SoC's test controller, whose budget is
+# the result edge's 0.4 ns in both modes.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# The interfaces keep their functional budgets while the chains shift.
+[[timing.port]]
+name      = ["ref_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = ["cur_*", "job_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["psel", "penable", "pwrite", "paddr", "pwdata", "pstrb", "pprot", "prdata", "pready", "pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+
+# ---- Structure --------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cur_data[80]", "cur_data[81]", "cur_data[82]", "cur_data[83]", "cur_data[84]", "cur_data[85]",
+          "cur_data[86]", "cur_data[87]", "cur_data[88]", "cur_data[89]", "cur_data[90]", "cur_data[91]",
+          "cur_data[92]", "cur_data[93]", "cur_data[94]", "cur_data[95]", "cur_data[96]", "cur_data[97]",
+          "cur_data[98]", "cur_data[99]", "cur_data[100]", "cur_data[101]", "cur_data[102]", "cur_data[103]",
+          "cur_data[104]", "cur_data[105]", "cur_data[106]", "cur_data[107]", "cur_data[108]", "cur_data[109]",
+          "cur_data[110]", "cur_data[111]", "cur_data[112]", "cur_data[113]", "cur_data[114]", "cur_data[115]",
+          "cur_data[116]", "cur_data[117]", "cur_data[118]", "cur_data[119]", "cur_data[120]", "cur_data[121]",
+          "cur_data[122]", "cur_data[123]", "cur_data[124]", "cur_data[125]", "cur_data[126]"]
+reason = "reserved bits of the current-block beat, ignored by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["job_data[4]", "job_data[5]", "job_data[6]", "job_data[7]", "job_data[8]", "job_data[9]",
+          "job_data[10]", "job_data[11]", "job_data[12]", "job_data[13]", "job_data[14]", "job_data[15]",
+          "job_data[16]", "job_data[17]", "job_data[18]", "job_data[19]", "job_data[20]", "job_data[21]",
+          "job_data[22]", "job_data[23]", "job_data[24]", "job_data[25]", "job_data[26]", "job_data[27]",
+          "job_data[52]", "job_data[53]", "job_data[54]", "job_data[55]", "job_data[56]", "job_data[57]",
+          "job_data[58]", "job_data[59]", "job_data[60]", "job_data[61]", "job_data[62]", "job_data[63]"]
+reason = "the descriptor's integer vector, kept for the sender, and its reserved bits; the window is cut around the vector outside the unit"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
+          "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
+          "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+          "pstrb[2]", "pstrb[3]", "pprot[1]", "pprot[2]", "penable"]
+reason = "no writable register field lies above bit 11; pprot[0] alone gates writes; an access starts on psel, so that a setup phase lost in the APB reset cannot hang the bus"
