@@ -25,11 +25,11 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl tools/tools.mk
 export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan power-sources place cts route finish gds views picture \
+.PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
         signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share
-all: power-sources gds views
+all: power-sources gds views sram-clock
 
 # ---- Stamps -----------------------------------------------------------------
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -107,7 +107,26 @@ $(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_3_place FORC
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_3_place.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
-cts: $(BUILD)/4_cts.odb
+# The SRAM clock arrivals against the flip-flops', one corner a session, after
+# the tree and again on the final database.
+CLOCK_CORNERS := ss tt ff
+define sram_clock
+	@for corner in $(CLOCK_CORNERS); do \
+	    CORNERS=$$corner CLOCK_STAGE=$(1) CLOCK_REPORT=$(BUILD)/$(1)_sram_clock_$$corner.txt $(2) \
+	    $(ROUTER_CMD) flow/sram_clock.tcl > $(LOGS)/$(1)_sram_clock_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_sram_clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/$(1)_sram_clock_$(corner).txt) | tee $@
+endef
+
+$(BUILD)/4_cts_sram_clock.txt: $(BUILD)/4_cts.odb flow/sram_clock.tcl
+	$(call sram_clock,4_cts)
+
+$(BUILD)/6_1_fill_sram_clock.txt: $(BUILD)/6_1_fill.odb flow/sram_clock.tcl
+	$(call sram_clock,6_1_fill,CLOCK_SPEF=$(BUILD)/6_1_fill.spef)
+
+cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_sram_clock.txt
+sram-clock: $(BUILD)/4_cts_sram_clock.txt $(BUILD)/6_1_fill_sram_clock.txt
 
 # ---- Routing ----------------------------------------------------------------
 $(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
