@@ -28,7 +28,8 @@ export BUILD_DIR := $(BUILD)
 .PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share \
+        views-compare views-compare-bad eco-views-compare
 all: power-sources gds views sram-clock
 
 # ---- Stamps -----------------------------------------------------------------
@@ -163,15 +164,65 @@ $(BUILD)/final.def: $(BUILD)/6_1_fill.odb
 finish gds: $(BUILD)/final.gds
 
 # ---- Hand-off views ---------------------------------------------------------
-# Each corner's views come from a session that loads that corner alone.
-$(STAMPS)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/6_2_gds FORCE
+# Each corner's views come from a session that loads that corner alone. The
+# timing models are written from the functional constraints without the
+# input driving cells, which would count the port driver into every arc.
+VIEW_CORNERS := ff ss
+VIEW_MODES   := func shift
+define views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views $(1)/logs
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FUNC) > $(1)/views/$(DESIGN)_view.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(1) VIEW_SDC=$(1)/views/$(DESIGN)_view.sdc CORNERS=$$corner \
+	    $(ROUTER_CMD) flow/views.tcl > $(1)/logs/6_3_views_$$corner.log 2>&1 \
+	    || { rm -f $(1)/views/$(DESIGN).lef; tail -20 $(1)/logs/6_3_views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    BUILD_DIR=$(1) VIEW_MODE=$$mode CORNERS=ss \
+	    $(ROUTER_CMD) flow/views.tcl > $(1)/logs/6_3_views_$$mode.log 2>&1 \
+	    || { rm -f $(1)/views/$(DESIGN).lef; tail -20 $(1)/logs/6_3_views_$$mode.log; exit 1; }; \
+	done
+endef
+
+$(STAMPS)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/6_2_gds FORCE
 	$(stamp)
 $(BUILD)/views/$(DESIGN).lef: $(STAMPS)/6_3_views | $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/views
-	CORNERS=ff $(call stage,flow/views.tcl,6_3_views_ff)
-	CORNERS=ss $(call stage,flow/views.tcl,6_3_views_ss)
+	$(call views,$(BUILD))
 
 views: $(BUILD)/views/$(DESIGN).lef
+
+# Each corner's model is timed as one cell in a top of the same ports, and
+# compared port by port with the routed block, one session a side. A figure
+# more than COMPARE_LIMIT ps off, or missing from the model, fails.
+COMPARE_LIMIT := 5
+define views_compare
+	@status=0; for corner in $(VIEW_CORNERS); do for side in block model; do \
+	    log=$(1)/logs/views_compare_$${side}_$$corner.log; \
+	    BUILD_DIR=$(1) CORNERS=$$corner VIEW_SIDE=$$side COMPARE_DIR=$(1)/views_compare COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	    VIEW_SDC=$(1)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(1)/views/$(DESIGN)_$$corner.spef \
+	    VIEW_LIB=$(1)/views/$(DESIGN)_$$corner.lib $(ROUTER_CMD) checks/views_compare.tcl > $$log 2>&1; result=$$?; \
+	    sed -n '/^views_compare:/,$$p' $$log; \
+	    if [ $$result -ne 0 ]; then status=1; [ $$side = model ] || tail -5 $$log; break; fi; \
+	done; done; exit $$status
+endef
+
+views-compare: $(BUILD)/views/$(DESIGN).lef
+	$(call views_compare,$(BUILD))
+
+# A model written with a late derate of 15% in place of 5% must be refused.
+BAD_VIEWS := $(BUILD)/views_bad
+BAD_COMPARE = BUILD_DIR=$(BUILD) CORNERS=ff COMPARE_DIR=$(BAD_VIEWS) COMPARE_LIMIT=$(COMPARE_LIMIT) \
+    VIEW_SDC=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(BUILD)/views/$(DESIGN)_ff.spef VIEW_LIB=$(BAD_VIEWS)/$(DESIGN)_ff.lib
+
+views-compare-bad: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(BAD_VIEWS)
+	cat $(BUILD)/views/$(DESIGN)_view.sdc tests/cases/views_late_derate.sdc > $(BAD_VIEWS)/$(DESIGN)_view.sdc
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(BAD_VIEWS) VIEW_SDC=$(BAD_VIEWS)/$(DESIGN)_view.sdc CORNERS=ff \
+	    $(ROUTER_CMD) flow/views.tcl > $(LOGS)/views_bad.log 2>&1 || { tail -20 $(LOGS)/views_bad.log; exit 1; }
+	$(BAD_COMPARE) VIEW_SIDE=block $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_block.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_compare_bad_block.log; exit 1; }
+	$(call refuse,$(BAD_COMPARE) VIEW_SIDE=model $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_model.log 2>&1)
 
 # ---- Leakage ECO ------------------------------------------------------------
 # The threshold swap works on the closed design's routed database and writes
@@ -196,18 +247,17 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMP)/6_2_gds | $(ECO_BUILD)/6_1_fill.odb
 	    || { tail -20 $(ECO_BUILD)/logs/6_2_gds.log; exit 1; }
 
 # The closed design's view script serves, pointed at the ECO's folder.
-$(ECO_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(ECO_STAMP)/6_2_gds FORCE
+$(ECO_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_STAMP)/6_2_gds FORCE
 	$(stamp)
 $(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_STAMP)/6_3_views | $(ECO_BUILD)/final.gds
-	@mkdir -p $(ECO_BUILD)/views
-	BUILD_DIR=$(ECO_BUILD) CORNERS=ff $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ff.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ff.log; exit 1; }
-	BUILD_DIR=$(ECO_BUILD) CORNERS=ss $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ss.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ss.log; exit 1; }
+	$(call views,$(ECO_BUILD))
 
 eco: $(ECO_BUILD)/6_1_fill.odb
 eco-gds: $(ECO_BUILD)/final.gds
 eco-views: $(ECO_BUILD)/views/$(DESIGN).lef
+
+eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
+	$(call views_compare,$(ECO_BUILD))
 
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30

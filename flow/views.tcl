@@ -4,11 +4,23 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set corner [lindex $corners 0]
-set views  $build/views
+set views  [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 file mkdir $views
 
 read_db $build/6_1_fill.odb
 set_wire_models
+
+# ---- Mode constraints -------------------------------------------------------
+# Each mode's constraints are written from a session of their own, on the slow
+# corner's parasitics, with the reference pins of the port budgets resolved.
+if {[info exists ::env(VIEW_MODE)]} {
+    read_spef $views/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/${design}_$::env(VIEW_MODE).sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $views/${design}_$::env(VIEW_MODE).sdc
+    exit
+}
 
 # ---- Parasitics -------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -16,27 +28,16 @@ write_spef $views/${design}_$corner.spef
 read_spef  $views/${design}_$corner.spef
 
 # ---- Timing model -----------------------------------------------------------
-# The model is written without the input driving cells, which would count
-# the port driver into every arc.
-set model_sdc $views/${design}_model.sdc
-set source [open $sdc_func]
-set target [open $model_sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} { puts $target $line }
-}
-close $source
-close $target
+# The view constraints are the functional ones without the input driving
+# cells, which would count the port driver into every arc.
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
 
-# ---- Netlist, abstract and constraints --------------------------------------
+# ---- Netlist, abstract and layout -------------------------------------------
 if {$corner eq "ss"} {
-    read_sdc $sdc_func
-    set_propagated_clock [all_clocks]
     write_verilog $views/$design.v
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_sdc -no_timestamp $views/$design.sdc
     file copy -force $build/final.gds $views/$design.gds
 }
