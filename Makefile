@@ -320,7 +320,15 @@ clock-tree: $(BUILD)/views/$(DESIGN).lef
 	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
 	    grep -h '^clock_tree:' $(LOGS)/clock_tree_$${mode}_$$corner.log; \
 	    if [ $$status -ne 0 ]; then failed=1; tail -3 $(LOGS)/clock_tree_$${mode}_$$corner.log; fi; \
-	done; done; exit $$failed
+	done; done; \
+	awk 'FNR > 1 { \
+	        if ($$8 > skew) { skew = $$8; skew_at = $$3 " in " $$1 " at " $$2 } \
+	        if ($$9 > slew) { slew = $$9; slew_at = $$13 " (" $$3 ", " $$1 ", " $$2 ")"; limit = $$10; source = $$11 } } \
+	    END { printf "clock_tree: worst skew %.1f ps, %s\n", skew, skew_at; \
+	        printf "clock_tree: worst clock-pin slew %.1f ps at %s, limit %s ps from the %s\n", slew, slew_at, limit, \
+	            source == "sdc" ? "constraints (set_max_transition -clock_path)" : "libraries (max_transition)" }' \
+	    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_tree_$(mode)_$(corner).txt)); \
+	exit $$failed
 
 vt-share: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(BUILD)/final.def --settings flow/settings.tcl

@@ -10,7 +10,6 @@ set sdc     $::env(CHECK_SDC)
 set spef    $::env(CHECK_SPEF)
 set report  $::env(CHECK_REPORT)
 set corner  [lindex $corners 0]
-set typical_limit 60.0
 
 read_db $build/6_1_fill.odb
 set_wire_models
@@ -25,8 +24,9 @@ if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 
 # ---- Slew limits ------------------------------------------------------------
-# A clock-path limit of the constraints binds at every corner. Without one,
-# the sign-off limit holds at the typical corner only.
+# A clock-path limit of the constraints binds every pin of that clock's tree
+# at every corner. Without one, each pin is held to its library's limit, as
+# the timer's slew check gives it.
 set limits {}
 foreach file $sdc_files {
     set handle [open $file]
@@ -38,6 +38,14 @@ foreach file $sdc_files {
         foreach name $names { dict set limits $name $value }
     }
     close $handle
+}
+
+set library_limits {}
+with_output_to_variable checks { report_check_types -max_slew -max_count 100000000 }
+foreach line [split $checks \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> pin limit]} {
+        dict set library_limits $pin $limit
+    }
 }
 
 # ---- Clock networks ---------------------------------------------------------
@@ -81,12 +89,12 @@ proc tree_pins {port} {
     return [list [lsort -unique $tree] $sinks]
 }
 
-proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc pin_name {iterm} { return [get_full_name [sta::db_to_sta_pin $iterm]] }
 
 # ---- Measure ----------------------------------------------------------------
 set out [open $report w]
-puts $out [format "%-6s %-4s %-5s %7s %9s %9s %9s %8s %8s %8s  %s" \
-    mode corner clock sinks "min(ps)" "mean(ps)" "max(ps)" skew slew limit worst]
+puts $out [format "%-6s %-4s %-5s %7s %9s %9s %9s %8s %8s %8s %-8s %6s  %s" \
+    mode corner clock sinks "min(ps)" "mean(ps)" "max(ps)" skew slew limit source over worst]
 set failures 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -104,37 +112,45 @@ foreach clock [all_clocks] {
     set latest   [tcl::mathfunc::max {*}$arrivals]
     set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-    set worst_slew 0.0
-    set worst_pin  ""
+    # The worst pin is the one with the highest slew. Every pin is held to
+    # its own limit, and those over it are counted.
+    set source [expr {[dict exists $limits $name] ? "sdc" : "library"}]
+    set worst_slew  0.0
+    set worst_pin   ""
+    set worst_limit "-"
+    set over 0
+    set unlimited 0
     foreach pin [concat $tree $sinks] {
-        set slew [get_property [sta::db_to_sta_pin $pin] slew_max]
+        set label [pin_name $pin]
+        set slew  [get_property [sta::db_to_sta_pin $pin] slew_max]
+        if {[dict exists $limits $name]} {
+            set limit [dict get $limits $name]
+        } elseif {[dict exists $library_limits $label]} {
+            set limit [dict get $library_limits $label]
+        } else {
+            set limit "-"
+        }
+        if {$limit eq "-"} { incr unlimited }
+        if {$limit ne "-" && $slew > $limit} { incr over }
         if {$slew > $worst_slew} {
-            set worst_slew $slew
-            set worst_pin  [pin_name $pin]
+            set worst_slew  $slew
+            set worst_pin   $label
+            set worst_limit $limit
         }
     }
 
-    if {[dict exists $limits $name]} {
-        set limit [dict get $limits $name]
-    } elseif {$corner eq "tt"} {
-        set limit $typical_limit
-    } else {
-        set limit ""
-    }
-    set verdict PASS
-    if {$limit ne "" && $worst_slew > $limit} {
-        set verdict FAIL
-        incr failures
-    }
-    set row [format "%-6s %-4s %-5s %7d %9.1f %9.1f %9.1f %8.1f %8.1f %8s  %s" \
+    set verdict [expr {$over ? "FAIL" : "PASS"}]
+    if {$over} { incr failures }
+    set row [format "%-6s %-4s %-5s %7d %9.1f %9.1f %9.1f %8.1f %8.1f %8s %-8s %6d  %s" \
         $mode $corner $name [llength $sinks] $earliest $mean $latest [expr {$latest - $earliest}] \
-        $worst_slew [expr {$limit eq "" ? "-" : $limit}] $worst_pin]
+        $worst_slew $worst_limit $source $over $worst_pin]
     puts $out $row
     puts "clock_tree: $verdict $row"
+    if {$unlimited} { puts "clock_tree: $unlimited pins of the $name tree have no slew limit in their libraries" }
 }
 close $out
 
 if {$failures} {
-    puts "clock_tree: $failures clocks over their slew limit in $mode at $corner"
+    puts "clock_tree: $failures clocks with pins over their slew limit in $mode at $corner"
     exit 1
 }
