@@ -263,12 +263,13 @@ eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
 # ---- Picture ----------------------------------------------------------------
+# Macros, cells, wiring on M4 to M7, the port pins and the keep-out of the
+# final routed layout, drawn at 800 pixels.
 LAYOUT_DEF ?= $(BUILD)/final.def
-$(STAMPS)/picture: flow/picture.tcl $(LAYOUT_DEF) FORCE
+$(STAMPS)/picture: flow/picture.py $(LAYOUT_DEF) FORCE
 	$(stamp)
 doc/layout.png: $(STAMPS)/picture
-	LAYOUT_DEF=$(LAYOUT_DEF) PICTURE=$@ $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(LAYOUT_DEF) $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 picture: doc/layout.png
 
