@@ -164,9 +164,9 @@ $(BUILD)/final.def: $(BUILD)/6_1_fill.odb
 finish gds: $(BUILD)/final.gds
 
 # ---- Hand-off views ---------------------------------------------------------
-# Each corner's views come from a session that loads that corner alone. The
-# timing models are written from the functional constraints without the
-# input driving cells, which would count the port driver into every arc.
+# Each corner's views come from a session that loads that corner alone, and
+# each mode's constraints from a session of their own. The timing models are
+# written from the functional constraints without the input driving cells.
 VIEW_CORNERS := ff ss
 VIEW_MODES   := func shift
 define views

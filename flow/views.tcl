@@ -29,7 +29,8 @@ read_spef  $views/${design}_$corner.spef
 
 # ---- Timing model -----------------------------------------------------------
 # The view constraints are the functional ones without the input driving
-# cells, which would count the port driver into every arc.
+# cells, so that the model carries no port driver of its own and a top adds
+# its own drivers once.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
