@@ -25,11 +25,12 @@ FLOW_SETUP := flow/settings.tcl flow/setup.tcl tools/tools.mk
 export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all synth floorplan place cts route finish gds views picture \
+.PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share
-all: gds views
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share \
+        views-compare views-compare-bad eco-views-compare
+all: power-sources gds views sram-clock
 
 # ---- Stamps -----------------------------------------------------------------
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -68,12 +69,20 @@ $(STAMPS)/2_2_power: flow/power.tcl $(FLOW_SETUP) $(STAMPS)/2_1_floorplan FORCE
 $(BUILD)/2_2_power.odb: $(STAMPS)/2_2_power | $(BUILD)/2_1_floorplan.odb
 	$(call stage,flow/power.tcl,2_2_power)
 
+# Both sign-off configurations read the bump feed points from the committed
+# copy. Where it no longer matches the die, it is rewritten and make stops, so
+# that the new copy is committed with the change that moved the die.
+POWER_SOURCES := signoff/power_sources.toml
+power-sources: $(BUILD)/2_2_power.odb
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || { cp $(BUILD)/power_sources.toml $(POWER_SOURCES); \
+	    echo "power-sources: $(POWER_SOURCES) did not match the die and was rewritten; commit it"; exit 1; }
+
 $(STAMPS)/2_3_scan_swap: flow/scan_swap.tcl $(FLOW_SETUP) $(STAMPS)/2_2_power FORCE
 	$(stamp)
 $(BUILD)/2_3_scan_swap.odb: $(STAMPS)/2_3_scan_swap | $(BUILD)/2_2_power.odb
 	$(call stage,flow/scan_swap.tcl,2_3_scan_swap)
 
-floorplan: $(BUILD)/2_3_scan_swap.odb
+floorplan: $(BUILD)/2_3_scan_swap.odb power-sources
 
 # ---- Placement and scan stitching -------------------------------------------
 $(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_scan_swap FORCE
@@ -99,7 +108,26 @@ $(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_3_place FORC
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_3_place.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
-cts: $(BUILD)/4_cts.odb
+# The SRAM clock arrivals against the flip-flops', one corner a session, after
+# the tree and again on the final database.
+CLOCK_CORNERS := ss tt ff
+define sram_clock
+	@for corner in $(CLOCK_CORNERS); do \
+	    CORNERS=$$corner CLOCK_STAGE=$(1) CLOCK_REPORT=$(BUILD)/$(1)_sram_clock_$$corner.txt $(2) \
+	    $(ROUTER_CMD) flow/sram_clock.tcl > $(LOGS)/$(1)_sram_clock_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(1)_sram_clock_$$corner.log; exit 1; }; \
+	done
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/$(1)_sram_clock_$(corner).txt) | tee $@
+endef
+
+$(BUILD)/4_cts_sram_clock.txt: $(BUILD)/4_cts.odb flow/sram_clock.tcl
+	$(call sram_clock,4_cts)
+
+$(BUILD)/6_1_fill_sram_clock.txt: $(BUILD)/6_1_fill.odb flow/sram_clock.tcl
+	$(call sram_clock,6_1_fill,CLOCK_SPEF=$(BUILD)/6_1_fill.spef)
+
+cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_sram_clock.txt
+sram-clock: $(BUILD)/4_cts_sram_clock.txt $(BUILD)/6_1_fill_sram_clock.txt
 
 # ---- Routing ----------------------------------------------------------------
 $(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
@@ -136,15 +164,65 @@ $(BUILD)/final.def: $(BUILD)/6_1_fill.odb
 finish gds: $(BUILD)/final.gds
 
 # ---- Hand-off views ---------------------------------------------------------
-# Each corner's views come from a session that loads that corner alone.
-$(STAMPS)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/6_2_gds FORCE
+# Each corner's views come from a session that loads that corner alone, and
+# each mode's constraints from a session of their own. The timing models are
+# written from the functional constraints without the input driving cells.
+VIEW_CORNERS := ff ss
+VIEW_MODES   := func shift
+define views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views $(1)/logs
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FUNC) > $(1)/views/$(DESIGN)_view.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    BUILD_DIR=$(1) VIEW_SDC=$(1)/views/$(DESIGN)_view.sdc CORNERS=$$corner \
+	    $(ROUTER_CMD) flow/views.tcl > $(1)/logs/6_3_views_$$corner.log 2>&1 \
+	    || { rm -f $(1)/views/$(DESIGN).lef; tail -20 $(1)/logs/6_3_views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    BUILD_DIR=$(1) VIEW_MODE=$$mode CORNERS=ss \
+	    $(ROUTER_CMD) flow/views.tcl > $(1)/logs/6_3_views_$$mode.log 2>&1 \
+	    || { rm -f $(1)/views/$(DESIGN).lef; tail -20 $(1)/logs/6_3_views_$$mode.log; exit 1; }; \
+	done
+endef
+
+$(STAMPS)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/6_2_gds FORCE
 	$(stamp)
 $(BUILD)/views/$(DESIGN).lef: $(STAMPS)/6_3_views | $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/views
-	CORNERS=ff $(call stage,flow/views.tcl,6_3_views_ff)
-	CORNERS=ss $(call stage,flow/views.tcl,6_3_views_ss)
+	$(call views,$(BUILD))
 
 views: $(BUILD)/views/$(DESIGN).lef
+
+# Each corner's model is timed as one cell in a top of the same ports, and
+# compared port by port with the routed block, one session a side. A figure
+# more than COMPARE_LIMIT ps off, or missing from the model, fails.
+COMPARE_LIMIT := 5
+define views_compare
+	@status=0; for corner in $(VIEW_CORNERS); do for side in block model; do \
+	    log=$(1)/logs/views_compare_$${side}_$$corner.log; \
+	    BUILD_DIR=$(1) CORNERS=$$corner VIEW_SIDE=$$side COMPARE_DIR=$(1)/views_compare COMPARE_LIMIT=$(COMPARE_LIMIT) \
+	    VIEW_SDC=$(1)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(1)/views/$(DESIGN)_$$corner.spef \
+	    VIEW_LIB=$(1)/views/$(DESIGN)_$$corner.lib $(ROUTER_CMD) checks/views_compare.tcl > $$log 2>&1; result=$$?; \
+	    sed -n '/^views_compare:/,$$p' $$log; \
+	    if [ $$result -ne 0 ]; then status=1; [ $$side = model ] || tail -5 $$log; break; fi; \
+	done; done; exit $$status
+endef
+
+views-compare: $(BUILD)/views/$(DESIGN).lef
+	$(call views_compare,$(BUILD))
+
+# A model written with a late derate of 15% in place of 5% must be refused.
+BAD_VIEWS := $(BUILD)/views_bad
+BAD_COMPARE = BUILD_DIR=$(BUILD) CORNERS=ff COMPARE_DIR=$(BAD_VIEWS) COMPARE_LIMIT=$(COMPARE_LIMIT) \
+    VIEW_SDC=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(BUILD)/views/$(DESIGN)_ff.spef VIEW_LIB=$(BAD_VIEWS)/$(DESIGN)_ff.lib
+
+views-compare-bad: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(BAD_VIEWS)
+	cat $(BUILD)/views/$(DESIGN)_view.sdc tests/cases/views_late_derate.sdc > $(BAD_VIEWS)/$(DESIGN)_view.sdc
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(BAD_VIEWS) VIEW_SDC=$(BAD_VIEWS)/$(DESIGN)_view.sdc CORNERS=ff \
+	    $(ROUTER_CMD) flow/views.tcl > $(LOGS)/views_bad.log 2>&1 || { tail -20 $(LOGS)/views_bad.log; exit 1; }
+	$(BAD_COMPARE) VIEW_SIDE=block $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_block.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_compare_bad_block.log; exit 1; }
+	$(call refuse,$(BAD_COMPARE) VIEW_SIDE=model $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_model.log 2>&1)
 
 # ---- Leakage ECO ------------------------------------------------------------
 # The threshold swap works on the closed design's routed database and writes
@@ -169,29 +247,29 @@ $(ECO_BUILD)/final.gds: $(ECO_STAMP)/6_2_gds | $(ECO_BUILD)/6_1_fill.odb
 	    || { tail -20 $(ECO_BUILD)/logs/6_2_gds.log; exit 1; }
 
 # The closed design's view script serves, pointed at the ECO's folder.
-$(ECO_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(ECO_STAMP)/6_2_gds FORCE
+$(ECO_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(ECO_STAMP)/6_2_gds FORCE
 	$(stamp)
 $(ECO_BUILD)/views/$(DESIGN).lef: $(ECO_STAMP)/6_3_views | $(ECO_BUILD)/final.gds
-	@mkdir -p $(ECO_BUILD)/views
-	BUILD_DIR=$(ECO_BUILD) CORNERS=ff $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ff.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ff.log; exit 1; }
-	BUILD_DIR=$(ECO_BUILD) CORNERS=ss $(ROUTER_CMD) flow/views.tcl > $(ECO_BUILD)/logs/6_3_views_ss.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/logs/6_3_views_ss.log; exit 1; }
+	$(call views,$(ECO_BUILD))
 
 eco: $(ECO_BUILD)/6_1_fill.odb
 eco-gds: $(ECO_BUILD)/final.gds
 eco-views: $(ECO_BUILD)/views/$(DESIGN).lef
 
+eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
+	$(call views_compare,$(ECO_BUILD))
+
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
 # ---- Picture ----------------------------------------------------------------
+# Macros, cells, wiring on M4 to M7, the port pins and the keep-out of the
+# final routed layout, drawn at 800 pixels.
 LAYOUT_DEF ?= $(BUILD)/final.def
-$(STAMPS)/picture: flow/picture.tcl $(LAYOUT_DEF) FORCE
+$(STAMPS)/picture: flow/picture.py $(LAYOUT_DEF) FORCE
 	$(stamp)
 doc/layout.png: $(STAMPS)/picture
-	LAYOUT_DEF=$(LAYOUT_DEF) PICTURE=$@ $(VIEWER_CMD) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
-	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(LAYOUT_DEF) $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 picture: doc/layout.png
 
@@ -212,7 +290,7 @@ floorplan-check: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_3_place.odb
 route-check: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/final.def --settings flow/settings.tcl --stage route
 
-ci-flow: $(BUILD)/3_4_check.log floorplan-check
+ci-flow: $(BUILD)/3_4_check.log floorplan-check power-sources
 
 # The known-bad placement must be refused with status 1, a failed target.
 floorplan-check-bad:
@@ -243,7 +321,15 @@ clock-tree: $(BUILD)/views/$(DESIGN).lef
 	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
 	    grep -h '^clock_tree:' $(LOGS)/clock_tree_$${mode}_$$corner.log; \
 	    if [ $$status -ne 0 ]; then failed=1; tail -3 $(LOGS)/clock_tree_$${mode}_$$corner.log; fi; \
-	done; done; exit $$failed
+	done; done; \
+	awk 'FNR > 1 { \
+	        if ($$8 > skew) { skew = $$8; skew_at = $$3 " in " $$1 " at " $$2 } \
+	        if ($$9 > slew) { slew = $$9; slew_at = $$13 " (" $$3 ", " $$1 ", " $$2 ")"; limit = $$10; source = $$11 } } \
+	    END { printf "clock_tree: worst skew %.1f ps, %s\n", skew, skew_at; \
+	        printf "clock_tree: worst clock-pin slew %.1f ps at %s, limit %s ps from the %s\n", slew, slew_at, limit, \
+	            source == "sdc" ? "constraints (set_max_transition -clock_path)" : "libraries (max_transition)" }' \
+	    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_tree_$(mode)_$(corner).txt)); \
+	exit $$failed
 
 vt-share: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(BUILD)/final.def --settings flow/settings.tcl
@@ -276,7 +362,7 @@ vt-share-bad:
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff: gds views eco-gds eco-views
+signoff: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks eco-vt-share || status=1; exit $$status
