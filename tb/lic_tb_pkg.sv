@@ -282,9 +282,12 @@ package lic_tb_pkg;
   event    clk_fall;
   event    pclk_rise;
   longint  cycle        = 0;
-  longint  cycle_limit  = 400000;
   int      errors       = 0;
   real     period_ns    = 0.888;
+
+  // Watchdog, with a fixed allowance for the register and reset sequences
+  // of a run, raised by every job submitted
+  longint  cycle_limit  = 20000;
 
   // Reset and scan mode levels set by the runs, followed by the bench
   // module's pins
@@ -337,6 +340,11 @@ package lic_tb_pkg;
   int          rate_shadow [CANDIDATES] = '{default: 0};
   bit          enable_shadow   = 1'b0;
   bit          enable_may_rise = 1'b0;
+
+  // CONFIG as first read after power-on, once its fields have passed, and
+  // the samples per cycle that it reports
+  bit [31:0]   config_shadow     = '0;
+  int          samples_per_cycle = 4;
 
   // Port pacing: gaps in percent, and results the sink may take (-1 for all)
   int          job_gap       = 0;

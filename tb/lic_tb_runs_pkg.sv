@@ -13,7 +13,7 @@ package lic_tb_runs_pkg;
   localparam bit [11:0] ADDR_STATUS  = 12'h004;
   localparam bit [11:0] ADDR_CONFIG  = 12'h008;
   localparam bit [11:0] ADDR_RATE    = 12'h040;
-  localparam bit [31:0] CONFIG_VALUE = 32'h0000_0108;
+  localparam bit [7:0]  VERSION      = 8'd1;
   localparam bit [2:0]  PRIVILEGED   = 3'b001;
 
   typedef struct {
@@ -222,10 +222,25 @@ package lic_tb_runs_pkg;
       #(0.111);
     endtask
 
+    // CONFIG must hold version 1 and 4 or 8 samples per cycle, the values
+    // in the accepted range that divide every CU width. The value read is
+    // then expected at every later read, and sets the cycle allowances.
+    task read_config();
+      logic [31:0] data;
+      logic        error;
+      apb_read(ADDR_CONFIG, data, error);
+      if (error || data[31:16] != 16'h0 || data[15:8] != VERSION || !(data[7:0] inside {8'd4, 8'd8})) begin
+        fail($sformatf("CONFIG read %h pslverr %b", data, error));
+      end else begin
+        samples_per_cycle = int'(data[7:0]);
+      end
+      config_shadow = {16'h0, VERSION, 8'(samples_per_cycle)};
+    endtask
+
     task check_reset_values();
       expect_read(ADDR_CTRL, 32'h0);
       expect_read(ADDR_STATUS, 32'h1);
-      expect_read(ADDR_CONFIG, CONFIG_VALUE);
+      expect_read(ADDR_CONFIG, config_shadow);
     endtask
 
     task enable_unit();
@@ -330,7 +345,18 @@ package lic_tb_runs_pkg;
       return prepared(model);
     endfunction
 
+    // Twice the job's fill beats and its reads at the row time
+    // R = max(W/N, P) of the candidate schedule
+    function longint job_allowance(lic_job model);
+      int row_cycles;
+      if (!model.supported()) return 100;
+      row_cycles = model.width / samples_per_cycle;
+      if (words_per_row(model.width) > row_cycles) row_cycles = words_per_row(model.width);
+      return 2 * (CANDIDATES * (model.height + 8) * row_cycles + model.ref_beat_count() + model.cur_beat_count());
+    endfunction
+
     function void submit(tb_job job);
+      cycle_limit += job_allowance(job.model);
       jobs_submitted++;
       job.number = jobs_submitted;
       descriptor_queue.push_back(job);
@@ -442,7 +468,7 @@ package lic_tb_runs_pkg;
       int          index;
       while (!apb_traffic_stop) begin
         case (gap_word() % 4)
-          0: expect_read(ADDR_CONFIG, CONFIG_VALUE);
+          0: expect_read(ADDR_CONFIG, config_shadow);
           1: expect_read(ADDR_CTRL, 32'(enable_shadow));
           2: begin
             index = int'(gap_word() % CANDIDATES);
@@ -700,11 +726,11 @@ package lic_tb_runs_pkg;
 
       // reset values and read-only registers
       for (int i = 0; i < CANDIDATES; i++) expect_read(rate_address(i), 32'h0, 1'b0, 3'(i));
-      expect_read(ADDR_CONFIG, CONFIG_VALUE, 1'b0, 3'b110);
+      expect_read(ADDR_CONFIG, config_shadow, 1'b0, 3'b110);
       expect_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
       expect_write(ADDR_CONFIG, 32'h0, 1'b1);
       expect_read(ADDR_STATUS, 32'h1);
-      expect_read(ADDR_CONFIG, CONFIG_VALUE);
+      expect_read(ADDR_CONFIG, config_shadow);
 
       // unmapped addresses
       foreach (unmapped[i]) begin
@@ -920,7 +946,7 @@ package lic_tb_runs_pkg;
 
       // a read never returns wrong data without pslverr
       if (!write && !aborted && !error) begin
-        if (address == ADDR_CONFIG && data !== CONFIG_VALUE) begin
+        if (address == ADDR_CONFIG && data !== config_shadow) begin
           fail($sformatf("CONFIG read met a reset at position %0d: %h", position, data));
         end
         if (address != ADDR_CONFIG && data !== 32'(stored) && !(core && data === 32'h0)) begin
@@ -1101,19 +1127,20 @@ package lic_tb_runs_pkg;
 
     task run(string name);
       power_on_reset();
+      read_config();
       check_reset_values();
       case (name)
-        "workload":     begin cycle_limit = 40000;  run_workload();     end
-        "sizes":        begin cycle_limit = 90000;  run_sizes();        end
-        "backpressure": begin cycle_limit = 60000;  run_backpressure(); end
-        "lic_params":   begin cycle_limit = 60000;  run_lic_params();   end
-        "framing":      begin cycle_limit = 30000;  run_framing();      end
-        "apb":          begin cycle_limit = 30000;  run_apb();          end
-        "reset_core":   begin cycle_limit = 150000; run_reset_core();   end
-        "reset_apb":    begin cycle_limit = 60000;  run_reset_apb();    end
-        "reset_both":   begin cycle_limit = 60000;  run_reset_both();   end
-        "random":       begin cycle_limit = 120000; run_random();       end
-        "power_on":     begin cycle_limit = 10000;  run_power_on();     end
+        "workload":     run_workload();
+        "sizes":        run_sizes();
+        "backpressure": run_backpressure();
+        "lic_params":   run_lic_params();
+        "framing":      run_framing();
+        "apb":          run_apb();
+        "reset_core":   run_reset_core();
+        "reset_apb":    run_reset_apb();
+        "reset_both":   run_reset_both();
+        "random":       run_random();
+        "power_on":     run_power_on();
         default:        fail({"unknown run ", name});
       endcase
       wait_cycles(20);
