@@ -297,6 +297,7 @@ module lic_refine_tb;
         fail($sformatf("result withdrawn or changed before acceptance: held %h, now valid %b data %h",
                        res_held, res_valid, res_data));
       end
+      if (res_valid === 1'b1 && !res_waiting) res_offered = cycle;
       res_waiting = 1'b0;
       if (res_valid === 1'b1 && res_ready) begin
         check_result(res_data);

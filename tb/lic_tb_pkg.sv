@@ -313,6 +313,9 @@ package lic_tb_pkg;
   // Outputs as seen at the last falling clk edge
   logic        res_valid_seen = 1'b0;
 
+  // Cycle in which the result on the port was first offered
+  longint      res_offered    = -1;
+
   // Reset tracking, kept by the bench module
   int          core_falls      = 0;
   int          core_falls_seen = 0;

@@ -484,6 +484,41 @@ package lic_tb_runs_pkg;
       end
     endtask
 
+    // Each result is held until the job behind it has had time to finish,
+    // for a hold that grows by a cycle each time. The held job's result
+    // must then follow in the second cycle after the one ahead is taken.
+    task held_results();
+      tb_job  held [$];
+      tb_job  job;
+      longint taken;
+
+      job_gap       = 0;
+      ref_gap       = 0;
+      cur_gap       = 0;
+      res_stall     = 0;
+      res_allowance = 0;
+      for (int n = 0; n < 10; n++) begin
+        job = random_job(0, 0);
+        held.push_back(job);
+        submit(job);
+      end
+      taken = cycle;
+      for (int n = 0; n < 8; n++) begin
+        while (res_offered <= taken) next_clk_rise();
+        wait_cycles(int'(job_allowance(held[n + 1].model)) + n);
+        res_allowance = 1;
+        while (held[n].result_cycle < 0) next_clk_rise();
+        taken = held[n].result_cycle;
+        while (cycle < taken + 4) next_clk_rise();
+        if (res_offered != taken + 2) begin
+          fail($sformatf("%s offered %0d cycles after %s was taken, expected 2", held[n + 1].text(),
+                         res_offered - taken, held[n].text()));
+        end
+      end
+      res_allowance = -1;
+      wait_results();
+    endtask
+
     task run_backpressure();
       tb_job jobs [$];
       tb_job job;
@@ -540,6 +575,7 @@ package lic_tb_runs_pkg;
           fail($sformatf("job %0d: fill ended before its held descriptor", jobs[n].number));
         end
       end
+      held_results();
       apb_traffic_stop = 1'b1;
       wait_cycles(200);
     endtask
