@@ -187,6 +187,9 @@ result in order once both of its fills have ended.
 - The two fill ports are independent, and either may run ahead of the other
   by a whole job.
 - Results are returned strictly in descriptor order, including error results.
+  A result that is complete while the result ahead of it waits on the port is
+  offered in the second cycle after that result is accepted, so ``res_valid``
+  is low for one cycle between them.
 - An APB access is carried out in full before the next one starts. A rate-table
   write and a job cannot meet, because rate writes are refused while the unit
   is enabled or not idle.
