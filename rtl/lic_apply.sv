@@ -6,6 +6,7 @@ module lic_apply
   import lic_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_early,
   input  logic                         rst,
 
   // Delayed predictions
@@ -84,9 +85,9 @@ module lic_apply
   assign use_offset = first_sample ? next_offset : active_offset;
 
   // First CU sample of a candidate uses its own parameters
-  own_parameters: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  own_parameters: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !first_sample || (next_valid && (next_ctx == delayed_ctx)));
-  parameters_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  parameters_used: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !param_valid || (!next_valid && !first_sample));
 
   // ==========================================================================

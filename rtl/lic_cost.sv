@@ -6,6 +6,7 @@ module lic_cost
   import lic_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst_early,
   input  logic                    rst,
 
   // Job state and rates
@@ -82,7 +83,7 @@ module lic_cost
     end
   end
 
-  rate_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  rate_ready: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !satd_valid || ((rate_term_ctx == satd_ctx) && !rate_valid && !partial_valid));
 
   // ==========================================================================
@@ -207,6 +208,6 @@ module lic_cost
     end
   end
 
-  result_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) !cost_valid || !pending);
+  result_not_lost: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) !cost_valid || !pending);
 
 endmodule

@@ -6,6 +6,7 @@ module lic_derive
   import lic_pkg::*;
 (
   input  logic               clk,
+  input  logic               rst_early,
   input  logic               rst,
   input  logic               scan_en,
 
@@ -78,7 +79,7 @@ module lic_derive
     end
   end
 
-  spaced_sums: assert property (@(posedge clk) disable iff (rst !== 1'b0) !sum_valid || !busy);
+  spaced_sums: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) !sum_valid || !busy);
 
   // ==========================================================================
   // Products
@@ -124,7 +125,7 @@ module lic_derive
   end
 
   // DEN is never negative by the Cauchy-Schwarz inequality
-  den_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !valid_pipe[1] || !den[32]);
+  den_positive: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) !valid_pipe[1] || !den[32]);
 
   // ==========================================================================
   // Normalization

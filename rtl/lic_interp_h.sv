@@ -6,6 +6,7 @@ module lic_interp_h
   import lic_pkg::*;
 (
   input  logic                               clk,
+  input  logic                               rst_early,
   input  logic                               rst,
   input  logic                               scan_en,
 
@@ -282,7 +283,7 @@ module lic_interp_h
 
   // A row starts only after the previous row's last group
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst_early && !rst) begin
       assert (!(row_start && command_valid && !command_end));
     end
   end

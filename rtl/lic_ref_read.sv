@@ -6,6 +6,7 @@ module lic_ref_read
   import lic_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst_early,
   input  logic                  rst,
 
   input  logic                  mp_launch,
@@ -213,7 +214,7 @@ module lic_ref_read
 
   // No macro is read by the main path and a template lane in one cycle
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst_early && !rst) begin
       assert (!mp_launch || mp_accept);
       assert (!(mp_read && lane_read[{mp_read_ctx.slot, mp_window_row[0]}]));
     end

@@ -363,6 +363,7 @@ module lic_refine (
 
   lic_sequencer u_sequencer (
     .clk           (clk),
+    .rst_early     (rst_early),
     .rst           (rst),
     .slot_info     (slot_info),
     .job_take      (job_take),
@@ -394,6 +395,7 @@ module lic_refine (
 
   lic_ref_read u_ref_read (
     .clk           (clk),
+    .rst_early     (rst_early),
     .rst           (rst),
     .mp_launch     (mp_launch),
     .mp_launch_ctx (mp_launch_ctx),
@@ -432,21 +434,22 @@ module lic_refine (
   cand_ctx_t                               vf_ctx;
 
   lic_interp_h u_interp_h (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .rd_valid (rd_valid),
-    .rd_word  (rd_word),
-    .rd_row   (rd_row),
-    .rd_index (rd_index),
-    .rd_last  (rd_last),
-    .rd_ctx   (rd_ctx),
-    .h_valid  (h_valid),
-    .h_sample (h_sample),
-    .h_row    (h_row),
-    .h_group  (h_group),
-    .h_last   (h_last),
-    .h_ctx    (h_ctx)
+    .clk       (clk),
+    .rst_early (rst_early),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .rd_valid  (rd_valid),
+    .rd_word   (rd_word),
+    .rd_row    (rd_row),
+    .rd_index  (rd_index),
+    .rd_last   (rd_last),
+    .rd_ctx    (rd_ctx),
+    .h_valid   (h_valid),
+    .h_sample  (h_sample),
+    .h_row     (h_row),
+    .h_group   (h_group),
+    .h_last    (h_last),
+    .h_ctx     (h_ctx)
   );
 
   lic_line_buffer u_line_buffer (
@@ -500,6 +503,7 @@ module lic_refine (
 
   lic_template_left u_template_left (
     .clk            (clk),
+    .rst_early      (rst_early),
     .rst            (rst),
     .scan_en        (scan_en),
     .tl_start       (tl_start),
@@ -522,6 +526,7 @@ module lic_refine (
 
   lic_template_acc u_template_acc (
     .clk            (clk),
+    .rst_early      (rst_early),
     .rst            (rst),
     .scan_en        (scan_en),
     .mp_start       (mp_start),
@@ -549,6 +554,7 @@ module lic_refine (
 
   lic_derive u_derive (
     .clk          (clk),
+    .rst_early    (rst_early),
     .rst          (rst),
     .scan_en      (scan_en),
     .sum_valid    (sum_valid),
@@ -609,6 +615,7 @@ module lic_refine (
 
   lic_apply u_apply (
     .clk            (clk),
+    .rst_early      (rst_early),
     .rst            (rst),
     .delayed_valid  (delayed_valid),
     .delayed_sample (delayed_sample),
@@ -633,6 +640,7 @@ module lic_refine (
 
   lic_satd u_satd (
     .clk              (clk),
+    .rst_early        (rst_early),
     .rst              (rst),
     .scan_en          (scan_en),
     .delayed_valid    (delayed_valid),
@@ -668,6 +676,7 @@ module lic_refine (
 
   lic_cost u_cost (
     .clk         (clk),
+    .rst_early   (rst_early),
     .rst         (rst),
     .slot_info   (slot_info),
     .rate_table  (rate_table),

@@ -6,6 +6,7 @@ module lic_satd
   import lic_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_early,
   input  logic                         rst,
   input  logic                         scan_en,
 
@@ -122,7 +123,7 @@ module lic_satd
   end
 
   // The read data must line up with the first half row
-  read_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_aligned: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     (comp_valid && !comp_half) == word_valid);
 
   // ==========================================================================
@@ -193,7 +194,7 @@ module lic_satd
   end
 
   // A half row never waits for its partner
-  half_pairs: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  half_pairs: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     diff_valid && diff_half |-> $past(diff_valid && !diff_half));
 
   // ==========================================================================
@@ -299,7 +300,7 @@ module lic_satd
     end
   end
 
-  block_held: assert property (@(posedge clk) disable iff (rst !== 1'b0) block_valid |-> !row_valid);
+  block_held: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) block_valid |-> !row_valid);
 
   // |c| is taken as the ones' complement plus the count of negative
   // coefficients, which is added once per block.

@@ -6,6 +6,7 @@ module lic_sequencer
   import lic_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst_early,
   input  logic                  rst,
 
   input  slot_info_t [1:0]      slot_info,
@@ -173,7 +174,7 @@ module lic_sequencer
 
   // Left sums on the bus belong to the candidate that starts
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst_early && !rst) begin
       assert (!mp_start || (left_ctx == mp_ctx));
       assert (!win_valid || (state == TEMPLATE_WINNER));
       assert (!tl_done || (state == TEMPLATE_RUN));

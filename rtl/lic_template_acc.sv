@@ -6,6 +6,7 @@ module lic_template_acc
   import lic_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         rst_early,
   input  logic                         rst,
   input  logic                         scan_en,
 
@@ -285,13 +286,13 @@ module lic_template_acc
   // The accumulators reload at mp_start, so the next start must wait until
   // the previous candidate's sums are out (ACC_DEPTH after its last top
   // sample). The top template must belong to the candidate that started.
-  start_after_sums: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  start_after_sums: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !mp_start || !busy);
-  top_of_started: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  top_of_started: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !top_valid || (busy && (vf_ctx == sum_ctx)));
-  top_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  top_in_order: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !top_valid || (vf_group == top_group));
-  top_after_load: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  top_after_load: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !top_valid || (!read_active && !data_valid && !word_valid && !word_sum_valid));
 
 endmodule

@@ -6,6 +6,7 @@ module lic_template_left
   import lic_pkg::*;
 (
   input  logic              clk,
+  input  logic              rst_early,
   input  logic              rst,
   input  logic              scan_en,
 
@@ -458,7 +459,7 @@ module lic_template_left
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst_early && !rst) begin
       assert (!(tl_start && active));
       for (int l = 0; l < LANES; l++) begin
         if (tap_valid[l]) begin
