@@ -18,7 +18,7 @@ BENCH_FILES     := model/lic_model_pkg.sv tb/lic_tb_pkg.sv tb/lic_tb_runs_pkg.sv
 BENCH_CELLS     := tb/models/ICGx1_ASAP7_75t_L.sv $(BENCH_DIR)/fakeram_256x128.v
 KIT_SRAM        := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-VERILATOR_BENCH := verilator --binary --timing -j 4 -Wno-fatal --top-module lic_refine_tb
+VERILATOR_BENCH := verilator --binary --timing --assert -j 4 -Wno-fatal --top-module lic_refine_tb
 
 # ==========================================================================
 # Kit SRAM model
