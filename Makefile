@@ -81,7 +81,7 @@ $(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_sc
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place | $(BUILD)/2_3_scan_swap.odb
 	$(call stage,flow/global_place.tcl,3_1_global_place)
 
-$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
+$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
 	$(stamp)
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch | $(BUILD)/3_1_global_place.odb
 	$(call stage,flow/scan_stitch.tcl,3_2_scan_stitch)

@@ -3,61 +3,17 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 open_stage 3_1_global_place
 
 set block [ord::get_db_block]
 
 # ---- Scan flip-flops by domain ----------------------------------------------
-proc scan_flops {clock} {
-    set found {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend found $inst }
-    }
-    return $found
-}
 set core_flops [scan_flops clk]
 set apb_flops  [scan_flops pclk]
 puts "scan_stitch: [llength $core_flops] flip-flops on clk, [llength $apb_flops] on pclk"
 
-# ---- Synchronizers ----------------------------------------------------------
-# A synchronizer's first stage is followed on its chain by its own second
-# stage, so that no chain ends on a first stage and the first stage feeds no
-# other flip-flop. The second stage is the synchronizer flip-flop whose D is
-# reached from the first stage's QN through at most two gates.
-proc is_sync {inst} { string match -nocase *sync* [$inst getName] }
-
-proc next_stage {inst} {
-    set nets [list [[$inst findITerm QN] getNet]]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        set outputs {}
-        foreach net $nets {
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set sink [$iterm getInst]
-                if {[string match SDFH* [[$sink getMaster] getName]]} {
-                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [is_sync $sink] && $sink ne $inst} {
-                        return $sink
-                    }
-                    continue
-                }
-                foreach out [$sink getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend outputs [$out getNet] }
-                }
-            }
-        }
-        set nets $outputs
-    }
-    return {}
-}
-
-set follower {}
-foreach inst [concat $core_flops $apb_flops] {
-    if {![is_sync $inst]} continue
-    set second [next_stage $inst]
-    if {$second ne ""} { dict set follower [$inst getName] $second }
-}
+set follower [synchronizer_pairs [concat $core_flops $apb_flops]]
 puts "scan_stitch: [dict size $follower] synchronizer first stages paired with their second stage"
 
 # ---- Chain order ------------------------------------------------------------
@@ -98,29 +54,15 @@ set chains [concat \
 
 # ---- Stitch -----------------------------------------------------------------
 # The RTL ties scan_out low, so each port leaves its tie for the last QN.
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
 set index 0
 set tie_nets {}
 foreach chain $chains {
     if {[llength $chain] > $scan_chain_max} { error "scan_stitch: chain $index has [llength $chain] flip-flops" }
-    set previous [port_net "scan_in\[$index\]"]
-    foreach inst $chain {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-    }
+    set last [link_chain $chain [port_net "scan_in\[$index\]"]]
     set out [$block findBTerm "scan_out\[$index\]"]
     if {[$out getNet] ne "NULL"} { lappend tie_nets [[$out getNet] getName] }
     $out disconnect
-    $out connect $previous
+    $out connect $last
     puts "scan_stitch: chain $index, [llength $chain] flip-flops"
     incr index
 }
