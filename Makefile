@@ -99,12 +99,18 @@ $(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_3_place FORC
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_3_place.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
-cts: $(BUILD)/4_cts.odb
+# The chains are stitched again by clock leaf once the tree stands.
+$(STAMPS)/4_2_scan_restitch: flow/scan_restitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
+	$(stamp)
+$(BUILD)/4_2_scan_restitch.odb: $(STAMPS)/4_2_scan_restitch | $(BUILD)/4_cts.odb
+	$(call stage,flow/scan_restitch.tcl,4_2_scan_restitch)
+
+cts: $(BUILD)/4_2_scan_restitch.odb
 
 # ---- Routing ----------------------------------------------------------------
-$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
+$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
 	$(stamp)
-$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_cts.odb
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_2_scan_restitch.odb
 	$(call stage,flow/global_route.tcl,5_1_global_route)
 
 $(STAMPS)/5_2_route: flow/route.tcl $(FLOW_SETUP) $(STAMPS)/5_1_global_route FORCE
@@ -230,7 +236,7 @@ CHECK_CORNERS := ss tt ff
 signoff-checks: scan-shift clock-tree vt-share fourstate
 
 scan-shift: $(BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/3_2_scan_stitch.log \
+	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
 	    --work $(CHECKS)/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
 
 # ASAP7 has one set of extraction rules, so the slow corner's SPEF serves

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 4_cts 1
+open_stage 4_2_scan_restitch 1
 
 # ---- Routing ----------------------------------------------------------------
 # Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
