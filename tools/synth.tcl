@@ -45,7 +45,9 @@ set_layout_estimate -figures {leak_price 0.3}
 
 # ---- Registers --------------------------------------------------------------
 # Registers keep their source names and are neither joined nor dropped when
-# constant, so the sign-off rtl check can pair them.
+# constant, so the sign-off rtl check can pair them. Their polarity is kept
+# too, although many QN pins then need an inverter, because the rtl check
+# fails on registers stored inverted.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
