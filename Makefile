@@ -90,7 +90,7 @@ $(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_sc
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place | $(BUILD)/2_3_scan_swap.odb
 	$(call stage,flow/global_place.tcl,3_1_global_place)
 
-$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
+$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
 	$(stamp)
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch | $(BUILD)/3_1_global_place.odb
 	$(call stage,flow/scan_stitch.tcl,3_2_scan_stitch)
@@ -126,13 +126,20 @@ $(BUILD)/4_cts_sram_clock.txt: $(BUILD)/4_cts.odb flow/sram_clock.tcl
 $(BUILD)/6_1_fill_sram_clock.txt: $(BUILD)/6_1_fill.odb flow/sram_clock.tcl
 	$(call sram_clock,6_1_fill,CLOCK_SPEF=$(BUILD)/6_1_fill.spef)
 
-cts: $(BUILD)/4_cts.odb $(BUILD)/4_cts_sram_clock.txt
 sram-clock: $(BUILD)/4_cts_sram_clock.txt $(BUILD)/6_1_fill_sram_clock.txt
 
-# ---- Routing ----------------------------------------------------------------
-$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
+# The chains are stitched again by clock leaf once the tree stands.
+$(STAMPS)/4_2_scan_restitch: flow/scan_restitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/4_cts FORCE
 	$(stamp)
-$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_cts.odb
+$(BUILD)/4_2_scan_restitch.odb: $(STAMPS)/4_2_scan_restitch | $(BUILD)/4_cts.odb
+	$(call stage,flow/scan_restitch.tcl,4_2_scan_restitch)
+
+cts: $(BUILD)/4_2_scan_restitch.odb $(BUILD)/4_cts_sram_clock.txt
+
+# ---- Routing ----------------------------------------------------------------
+$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
+	$(stamp)
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_2_scan_restitch.odb
 	$(call stage,flow/global_route.tcl,5_1_global_route)
 
 $(STAMPS)/5_2_route: flow/route.tcl $(FLOW_SETUP) $(STAMPS)/5_1_global_route FORCE
@@ -308,7 +315,7 @@ CHECK_CORNERS := ss tt ff
 signoff-checks: scan-shift clock-tree vt-share fourstate
 
 scan-shift: $(BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/3_2_scan_stitch.log \
+	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
 	    --work $(CHECKS)/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
 
 # ASAP7 has one set of extraction rules, so the slow corner's SPEF serves

@@ -87,9 +87,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 # ---- Timing repair ----------------------------------------------------------
+# Hold waits for the scan restitch stage, which first takes the chains onto
+# shared clock leaves and removes the scan links' hold buffers.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 check_placement -verbose
 
