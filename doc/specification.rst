@@ -477,10 +477,21 @@ each SRAM taken at 3 mW.
 ============
 
 Both clocks enter at the south centre. The tree builder balances the
-registers and the SRAM clock pins of ``clk`` together. The clock wires are
-estimated on M5, and the tree uses LVT buffers. The project's clock script
-measures skew, insertion delay and the slew at every pin of each tree, at each
-corner and mode.
+registers and the SRAM clock pins of ``clk`` together, and each SRAM gets a
+leaf buffer of its own under a branch that also drives flip-flop leaves. The
+clock-tree stage stops if an SRAM is clocked from a branch that reaches no
+flip-flop. The clock wires are estimated on M5, and the tree uses LVT
+buffers. The project's clock script measures skew, insertion delay and the
+slew at every pin of each tree, at each corner and mode, and a second script
+gives the SRAMs' clock arrival against the flip-flops' at each corner.
+
+Twenty scan chains run at 200 MHz in shift mode: 19 chains of 785 or 786
+flip-flops on ``clk`` and one of 70 on ``pclk``. They are first stitched by
+location after global placement. Once the clock tree is built they are cut
+and stitched again in the depth-first order of the tree, so that nearly every
+link joins two flip-flops of one clock leaf, and hold is repaired only after
+that. The reset synchronizers are on no chain, and no chain ends on a
+synchronizer's first stage.
 
 8 Verification
 ==============

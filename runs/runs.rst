@@ -21,6 +21,10 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 05    4c89afb  Whole sign-off    +32.2       0          +5.2      1          86     13,274        FAIL, 26 passed
 06    dbda9e2  Whole sign-off    +32.2       0          +5.2      1          0      13,274        SIGNOFF PASS
 07    f1c9bb6  ECO sign-off      +14.2       0          +5.2      1          0      13,274        SIGNOFF PASS
+08    b3ef6e4  Synthesis, N = 4  n/a         n/a        n/a       n/a        n/a    not kept      61,388 cells
+09    cb933dc  GDS               +25.3       0          +6.7      not kept   n/a    10,776        66,066 placed
+10    cb933dc  Whole sign-off    +30.7       0          +4.6      not kept   0      10,776        SIGNOFF PASS
+11    cb933dc  ECO sign-off      +15.1       0          +4.6      not kept   0      10,776        SIGNOFF PASS
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
