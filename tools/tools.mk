@@ -5,7 +5,6 @@
 # ---- Tools ------------------------------------------------------------------
 SYNTHESIS    ?= gatesyn
 ROUTER       ?= laypnr
-VIEWER       ?= openroad
 LAYOUT_TOOL  ?= klayout
 
 # ---- Synthesis --------------------------------------------------------------
@@ -21,6 +20,5 @@ ROUTER_CMD    = $(ROUTER) -no_init -no_splash -exit
 # Timing repair on extracted wires, sourced by flow/route_repair.tcl
 export ROUTE_REPAIR_HOOK := tools/route_repair.tcl
 
-# ---- Pictures and GDS -------------------------------------------------------
-VIEWER_CMD    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+# ---- GDS -------------------------------------------------------------------
 GDS_CMD       = $(PYTHON_EXE)
