@@ -29,6 +29,7 @@ export BUILD_DIR := $(BUILD)
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
         signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share \
+        eco-checks eco-scan-shift eco-clock-tree eco-route-check \
         views-compare views-compare-bad eco-views-compare
 all: power-sources gds views sram-clock
 
@@ -312,7 +313,9 @@ CHECKS        := $(BUILD)/checks
 CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
-signoff-checks: scan-shift clock-tree vt-share fourstate
+signoff-checks: scan-shift clock-tree vt-share fourstate floorplan-check route-check views-compare sram-clock \
+                eco-checks
+eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
@@ -320,14 +323,14 @@ scan-shift: $(BUILD)/6_1_fill.odb
 
 # ASAP7 has one set of extraction rules, so the slow corner's SPEF serves
 # every corner.
-clock-tree: $(BUILD)/views/$(DESIGN).lef
-	@mkdir -p $(CHECKS)
+define clock_tree_check
+	@mkdir -p $(1)/checks
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	    CORNERS=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
-	    CHECK_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(CHECKS)/clock_tree_$${mode}_$$corner.txt \
-	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
-	    grep -h '^clock_tree:' $(LOGS)/clock_tree_$${mode}_$$corner.log; \
-	    if [ $$status -ne 0 ]; then failed=1; tail -3 $(LOGS)/clock_tree_$${mode}_$$corner.log; fi; \
+	    BUILD_DIR=$(1) CORNERS=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    CHECK_SPEF=$(1)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(1)/checks/clock_tree_$${mode}_$$corner.txt \
+	    $(ROUTER_CMD) checks/clock_tree.tcl > $(1)/logs/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
+	    grep -h '^clock_tree:' $(1)/logs/clock_tree_$${mode}_$$corner.log; \
+	    if [ $$status -ne 0 ]; then failed=1; tail -3 $(1)/logs/clock_tree_$${mode}_$$corner.log; fi; \
 	done; done; \
 	awk 'FNR > 1 { \
 	        if ($$8 > skew) { skew = $$8; skew_at = $$3 " in " $$1 " at " $$2 } \
@@ -335,11 +338,27 @@ clock-tree: $(BUILD)/views/$(DESIGN).lef
 	    END { printf "clock_tree: worst skew %.1f ps, %s\n", skew, skew_at; \
 	        printf "clock_tree: worst clock-pin slew %.1f ps at %s, limit %s ps from the %s\n", slew, slew_at, limit, \
 	            source == "sdc" ? "constraints (set_max_transition -clock_path)" : "libraries (max_transition)" }' \
-	    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock_tree_$(mode)_$(corner).txt)); \
+	    $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(1)/checks/clock_tree_$(mode)_$(corner).txt)); \
 	exit $$failed
+endef
+
+clock-tree: $(BUILD)/views/$(DESIGN).lef
+	$(call clock_tree_check,$(BUILD))
 
 vt-share: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(BUILD)/final.def --settings flow/settings.tcl
+
+# The ECO keeps every cell, wire and chain of the closed layout, so its checks
+# read the closed design's stitch log.
+eco-scan-shift: $(ECO_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/scan_shift --netlist $(ECO_BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
+	    --work $(ECO_BUILD)/checks/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+
+eco-clock-tree: $(ECO_BUILD)/views/$(DESIGN).lef
+	$(call clock_tree_check,$(ECO_BUILD))
+
+eco-route-check: $(ECO_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/floorplan_check --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --stage route
 
 # ---- Refusals of the own checks ---------------------------------------------
 # Each check must refuse its known-bad input with status 1, a failed target.
@@ -372,7 +391,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 signoff: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-checks eco-vt-share || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # ---- Tests -----------------------------------------------------------------
 # The continuous-integration list: function checks, the flow through
