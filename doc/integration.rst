@@ -1,25 +1,65 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst   Notes for placing lic_refine in the SoC
+.. integration.rst   Hand-off datasheet of lic_refine for chip integration
 .. ----------------------------------------------------------------------------
 
-==========================
+==============================
 lic_refine integration
-==========================
+==============================
 
-1 Placement in the SoC
-======================
+1 Block
+=======
 
-The encoder carries four instances of lic_refine, one for each inter-prediction
-pipeline. Each is a hard block with its pins on the edges that face its
-partners: the reference cache on the west, mode decision (current block and
-job descriptor) on the north, the result consumer on the east, and the APB
-fabric, clocks, resets and scan on the south. The 30 x 30 um keep-out at the
-northeast corner is reserved for the die's process and thermal monitor. The
-SoC may route over it on M7 and above, and over the rest of the block on M8 and
-M9 only, which carry the block's power.
+lic_refine is a hard block of 189.00 x 189.00 um on ASAP7, with six
+``fakeram_256x128`` SRAMs, one supply pair (VDD, VSS) and two asynchronous
+clocks, ``clk`` at 1.125 GHz and ``pclk`` at 250 MHz. The encoder carries four
+instances, one for each inter-prediction pipeline. Two variants are handed
+off: the closed design, and the same layout after the leakage ECO, which
+changes only cell thresholds. Both are signed off (runs 10 and 11). Their
+pins, outline and routing are the same, so either can be placed without
+change to the top.
 
-The port budgets assume the following outside delays, measured from the mean
-clock arrival at the block's registers.
+2 Views
+=======
+
+``make views`` writes the closed design's views into
+``build/lic_refine/views/`` and ``make eco-views`` the ECO's into
+``build/lic_refine_eco/views/``. Each Liberty model is written in a session
+that loads its corner alone, from the functional constraints without the
+ports' driving cells. The views are listed in the following table.
+
+========================= ============================ =====================
+File                      View                         Corner, mode
+========================= ============================ =====================
+lic_refine.gds            Layout, SRAMs as black boxes all
+lic_refine.lef            Abstract: pins, obstructions all
+lic_refine.v              Routed netlist               all
+lic_refine_ss.lib         Timing model                 SS, 0.63 V, 100 C;
+                                                       func
+lic_refine_ff.lib         Timing model                 FF; func
+lic_refine_ss.spef        Parasitics                   slow RC
+lic_refine_ff.spef        Parasitics                   fast RC
+lic_refine_func.sdc       Constraints                  func
+lic_refine_shift.sdc      Constraints                  shift
+========================= ============================ =====================
+
+The models were compared with the routed block's own timing at its ports
+(``make views-compare``, run 12). Input setup and hold, clock-to-output and
+clock insertion delay agree within 0.6 ps at SS and FF for both variants.
+
+The models' setup arcs of ``rst_n`` and ``presetn`` carry the clock tree's
+latency. The block bounds these inputs with a maximum delay of 0.888 ns that
+ignores clock latency, and the arcs read 46 to 194 ps less demanding than that
+bound at SS. The SoC must constrain both resets as the block's SDC does and
+not rely on these two arcs.
+
+3 Pins and budgets
+==================
+
+Pins are placed by edge as the specification's floorplan section gives, on M4
+on the west and east edges and on M5 on the north and south edges. The ports
+and their protocols are given in the interface specification. The port
+budgets assume the following outside delays, measured from the mean clock
+arrival at the block's registers.
 
 =================== ===================== =====================
 Interface           Input delay (ps)      Output delay (ps)
@@ -31,22 +71,80 @@ APB                 1600                  1600
 Scan                400                   400
 =================== ===================== =====================
 
-In shift mode every interface keeps its functional budget, and both clocks
-run at 200 MHz.
-
 Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
-4 fF load.
+4 fF load. In shift mode every interface keeps its functional budget.
 
-2 Clocks and resets
-===================
+4 Clocks
+========
 
-``clk`` (1.125 GHz) and ``pclk`` (250 MHz) are asynchronous. Both must run
-while either reset is asserted, and each reset must be asserted for at least
-4 periods of ``pclk``. The block synchronizes both resets itself, so ``rst_n``
-and ``presetn`` can come straight from the SoC's reset controller.
+Both clock pins are at the south centre. The registers and the SRAM clock
+pins of ``clk`` are balanced on one tree, and every SRAM arrives inside the
+flip-flops' range. Insertion delay and skew at the registers, measured on the
+routed block with extracted wires, are given in the following table
+(late rising edge).
 
-3 Restart after a core reset
-============================
+====== ======= ==================== =============== ===========
+Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
+====== ======= ==================== =============== ===========
+clk    SS      245.1                233.5 to 257.1  23.6
+clk    TT      182.2                174.2 to 191.7  17.5
+clk    FF      147.0                140.8 to 155.2  14.4
+pclk   SS      76.0                 75.4 to 76.5    1.1
+pclk   TT      54.8                 54.0 to 55.4    1.4
+pclk   FF      42.9                 42.1 to 43.6    1.5
+====== ======= ==================== =============== ===========
+
+The Liberty models give the same insertion delay on each clock pin. The SoC's
+clock tree must balance its own sinks against these figures at each corner.
+The port budgets of section 3 count from the mean arrival.
+
+5 Power
+=======
+
+The following table gives the power of the closed design and of the ECO.
+Workload power comes from the sign-off run's simulated workload at TT, and
+leakage from the ECO script's report. The SRAMs' figures come from their
+typical-only view.
+
+=============================== ============== ==============
+Figure                          Closed         After the ECO
+=============================== ============== ==============
+Power on the workload, TT       62.59 mW       62.29 mW
+Cell leakage, TT                114.0 uW       71.0 uW
+SRAM leakage, TT                773.4 uW       773.4 uW
+Cell leakage, SS                894.1 uW       628.5 uW
+=============================== ============== ==============
+
+The block's static IR drop is 1.63% on VSS and 1.10% on VDD (11.4 mV worst)
+of the 3% rail budget, with each SRAM taken at 3 mW. It was judged with the
+supply fed at the SoC's bump array: a bump every 50 um in x and y for each
+rail, the two rails 25 um apart in x, and each bump's 16 um pad feeding the M9
+straps under it at its centre and edges. The block's straps run on M8 and M9,
+where the SoC grid joins them from above.
+
+6 Scan
+======
+
+The block has 20 scan chains, stitched in the order of the clock tree after
+the tree is built. In shift mode ``scan_en`` and ``scan_mode`` are held high,
+both resets are held released, and both clocks run at 200 MHz.
+
+======== ========= ============ ================ ==========================
+Chains   Clock     Length       Ports            Budgets in shift
+======== ========= ============ ================ ==========================
+0 to 18  clk       785 or 786   scan_in[18:0],   400 ps in and out; other
+                                scan_out[18:0]   ports functional
+19       pclk      70           scan_in[19],     400 ps in and out
+                                scan_out[19]
+======== ========= ============ ================ ==========================
+
+7 Resets
+========
+
+``rst_n`` (core) and ``presetn`` (APB) are asynchronous at the pins and each
+is synchronized in both clock domains inside the block. Each must be asserted
+for at least 4 periods of ``pclk``, with both clocks running. The interface
+specification gives what each reset alone does.
 
 A core reset discards every queued job and every partial fill, and clears
 ENABLE and the rate table. The reference cache and mode decision must
@@ -62,10 +160,22 @@ An APB reset alone leaves the core and its jobs running. An APB access cut off
 by it may or may not have taken effect, so software should read back what it
 was writing.
 
-4 Power
-=======
+8 Keep-out
+==========
 
-The block has one supply pair, VDD and VSS, on M8 and M9 straps that join the
-SoC grid from above. The static drop was judged with supply points modelling
-the SoC's bump array at the pitch given in the specification's floorplan
-section, with each SRAM taken at 3 mW.
+The 30 x 30 um square at the northeast corner is reserved for the die's
+process and thermal monitor. The specification allows no cells and no routing
+below M6 there. The block places no cell there and obstructs M1 to M6 in its
+abstract, one layer more than the rule, so its own wires cross the keep-out
+only on M7. The SoC may route over it on M6 and above.
+
+9 Estimates
+===========
+
+The SRAMs have a typical-only timing and power view, so the following
+figures are estimates: every timing path that starts or ends at an SRAM pin
+(a 10% derate stands in for the missing corners), the SRAMs' leakage, and the
+power and IR drop, where each SRAM is taken at 3 mW. The SoC's sign-off must
+redo these with the real memories' views at SS and FF: setup and hold at the
+SRAM pins, clock insertion to the SRAM clock pins, the block's power and its
+static drop with the memories' real currents, and leakage.

@@ -50,7 +50,7 @@ DRC markers beyond stock rules          0, on 73 of 361 windows
 Router violations, opens, shorts        0, 0, 0
 ======================================= ===================================
 
-Five mutants survived and are treated in run 12. The DRC deck ran on the
+Five mutants survived and are treated in run 13. The DRC deck ran on the
 windows that the sign-off command draws, and 43,118 markers of 13 rules that
 stock blocks break too were not judged. The SRAMs have only a typical timing
 view, so paths that touch them are estimates.
