@@ -532,10 +532,10 @@ scan chain of the final netlist, measure clock skew, insertion delay and
 slew at every clock-tree pin at each corner and mode, and check Vt shares,
 utilization, the keep-out, pin sides, macro orientation and routing layers.
 
-The RTL frozen at commit dbda9e2 was reopened for the change to N = 4. Every
-RTL change gives its reason from a report, a review or a failing test in its
-commit message, and the RTL is frozen again once the N = 4 design is signed
-off.
+The RTL is frozen at commit d8c7448, the N = 4 design that runs 10 and 11
+signed off. The earlier freeze at commit dbda9e2 was lifted for the change
+to N = 4. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
 
 9 Leakage ECO
 =============
