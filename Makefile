@@ -393,6 +393,12 @@ signoff: power-sources gds views eco-gds eco-views
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
+# ---- Proofs ----------------------------------------------------------------
+# The unbounded proofs take hours, so they stay out of CI.
+.PHONY: proofs
+proofs:
+	$(MAKE) -f tb/formal/proofs.mk proofs proof-cases
+
 # ---- Tests -----------------------------------------------------------------
 # The continuous-integration list: function checks, the flow through
 # placement with its checks, equivalence and the early sign-off run.

@@ -78,8 +78,15 @@ $(addprefix proof-,$(PROOFS)): proof-%: $(PROOF_DIR)/%/proof.sby
 	cd $(PROOF_DIR)/$* && sby -f proof.sby > sby.log 2>&1; tail -1 sby.log
 	grep -q 'DONE (PASS' $(PROOF_DIR)/$*/sby.log
 
-$(addprefix proof-,$(CASES)): proof-%: $(PROOF_DIR)/%/proof.sby
-	cd $(PROOF_DIR)/$* && sby -f proof.sby > sby.log 2>&1; tail -1 sby.log
+# A wrong check is searched for its counterexample, which is found sooner
+# by bounded model checking than by PDR
+$(PROOF_DIR)/%/cases.sby: $(PROOF_DIR)/%/model.json
+	printf '%s\n' '[options]' 'mode bmc' 'depth 220' '' '[engines]' 'abc bmc3' '' '[script]' \
+	    'read_json model.json' 'async2sync' 'techmap' 'opt -fast' 'setundef -undriven -anyseq' \
+	    'setundef -anyseq' 'setundef -init -zero' '' '[files]' 'model.json' > $@
+
+$(addprefix proof-,$(CASES)): proof-%: $(PROOF_DIR)/%/cases.sby
+	cd $(PROOF_DIR)/$* && sby -f cases.sby > sby.log 2>&1; tail -1 sby.log
 	grep -q 'DONE (FAIL' $(PROOF_DIR)/$*/sby.log
 
 # ==========================================================================
