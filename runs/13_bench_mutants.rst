@@ -123,14 +123,15 @@ latched enable as a clock enable, registers on ``pclk`` become free values
 in every cycle, and the scan inputs are held low. The checker states an
 invariant of the original design whose truth makes the mutant's next state
 equal to the original's in every reachable state, and PDR proves it. Every
-checker has a version in ``tests/cases/`` that is written wrong and must
-fail.
+checker has a version in ``tests/cases/`` that is written wrong, and
+``make -f tb/formal/proofs.mk proof-cases`` searches each for its
+counterexample by bounded model checking and passes when it is found.
 
 Mutant 28 drops comp_valid from the SATD gate enable. ``gate_term_check``
 states that outside reset another term of the enable is high whenever
 comp_valid is. ``make -f tb/formal/proofs.mk proof-gate_term`` proved it
 (DONE (PASS), 4 minutes). ``gate_term_bad``, which keeps only the read
-terms, RESULT_GATE_TERM_BAD.
+terms, failed at step 118, at the last half rows of the first candidate.
 
 Mutant 93 loads sum_ctx in every cycle but those of mp_start, so it holds a
 new candidate's context one cycle late. ``parameter_taint_check`` carries the
@@ -166,7 +167,7 @@ and only stages that the derivation loads in other cycles differ. The
 taint check for this case (``proof-sum_parity``) did not finish: PDR ran
 1 hour 50 minutes to frame 234 without a verdict, and bounded model checking
 of the same check found no counterexample in 147 steps. Its wrong version
-(``parameter_taint_bad``) RESULT_SUM_PARITY_BAD.
+(``proof-sum_parity_bad``) failed at step 86.
 
 Mutant 99 also writes the beats that the current fill discards after a
 missing LAST, at the fill's last position, into the half of a job that has a
@@ -182,7 +183,9 @@ rest on bounded results only, and stay open.
 =============
 
 The proofs were run on the N = 4 RTL before the guard change of section 2,
-which touches only assertions. On the frozen RTL, proof-gate_term, sum-step
-and their wrong versions were run again (section 3.2). The proofs
+which touches only assertions. On the frozen RTL of commit d8c7448,
+proof-gate_term passed again (DONE (PASS), 3 minutes), its wrong version
+failed at step 118, sum-step passed and sum-step-bad failed. The other
+proofs were not run again on the frozen RTL. The proofs
 start from zeros and take the APB side and the SRAM contents as free, so
 they say nothing about scan mode or about the SRAM model itself.

@@ -26,7 +26,8 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 10    cb933dc  Whole sign-off    +30.7       0          +4.6      not kept   0      10,776        SIGNOFF PASS
 11    cb933dc  ECO sign-off      +15.1       0          +4.6      not kept   0      10,776        SIGNOFF PASS
 12    0e8dc29  Views             n/a         n/a        n/a       n/a        n/a    n/a           models within 0.6 ps
-13    d8c7448  Bench, mutants    n/a         n/a        n/a       n/a        n/a    n/a           3 of 5 settled
+13    d8c7448  Bench, mutants    n/a         n/a        n/a       n/a        n/a    n/a           2 of 5 proved 
+14    0897820  Release runs      +30.7       0          +4.6      not kept   0      10,776        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
