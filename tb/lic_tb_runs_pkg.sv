@@ -14,6 +14,7 @@ package lic_tb_runs_pkg;
   localparam bit [11:0] ADDR_CONFIG  = 12'h008;
   localparam bit [11:0] ADDR_RATE    = 12'h040;
   localparam bit [7:0]  VERSION      = 8'd1;
+  localparam bit [7:0]  SAMPLES_PER_CYCLE = 8'd4;
   localparam bit [2:0]  PRIVILEGED   = 3'b001;
 
   typedef struct {
@@ -222,14 +223,14 @@ package lic_tb_runs_pkg;
       #(0.111);
     endtask
 
-    // CONFIG must hold version 1 and 4 or 8 samples per cycle, the values
-    // in the accepted range that divide every CU width. The value read is
-    // then expected at every later read, and sets the cycle allowances.
+    // CONFIG must hold version 1 and the specification's 4 samples per
+    // cycle. The value read is then expected at every later read, and sets
+    // the cycle allowances.
     task read_config();
       logic [31:0] data;
       logic        error;
       apb_read(ADDR_CONFIG, data, error);
-      if (error || data[31:16] != 16'h0 || data[15:8] != VERSION || !(data[7:0] inside {8'd4, 8'd8})) begin
+      if (error || data[31:16] != 16'h0 || data[15:8] != VERSION || data[7:0] != SAMPLES_PER_CYCLE) begin
         fail($sformatf("CONFIG read %h pslverr %b", data, error));
       end else begin
         samples_per_cycle = int'(data[7:0]);
