@@ -44,13 +44,6 @@ proc pin_of {inst direction} {
     return ""
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 # A net reaches flip-flops when it drives a clock pin, or a clock buffer whose
 # net does.
 proc reaches_flip_flops {net} {

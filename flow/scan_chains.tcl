@@ -55,6 +55,16 @@ proc synchronizer_pairs {flops} {
     return $follower
 }
 
+# Inserts each first stage's second stage right behind it
+proc with_followers {insts} {
+    set order {}
+    foreach inst $insts {
+        lappend order $inst
+        if {[dict exists $::follower [$inst getName]]} { lappend order [dict get $::follower [$inst getName]] }
+    }
+    return $order
+}
+
 # ---- Wiring -----------------------------------------------------------------
 proc port_net {name} {
     set block [ord::get_db_block]

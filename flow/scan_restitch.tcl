@@ -31,13 +31,6 @@ foreach inst [concat $core_flops $apb_flops] {
 
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return {}
-}
-
 # The pin that the last QN of chain index drives: the port buffer's input, or
 # the port itself
 proc tail_pin {index} {
@@ -233,12 +226,7 @@ proc order_chains {flops count} {
     set chains {}
     set total [llength $sequence]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set order {}
-        foreach inst [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]] {
-            lappend order $inst
-            if {[dict exists $::follower [$inst getName]]} { lappend order [dict get $::follower [$inst getName]] }
-        }
-        lappend chains $order
+        lappend chains [with_followers [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]]
     }
     return $chains
 }

@@ -38,12 +38,7 @@ proc order_chains {flops count} {
         set half  [expr {[llength $strip] / 2}]
         set up    [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [lrange $strip 0 [expr {$half - 1}]]]
         set down  [lsort -command {apply {{a b} {expr {[lindex [$b getLocation] 1] - [lindex [$a getLocation] 1]}}}} [lrange $strip $half end]]
-        set order {}
-        foreach inst [concat $up $down] {
-            lappend order $inst
-            if {[dict exists $::follower [$inst getName]]} { lappend order [dict get $::follower [$inst getName]] }
-        }
-        lappend chains $order
+        lappend chains [with_followers [concat $up $down]]
     }
     return $chains
 }

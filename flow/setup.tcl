@@ -96,3 +96,12 @@ proc report_stage_timing {stage} {
     report_design_area
     report_vt_shares
 }
+
+# ---- Netlist queries --------------------------------------------------------
+# The instance that drives a net, or an empty string
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
