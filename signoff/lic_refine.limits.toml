@@ -86,7 +86,8 @@ figure = "candidate_sample_cycles"
 value  = "bench_candidate_cycles * bench_samples_per_cycle"
 max    = 1344
 
-# Outline at RTL freeze: 198.18 x 198.18 um at 53% starting utilization
+# Outline at the RTL freeze of four samples per cycle: 189.00 x 189.00 um
+# at 53% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max    = 39276
+max    = 35721
