@@ -289,59 +289,65 @@ module lic_refine (
 
   // Reference window half 0, even and odd rows
   lic_sram_256x128 u_ref_sram_w0_b0 (
-    .clk   (clk),
-    .ce    (ref_sram_ce[0]),
-    .we    (ref_sram_we[0]),
-    .addr  (ref_sram_addr[0]),
-    .wdata (ref_sram_wdata),
-    .rdata (ref_rd_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ref_sram_ce[0]),
+    .we          (ref_sram_we[0]),
+    .addr        (ref_sram_addr[0]),
+    .wdata       (ref_sram_wdata),
+    .rdata       (ref_rd_data[0])
   );
 
   lic_sram_256x128 u_ref_sram_w0_b1 (
-    .clk   (clk),
-    .ce    (ref_sram_ce[1]),
-    .we    (ref_sram_we[1]),
-    .addr  (ref_sram_addr[1]),
-    .wdata (ref_sram_wdata),
-    .rdata (ref_rd_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ref_sram_ce[1]),
+    .we          (ref_sram_we[1]),
+    .addr        (ref_sram_addr[1]),
+    .wdata       (ref_sram_wdata),
+    .rdata       (ref_rd_data[1])
   );
 
   // Reference window half 1, even and odd rows
   lic_sram_256x128 u_ref_sram_w1_b0 (
-    .clk   (clk),
-    .ce    (ref_sram_ce[2]),
-    .we    (ref_sram_we[2]),
-    .addr  (ref_sram_addr[2]),
-    .wdata (ref_sram_wdata),
-    .rdata (ref_rd_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ref_sram_ce[2]),
+    .we          (ref_sram_we[2]),
+    .addr        (ref_sram_addr[2]),
+    .wdata       (ref_sram_wdata),
+    .rdata       (ref_rd_data[2])
   );
 
   lic_sram_256x128 u_ref_sram_w1_b1 (
-    .clk   (clk),
-    .ce    (ref_sram_ce[3]),
-    .we    (ref_sram_we[3]),
-    .addr  (ref_sram_addr[3]),
-    .wdata (ref_sram_wdata),
-    .rdata (ref_rd_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ref_sram_ce[3]),
+    .we          (ref_sram_we[3]),
+    .addr        (ref_sram_addr[3]),
+    .wdata       (ref_sram_wdata),
+    .rdata       (ref_rd_data[3])
   );
 
   // Current block and templates, halves 0 and 1
   lic_sram_256x128 u_cur_sram_0 (
-    .clk   (clk),
-    .ce    (cur_sram_ce[0]),
-    .we    (cur_sram_we[0]),
-    .addr  (cur_sram_addr[0]),
-    .wdata (cur_sram_wdata),
-    .rdata (cur_rd_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (cur_sram_ce[0]),
+    .we          (cur_sram_we[0]),
+    .addr        (cur_sram_addr[0]),
+    .wdata       (cur_sram_wdata),
+    .rdata       (cur_rd_data[0])
   );
 
   lic_sram_256x128 u_cur_sram_1 (
-    .clk   (clk),
-    .ce    (cur_sram_ce[1]),
-    .we    (cur_sram_we[1]),
-    .addr  (cur_sram_addr[1]),
-    .wdata (cur_sram_wdata),
-    .rdata (cur_rd_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (cur_sram_ce[1]),
+    .we          (cur_sram_we[1]),
+    .addr        (cur_sram_addr[1]),
+    .wdata       (cur_sram_wdata),
+    .rdata       (cur_rd_data[1])
   );
 
   // ==========================================================================
