@@ -52,6 +52,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# ---- Clock gates ------------------------------------------------------------
+# Registers that load under an enable outside the RTL's own gates get a clock
+# gate per enable group in place of their hold multiplexers. The gates come
+# with the test enable tied low, and the scan swap joins it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 # ---- Design -----------------------------------------------------------------
 set_thread_count $::env(THREADS)
 read_rtl -top $top {*}$::env(RTL_FILES)
