@@ -30,7 +30,22 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# ---- Clock gate test enables ------------------------------------------------
+# Gates inferred by synthesis have their test enable tied low. Scan shift must
+# clock every register, so each gate's test enable is taken to scan_en.
+set test_enabled 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {[$pin getNet] eq $scan_enable} continue
+    $pin disconnect
+    $pin connect $scan_enable
+    incr test_enabled
+}
+
 global_connect
 puts "scan_swap: $swapped flip-flops swapped to scan flip-flops"
+puts "scan_swap: $test_enabled clock gate test enables taken to scan_en"
 
 save_stage 2_3_scan_swap
