@@ -216,4 +216,34 @@ difference was not traced.
 6 Targets
 =========
 
-The targets of each lever follow.
+The targets of each lever follow, with the estimate that each rests on. They
+were set from the figures above before any lever was built into a layout.
+
+====================================== ================================== ==================================
+Lever                                  Estimate                           Target
+====================================== ================================== ==================================
+SRAM clock gated by its chip enable    15.0 mW of clock-pin power falls   SRAM power of the view down by at
+                                       on edges with ce_in low            least 12 mW, SRAM clocks inside
+                                                                          the flip-flops' range
+Synthesis gates on enabled registers   2.4 mW in ungated registers under  At least 0.5 mW of register power
+outside the RTL's gates                20% activity, of which the delay   and 500 placed cells (hold
+                                       line's free-running 0.6 mW stays   multiplexers) removed
+Finer gates inside gated units         At most 1.0 mW (3,113 registers    None beyond what synthesis infers,
+                                       under 20% of open cycles). The     since no single gate holds more
+                                       SATD ring changes on half of its   than 0.3 mW
+                                       open cycles
+Registers stored complemented          Up to 10,558 QN inverters, 16% of  At least 8,000 fewer cells, if a
+                                       the placed cells                   form passes the sign-off logic
+                                                                          checks; else kept and recorded
+Hold buffers at their cause            634 on scan links and functional   No more than 634 outside the SRAM
+                                       paths. The SRAM check derate adds  inputs. Those at SRAM inputs stay
+                                       about 5 ps at 834 SRAM inputs
+Leakage ECO on the new database        Run 11: RVT 61.5%, 71.0 uW at TT   RVT at least 30%, SLVT at most
+                                                                          32%, cell leakage at TT at most
+                                                                          71.0 uW, no new violation
+Die from the new netlist               About 180 um2 less cell area per   53% starting utilization, within
+                                       1,000 cells removed                1.2:1 and 35,721 um2
+====================================== ================================== ==================================
+
+Together these aim at a workload power of about 47 mW against 62.59 mW, and
+fewer placed cells than release 1.0's 66,066.
