@@ -241,7 +241,7 @@ Hold buffers at their cause            634 on scan links and functional   No mor
 Leakage ECO on the new database        Run 11: RVT 61.5%, 71.0 uW at TT   RVT at least 30%, SLVT at most
                                                                           32%, cell leakage at TT at most
                                                                           71.0 uW, no new violation
-Die from the new netlist               About 180 um2 less cell area per   53% starting utilization, within
+Die from the new netlist               About 160 um2 less cell area per   53% starting utilization, within
                                        1,000 cells removed                1.2:1 and 35,721 um2
 ====================================== ================================== ==================================
 
