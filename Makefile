@@ -202,7 +202,9 @@ views: $(BUILD)/views/$(DESIGN).lef
 
 # Each corner's model is timed as one cell in a top of the same ports, and
 # compared port by port with the routed block, one session a side. A figure
-# more than COMPARE_LIMIT ps off, or missing from the model, fails.
+# more than COMPARE_LIMIT ps off, or missing from the model, fails. An input
+# bounded without clock latency (the resets) fails only where the model is
+# that much more lenient than the block.
 COMPARE_LIMIT := 5
 define views_compare
 	@status=0; for corner in $(VIEW_CORNERS); do for side in block model; do \
@@ -218,19 +220,30 @@ endef
 views-compare: $(BUILD)/views/$(DESIGN).lef
 	$(call views_compare,$(BUILD))
 
-# A model written with a late derate of 15% in place of 5% must be refused.
-BAD_VIEWS := $(BUILD)/views_bad
-BAD_COMPARE = BUILD_DIR=$(BUILD) CORNERS=ff COMPARE_DIR=$(BAD_VIEWS) COMPARE_LIMIT=$(COMPARE_LIMIT) \
-    VIEW_SDC=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(BUILD)/views/$(DESIGN)_ff.spef VIEW_LIB=$(BAD_VIEWS)/$(DESIGN)_ff.lib
+# A model written from the view constraints with a case file added must be
+# refused at FF: a late derate of 15% in place of 5% (views-compare-bad), and
+# a reset bound that counts the clock latency, which leaves the reset arcs as
+# the router writes them (views-compare-reset-bad).
+BAD_COMPARE = BUILD_DIR=$(BUILD) CORNERS=ff COMPARE_LIMIT=$(COMPARE_LIMIT) \
+    VIEW_SDC=$(BUILD)/views/$(DESIGN)_view.sdc VIEW_SPEF=$(BUILD)/views/$(DESIGN)_ff.spef
+define views_compare_bad
+	@mkdir -p $(1)
+	cat $(BUILD)/views/$(DESIGN)_view.sdc $(2) > $(1)/$(DESIGN)_view.sdc
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(1) VIEW_SDC=$(1)/$(DESIGN)_view.sdc CORNERS=ff \
+	    $(ROUTER_CMD) flow/views.tcl > $(LOGS)/$(notdir $(1)).log 2>&1 || { tail -20 $(LOGS)/$(notdir $(1)).log; exit 1; }
+	$(BAD_COMPARE) COMPARE_DIR=$(1) VIEW_LIB=$(1)/$(DESIGN)_ff.lib VIEW_SIDE=block $(ROUTER_CMD) checks/views_compare.tcl \
+	    > $(LOGS)/$(notdir $(1))_block.log 2>&1 || { tail -20 $(LOGS)/$(notdir $(1))_block.log; exit 1; }
+	$(call refuse,$(BAD_COMPARE) COMPARE_DIR=$(1) VIEW_LIB=$(1)/$(DESIGN)_ff.lib VIEW_SIDE=model $(ROUTER_CMD) \
+	    checks/views_compare.tcl > $(LOGS)/$(notdir $(1))_model.log 2>&1)
+	@sed -n '/^views_compare:/,$$p' $(LOGS)/$(notdir $(1))_model.log
+endef
 
 views-compare-bad: $(BUILD)/views/$(DESIGN).lef
-	@mkdir -p $(BAD_VIEWS)
-	cat $(BUILD)/views/$(DESIGN)_view.sdc tests/cases/views_late_derate.sdc > $(BAD_VIEWS)/$(DESIGN)_view.sdc
-	BUILD_DIR=$(BUILD) VIEW_DIR=$(BAD_VIEWS) VIEW_SDC=$(BAD_VIEWS)/$(DESIGN)_view.sdc CORNERS=ff \
-	    $(ROUTER_CMD) flow/views.tcl > $(LOGS)/views_bad.log 2>&1 || { tail -20 $(LOGS)/views_bad.log; exit 1; }
-	$(BAD_COMPARE) VIEW_SIDE=block $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_block.log 2>&1 \
-	    || { tail -20 $(LOGS)/views_compare_bad_block.log; exit 1; }
-	$(call refuse,$(BAD_COMPARE) VIEW_SIDE=model $(ROUTER_CMD) checks/views_compare.tcl > $(LOGS)/views_compare_bad_model.log 2>&1)
+	$(call views_compare_bad,$(BUILD)/views_bad,tests/cases/views_late_derate.sdc)
+
+.PHONY: views-compare-reset-bad
+views-compare-reset-bad: $(BUILD)/views/$(DESIGN).lef
+	$(call views_compare_bad,$(BUILD)/views_reset_bad,tests/cases/views_reset_latency.sdc)
 
 # ---- Leakage ECO ------------------------------------------------------------
 # The threshold swap works on the closed design's routed database and writes

@@ -62,9 +62,9 @@ foreach clock [all_clocks] {
 }
 
 # Inputs that the constraints bound with -ignore_clock_latency are told
-# apart. A check arc of the model always counts from the clock pin, with the
-# tree's latency inside, so a top that bounds the same input without latency
-# reads it that much better than the block. They are listed, not judged.
+# apart. The view script writes their setup arcs without the tree's latency,
+# and may take in ends that no clock captures, so their model may be more
+# demanding than the block but never more lenient.
 set unclocked {}
 set handle [open $::env(VIEW_SDC)]
 foreach line [split [read $handle] \n] {
@@ -133,9 +133,10 @@ close $handle
 if {$side eq "block"} exit
 
 # ---- Differences ------------------------------------------------------------
-# Each difference is the model's figure less the block's, so a positive one
-# is pessimistic for setup and insertion and optimistic for hold and the
-# early clock-to-output.
+# Each difference is the model's figure less the block's, with the input
+# slacks taken the other way round, so a positive one is pessimistic at the
+# inputs and for the late clock-to-output, and optimistic for the early
+# clock-to-output.
 set block {}
 set handle [open $folder/block_$corner.txt]
 foreach line [split [string trim [read $handle]] \n] {
@@ -157,6 +158,7 @@ set labels {
 set limit   $::env(COMPARE_LIMIT)
 set details [open $folder/differences_$corner.txt w]
 set over 0
+set reset_lines {}
 puts [format "views_compare: %s, %s against the routed block, ps" [string toupper $corner] [file tail $model]]
 puts [format "%-24s %6s %9s %9s %9s  %s" quantity ports "min diff" "mean diff" "max diff" "largest at"]
 dict for {kind label} $labels {
@@ -178,7 +180,14 @@ dict for {kind label} $labels {
             set worst $difference
             set worst_name $name
         }
-        if {abs($difference) > $limit && ![string match *_unclocked $kind]} { incr over }
+        if {[string match *_unclocked $kind]} {
+            set amount [format %.1f $difference]
+            lappend reset_lines [format "views_compare: %s at %s, model %s demanding than the block by %.1f ps" \
+                $label $name [expr {$amount < 0 ? "less" : "more"}] [expr {abs($amount)}]]
+            if {$difference < -$limit} { incr over }
+        } elseif {abs($difference) > $limit} {
+            incr over
+        }
     }
     if {![llength $differences]} {
         if {![string match *_unclocked $kind]} { puts [format "%-24s %6d %9s %9s %9s  %s" $label 0 - - - "no port"] }
@@ -193,9 +202,11 @@ dict for {kind label} $labels {
     }
 }
 close $details
+foreach line $reset_lines { puts $line }
 
 if {$over} {
-    puts "views_compare: FAIL, $over figures differ by more than $limit ps or are missing at [string toupper $corner]"
+    puts "views_compare: FAIL, $over figures are off by more than $limit ps or missing at [string toupper $corner]"
     exit 1
 }
-puts "views_compare: PASS, every figure within $limit ps at [string toupper $corner]"
+puts "views_compare: PASS, every figure within $limit ps at [string toupper $corner],\
+    or more demanding where the bound ignores latency"
