@@ -43,14 +43,23 @@ lic_refine_shift.sdc      Constraints                  shift
 ========================= ============================ =====================
 
 The models were compared with the routed block's own timing at its ports
-(``make views-compare``, run 12). Input setup and hold, clock-to-output and
-clock insertion delay agree within 0.6 ps at SS and FF for both variants.
+(``make views-compare``, runs 12 and 16). Input setup and hold,
+clock-to-output and clock insertion delay agree within 0.6 ps at SS and FF for
+both variants, and the setup slack of each reset input agrees within 0.01 ps.
 
-The models' setup arcs of ``rst_n`` and ``presetn`` carry the clock tree's
-latency. The block bounds these inputs with a maximum delay of 0.888 ns that
-ignores clock latency, and the arcs read 46 to 194 ps less demanding than that
-bound at SS. The SoC must constrain both resets as the block's SDC does and
-not rely on these two arcs.
+The block bounds ``rst_n`` and ``presetn`` with a maximum delay of 0.888 ns
+that ignores clock latency, and has no hold check on them. The router writes
+every setup arc of a model with the clock tree's latency taken off, which left
+these two inputs up to 194 ps more lenient than the block's bound. The view
+script therefore rewrites their setup arcs to the block's own figure, the data
+delay plus setup time without latency, and gives each arc the same value at
+every slew of the clock pin. The arcs also take in the few gate inputs of the
+scan-mode reset bypass, where the bound ends without a clock, so an arc to one
+clock can be up to 8.3 ps more demanding than that clock's own paths. The SoC
+must bound both resets as the block's SDC does, with
+``set_max_delay 888 -ignore_clock_latency`` and a false path for hold. Timed
+against the clock as synchronous inputs instead, the arcs are pessimistic by
+about the insertion delay of section 4.
 
 3 Pins and budgets
 ==================
