@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 .PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad eco eco-gds eco-views eco-vt-share \
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad power-breakdown power-breakdown-bad eco-power-breakdown eco eco-gds eco-views eco-vt-share \
         eco-checks eco-scan-shift eco-clock-tree eco-route-check \
         views-compare views-compare-bad eco-views-compare
 all: power-sources gds views sram-clock
@@ -326,9 +326,9 @@ CHECKS        := $(BUILD)/checks
 CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
-signoff-checks: scan-shift clock-tree vt-share fourstate floorplan-check route-check views-compare sram-clock \
+signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
                 eco-checks
-eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare
+eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
@@ -361,6 +361,12 @@ clock-tree: $(BUILD)/views/$(DESIGN).lef
 vt-share: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(BUILD)/final.def --settings flow/settings.tcl
 
+# Workload power by group, clock gating, SRAM activity and cells by cause,
+# from the sign-off run's power table and activity.
+power-breakdown: $(BUILD)/6_1_fill.odb
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN) $(BUILD)/final.v --out $(CHECKS)/power_breakdown.txt
+
 # The ECO keeps every cell, wire and chain of the closed layout, so its checks
 # read the closed design's stitch log.
 eco-scan-shift: $(ECO_BUILD)/6_1_fill.odb
@@ -373,6 +379,11 @@ eco-clock-tree: $(ECO_BUILD)/views/$(DESIGN).lef
 eco-route-check: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/floorplan_check --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --stage route
 
+eco-power-breakdown: $(ECO_BUILD)/6_1_fill.odb
+	@mkdir -p $(ECO_BUILD)/checks
+	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_eco $(ECO_BUILD)/final.v \
+	    --out $(ECO_BUILD)/checks/power_breakdown.txt
+
 # ---- Refusals of the own checks ---------------------------------------------
 # Each check must refuse its known-bad input with status 1, a failed target.
 define refuse
@@ -381,7 +392,7 @@ define refuse
 	else echo "$@: status $$status, not 1"; exit 1; fi
 endef
 
-signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad
+signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -395,6 +406,10 @@ clock-tree-bad: $(BUILD)/views/$(DESIGN).lef
 
 vt-share-bad:
 	$(call refuse,$(PYTHON_EXE) checks/vt_share --def tests/cases/vt_share_bad.def --settings flow/settings.tcl > /dev/null)
+
+power-breakdown-bad:
+	$(call refuse,$(PYTHON_EXE) checks/power_breakdown tests/cases/power_breakdown_bad \
+	    tests/cases/power_breakdown_bad.v > /dev/null)
 
 # ---- Sign-off ---------------------------------------------------------------
 # The whole run takes over 20 minutes and about 36 GB at this size, so it
