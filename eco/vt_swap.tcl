@@ -60,12 +60,15 @@ proc report_eco_state {label} {
 report_eco_state before
 
 # ---- Candidates -------------------------------------------------------------
-# Flip-flops, clock gates and every cell of the clock network stay as closed,
-# since the tree's skew and the hold repair were balanced on them. Taps,
-# fillers, decaps and the SRAMs carry no timing.
+# Clock gates and every cell of the clock network stay as closed, since the
+# tree's skew was balanced on them. Flip-flops hold about 40% of the cells'
+# leakage, so those with slack are swapped too, but never a synchronizer
+# stage, whose settling time a slower flavour would shorten. Taps, fillers,
+# decaps and the SRAMs carry no timing.
 proc instance_slack {inst} {
     set slack 1e30
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[sta::is_clock $pin]} continue
         set pin_slack [get_property $pin slack_max]
         if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
     }
@@ -85,8 +88,13 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
     if {[flavour_of $name] ni {L SL}} continue
-    if {[regexp {^(TAPCELL|FILLER|DECAP|ICG|DHL|DLL)} $name] || [$master isSequential]} continue
-    if {[$inst isDoNotTouch]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP|ICG|DHL|DLL)} $name] || [$inst isDoNotTouch]} continue
+    if {[$master isSequential]} {
+        if {[regexp {^(SDFH|DFFHQN)} $name] && ![string match *sync_stage* [$inst getName]]} {
+            lappend candidates $inst
+        }
+        continue
+    }
     if {[on_clock_network $inst]} { incr kept_clock; continue }
     lappend candidates $inst
 }
