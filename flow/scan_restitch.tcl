@@ -273,7 +273,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

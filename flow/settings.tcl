@@ -72,6 +72,11 @@ set setup_margin    10
 set hold_margin     10
 set route_hold_margin 5
 
+# Most hold buffers pad fill-port inputs and SRAM inputs by 25 to 40 ps at FF,
+# which takes two or three plain buffers. Hold repair alone may also use the
+# RVT delay cells, which give that delay in one cell.
+set hold_cells      {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ---- Routing ----------------------------------------------------------------
 set signal_layers   M2-M7
 set clock_layers    M4-M7

@@ -57,6 +57,14 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# ---- Hold repair -------------------------------------------------------------
+# The delay cells are freed for hold repair only, and barred again after it.
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
+
 # ---- Threshold shares -------------------------------------------------------
 # SLVT is capped at 32% of the cells. Taps, fillers and macros do not count.
 proc report_vt_shares {} {
