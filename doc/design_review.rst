@@ -13,7 +13,9 @@ The plan was reviewed by working concrete cases through it: area and pins
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. A second reading of the plan
 added S1 and S2. The change to four samples per cycle was reviewed the same
-way, on the changed specification, and added F1 to F6. The findings, their
+way, on the changed specification, and added F1 to F6. The plan of release
+1.1 (power and area recovery) added P1 to P3, and the clock gating built for
+it was reviewed on the changed specification and added G1 to G4. The findings, their
 fixes and the test or run that covers each are given in the following table. Bench runs are those of the top-level
 testbench (``tb/lic_refine_tb.sv``), named by their ``+test`` plusarg.
 
@@ -70,4 +72,26 @@ F5    The stage change was given as about 40 cycles of low      Restated as abou
 F6    The SATD address used y while the data carries   low      Address given as 4(r - 1) + b for output row r   Bench run sizes (32-row CUs, bit-exact)
       the output row, which reaches a template word at
       r = 32
+P1    The SRAM's setup and hold checks carried no     high     Both modes derate the SRAM's checks by 10%, each Sign-off timing in both modes at SS and FF with
+      derate, and taking the delay derate pair onto             more demanding (hold by the early factor of      the derate (runs 15 and 19). Release 1.0's
+      them eases hold. With 55 ps of hold, release              1.10), and the baseline is release 1.0 timed     layout misses by 0.4 ps, which the new flow's
+      1.0's worst FF hold reads -0.4 ps                         against them. SRAM-input hold buffers stay       hold repair closes
+P2    A delay-line gate on its input valid makes the   high     No gate on the delay line. Synthesis infers      Bench runs workload and sizes (watchdog,
+      pipe elastic, and the last candidate of a stage           gates only from enables, and the delay line has  bit-exact). Register record of run 18: the
+      never drains, so the job hangs                            none, so its latency stays 14 + A                1,105 delay-line registers stay ungated
+P3    A unit gate opened on the synchronized reset     high     Every gate inferred by synthesis takes its       Bench runs reset_core and reset_both, gate-level
+      alone holds a valid output high for one cycle             enable from the register's next state, which     runs from random and all-ones starts, the
+      into a core reset                                         holds the early reset stage where a ready or     four-state run, and the equivalence proof of
+                                                                valid register clears on it                      the netlist with its gates
+G1    An SRAM clock gate shut while ce is low leaves   low      No change. Read data is taken only in the cycle  All bench runs, bit-exact with the gates, and
+      rd_out holding its last word where the view               after a read, in which the gated and the plain   the sign-off's gate-level runs from random and
+      gives an unknown word                                     macro agree                                      all-ones starts
+G2    Gates inferred by synthesis tie their test       high     The scan swap takes every gate's test enable to  Scan shift simulation through every chain of
+      enable low, so their registers do not shift               scan_en                                          the final netlist
+G3    A gate in front of each SRAM delays its clock    medium   The tree builder balances gated branches. The    Clock stage check, the SRAM clock report at SS,
+      by the gate's delay, which costs hold at every            clock stage stops on an SRAM clocked outside the TT and FF, and sign-off hold at FF (run 19)
+      SRAM input                                                flip-flops' range
+G4    A gate behind an enable from a crossing or a     medium   Synthesis keeps the multiplexer of an enable on  Sign-off crossings and gating checks in both
+      port that arrives late misses the gate's setup            an excepted path or a late port, and the enable  modes (run 19)
+                                                                paths are timed as clock-gating checks
 ===== ================================================ ======== ================================================ ===============================================

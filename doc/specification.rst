@@ -198,6 +198,14 @@ A reference beat is written unchanged. Window row r, beat k goes to bank r mod
 the left template. Fills write only to a free half, so a fill write never
 meets a read on one macro.
 
+Each memory is clocked through a clock gate of its own in ``lic_sram_256x128``,
+opened by the memory's chip enable, with ``scan_en`` as its test enable. The
+memory view draws its clock-pin energy on every edge, and the chip enables
+are high on 16 to 21% of cycles in the workload. A memory holds no reset
+state, so its gate does not open in reset. While the gate is shut the read
+data holds its last word, and read data is used only in the cycle after a
+read.
+
 3.3 Candidate schedule
 ----------------------
 
@@ -364,7 +372,9 @@ The core clock ``clk`` runs at 1.125 GHz (0.888 ns) and the APB clock
 ``pclk`` at 250 MHz (4.0 ns), asynchronous to each other. Uncertainty is 27 ps
 for setup and 8 ps for hold on ``clk``, and 120 ps and 8 ps on ``pclk``. Timing
 uses 5% on-chip variation, early and late, on cells and nets, and 10% on the
-memories, which have only a typical view.
+memories, which have only a typical view. The memories' setup and hold checks
+are made 10% more demanding as well, for the same missing corners (a hold
+check of 50 ps is timed as 55 ps).
 
 There are two modes. In ``func`` both clocks run at speed. In ``shift``,
 ``scan_en`` and ``scan_mode`` are held high and both clocks run at 200 MHz
@@ -387,8 +397,16 @@ crossing is qualified by a synchronizer. Every
 crossing has a ``set_max_delay`` of at most 0.888 ns with the hold check cut.
 
 Clock gates are instantiated through ``lic_clock_gate`` on the interpolator,
-line buffer, template unit, derivation, SATD and the fill write registers,
-with ``scan_en`` as their test enable.
+line buffer, template unit, derivation, SATD, the fill write registers and
+each memory, with ``scan_en`` as their test enable. Outside these, synthesis
+turns every enable group of four or more registers into a clock gate in
+place of the hold multiplexers, with its enable taken from the registers'
+next state. That enable holds the synchronous reset terms, so these gates
+are open in reset too, on the early reset stage where a ready or valid
+register clears on it. An enable that comes late from a port or through a
+crossing keeps its multiplexer. The scan swap takes the test enable of every
+inferred gate to ``scan_en``. The delay line has no enable and no gate, so
+its latency stays 14 + A cycles.
 
 The design is flat, so timing across a hierarchy of hardened levels does not
 apply.
@@ -543,8 +561,10 @@ failing test, given in its commit message.
 The leakage ECO is a script on the closed, routed database, which swaps cells
 toward RVT without moving a cell or changing a wire. ASAP7's threshold
 flavours share one footprint, so only the masters change, and the GDS is
-merged again. Flip-flops, clock gates, the clock tree and the SRAMs are left
-alone.
+merged again. Clock gates, the clock tree, the synchronizer stages and the
+SRAMs are left alone. Flip-flops with slack are swapped like other cells,
+because the LVT flip-flops hold about 40% of the closed design's cell
+leakage.
 
 The swap works in slack bins from 300 ps down to 15 ps, with the most slack
 first, and times the design again after each bin at SS and FF with the closed
