@@ -9,6 +9,8 @@ open_stage 4_2_scan_restitch 1
 # Signals and clocks stay on M2 to M7, because M8 and M9 carry the supply.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+# The report is written only where routing overflows, so an old one goes first
+file delete -force $build/5_1_congestion.rpt
 global_route -congestion_report_file $build/5_1_congestion.rpt
 
 # ---- Timing repair ----------------------------------------------------------
