@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # synth.tcl   Flat synthesis of lic_refine for gatesyn
 # ----------------------------------------------------------------------------
-# tools.mk runs it as gatesyn synth.tcl, with the settings in the environment.
+# tools/synth.sh runs it once a pass, with the settings in the environment.
 
 set top        $::env(DESIGN)
 set out_dir    $::env(SYNTH_DIR)
@@ -44,13 +44,22 @@ set_dont_use [list \
 set_layout_estimate -figures {leak_price 0.3}
 
 # ---- Registers --------------------------------------------------------------
-# Registers keep their source names and are neither joined nor dropped when
-# constant, so the sign-off rtl check can pair them. Their polarity is kept
-# too, although many QN pins then need an inverter, because the rtl check
-# fails on registers stored inverted.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Every scan flip-flop has only QN, so a register kept in its own polarity and
+# read uninverted needs an inverter. tools/synth.sh runs three passes. The
+# keep pass holds every register by its source name and polarity. The free
+# pass may store registers complemented, and also joins or drops some that the
+# keep pass held. The last pass is the free one with those registers marked
+# dont_touch (SYNTH_KEEP_SDC), so that every register of the keep pass is
+# still there, by name, for the sign-off rtl check. Arrays are read bit by bit
+# so that both passes name their registers alike.
+if {$::env(SYNTH_POLICY) eq "keep"} {
+    set_register_policy keep
+    set_keep_registers
+    set_design_rules -same_polarity
+} else {
+    set_register_policy free
+}
+set_memory_limit 8192
 
 # ---- Clock gates ------------------------------------------------------------
 # Registers that load under an enable outside the RTL's own gates get a clock
@@ -60,8 +69,11 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # ---- Design -----------------------------------------------------------------
 set_thread_count $::env(THREADS)
-read_rtl -top $top {*}$::env(RTL_FILES)
+read_rtl -top $top -arrays bits {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+if {[info exists ::env(SYNTH_KEEP_SDC)]} {
+    read_sdc $::env(SYNTH_KEEP_SDC)
+}
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
