@@ -49,7 +49,7 @@ $(ROUTER_CMD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 
 endef
 
 # ---- Synthesis --------------------------------------------------------------
-$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
+$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/synth.sh tools/register_keeps.py tools/tools.mk FORCE
 	$(stamp)
 
 $(NETLIST): $(STAMPS)/synth

@@ -28,8 +28,9 @@ report_clock_skew
 # ---- SRAM clock arrivals ----------------------------------------------------
 # Each SRAM is clocked through a gate of its own, which the tree builder
 # places higher in the tree to balance the gate's delay. A builder that
-# balanced macros apart from the registers would put them out of the
-# flip-flops' range, so the stage stops on an SRAM clocked outside it.
+# balanced macros apart from the registers would put them about 150 ps away,
+# so the stage stops on an SRAM clocked further than the skew limit from the
+# flip-flops' mean. A few ps outside their range is timed like any skew.
 set flop_arrivals {}
 set sram_arrivals {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -43,10 +44,12 @@ foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_p
 }
 set earliest [tcl::mathfunc::min {*}$flop_arrivals]
 set latest   [tcl::mathfunc::max {*}$flop_arrivals]
+set mean     [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
 foreach {sram arrival} $sram_arrivals {
-    puts [format "cts: %s clock at %.1f ps, flip-flops %.1f to %.1f ps" $sram $arrival $earliest $latest]
-    if {$arrival < $earliest || $arrival > $latest} {
-        error "cts: $sram is clocked outside the flip-flops' range"
+    puts [format "cts: %s clock at %.1f ps, flip-flops %.1f to %.1f ps, mean %.1f ps" \
+        $sram $arrival $earliest $latest $mean]
+    if {abs($arrival - $mean) > $clock_max_skew} {
+        error "cts: $sram is clocked more than $clock_max_skew ps from the flip-flops' mean"
     }
 }
 

@@ -17,6 +17,28 @@ set_wire_models
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---- Complemented registers -------------------------------------------------
+# A register that synthesis stored complemented drives its source name from
+# QN, so the net keeps that name. The flip-flop itself is renamed with
+# _inverted after the register's name, so that the sign-off rtl check pairs
+# the register by its net and not by an instance of the other polarity. The
+# synthesis register record lists them with QN of the same polarity.
+set renamed 0
+set record [open [file join [file dirname $::env(NETLIST)] synth_registers.tsv]]
+while {[gets $record line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
+    lassign [split $line \t] source fate instance pin polarity
+    if {$fate ne "kept" || $pin ne "QN" || $polarity ne "same"} continue
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} { error "floorplan: no register $instance in the netlist" }
+    set cut [string first \$ $instance]
+    regexp {^(.*?)((\[[0-9]+\])*)$} [string range $instance 0 [expr {$cut - 1}]] -> stem index
+    $inst rename [string map {\[ \\[ \] \\]} ${stem}_inverted$index][string range $instance $cut end]
+    incr renamed
+}
+close $record
+puts "floorplan: $renamed registers stored complemented, renamed with _inverted"
+
 # ---- Die size ---------------------------------------------------------------
 # The core is square and takes cells and macros at the target utilization,
 # plus the part of the keep-out that lies inside it.

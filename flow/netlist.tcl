@@ -8,7 +8,16 @@ set stage  $::env(NETLIST_STAGE)
 set folder $::env(NETLIST_DIR)
 file mkdir $folder
 
-read_db $build/$stage.odb
+# The synthesized netlist is read as it is, the stages from their databases
+if {$stage eq "synth"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $macro_lef
+    read_verilog $::env(NETLIST)
+    link_design $design
+} else {
+    read_db $build/$stage.odb
+}
 write_verilog $folder/$stage.v
 
 # ---- Functional copy --------------------------------------------------------
