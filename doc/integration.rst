@@ -9,14 +9,15 @@ lic_refine integration
 1 Block
 =======
 
-lic_refine is a hard block of 189.00 x 189.00 um on ASAP7, with six
+lic_refine is a hard block of 187.38 x 187.38 um on ASAP7, with six
 ``fakeram_256x128`` SRAMs, one supply pair (VDD, VSS) and two asynchronous
 clocks, ``clk`` at 1.125 GHz and ``pclk`` at 250 MHz. The encoder carries four
 instances, one for each inter-prediction pipeline. Two variants are handed
 off: the closed design, and the same layout after the leakage ECO, which
-changes only cell thresholds. Both are signed off (runs 10 and 11). Their
+changes only cell thresholds. Both are signed off (run 19). Their
 pins, outline and routing are the same, so either can be placed without
-change to the top.
+change to the top. These figures are those of release 1.1. Release 1.0
+(189.00 um square) has the same pins, edges and protocols.
 
 2 Views
 =======
@@ -87,20 +88,22 @@ Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 ========
 
 Both clock pins are at the south centre. The registers and the SRAM clock
-pins of ``clk`` are balanced on one tree, and every SRAM arrives inside the
-flip-flops' range. Insertion delay and skew at the registers, measured on the
-routed block with extracted wires, are given in the following table
-(late rising edge).
+pins of ``clk`` are balanced on one tree, each SRAM behind a clock gate of
+its own, and every SRAM arrives within 11.3 ps before and 3.3 ps after the
+flip-flops' mean at every corner (at most 3.1 ps before the earliest
+flip-flop). Insertion delay and skew at the registers, measured on the routed
+block with extracted wires, are given in the following table (late rising
+edge).
 
 ====== ======= ==================== =============== ===========
 Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
 ====== ======= ==================== =============== ===========
-clk    SS      245.1                233.5 to 257.1  23.6
-clk    TT      182.2                174.2 to 191.7  17.5
-clk    FF      147.0                140.8 to 155.2  14.4
-pclk   SS      76.0                 75.4 to 76.5    1.1
-pclk   TT      54.8                 54.0 to 55.4    1.4
-pclk   FF      42.9                 42.1 to 43.6    1.5
+clk    SS      248.8                237.4 to 260.5  23.0
+clk    TT      184.0                173.3 to 193.6  20.3
+clk    FF      147.9                136.6 to 157.7  21.0
+pclk   SS      71.2                 70.2 to 72.0    1.8
+pclk   TT      52.0                 51.0 to 52.8    1.8
+pclk   FF      41.1                 40.0 to 41.8    1.8
 ====== ======= ==================== =============== ===========
 
 The Liberty models give the same insertion delay on each clock pin. The SoC's
@@ -124,7 +127,7 @@ SRAM leakage, TT                773.4 uW       773.4 uW
 Cell leakage, SS                894.1 uW       628.5 uW
 =============================== ============== ==============
 
-The block's static IR drop is 1.63% on VSS and 1.10% on VDD (11.4 mV worst)
+The block's static IR drop is 1.46% on VSS and 1.09% on VDD (10.2 mV worst)
 of the 3% rail budget, with each SRAM taken at 3 mW. It was judged with the
 supply fed at the SoC's bump array: a bump every 50 um in x and y for each
 rail, the two rails 25 um apart in x, and each bump's 16 um pad feeding the M9
@@ -182,9 +185,22 @@ only on M7. The SoC may route over it on M6 and above.
 ===========
 
 The SRAMs have a typical-only timing and power view, so the following
-figures are estimates: every timing path that starts or ends at an SRAM pin
-(a 10% derate stands in for the missing corners), the SRAMs' leakage, and the
-power and IR drop, where each SRAM is taken at 3 mW. The SoC's sign-off must
+figures are estimates: every timing path that starts or ends at an SRAM pin,
+the SRAMs' leakage, and the power and IR drop, where each SRAM is taken at
+3 mW. The block's constraints carry three derates, given in the following
+table.
+
+================================ ============== =============================
+Derate                           Early, late    Covers
+================================ ============== =============================
+Every cell and net delay         0.95, 1.05     On-chip variation
+SRAM delays (clock to read data) 0.90, 1.10     The view's missing corners
+SRAM setup and hold checks       1.10, 1.10     The view's missing corners,
+                                                each check 10% more demanding
+================================ ============== =============================
+
+The hold check takes the early factor, so its factor is above one too. A
+hold time of 50 ps is timed as 55 ps and a setup time of 50 ps as 55 ps. The SoC's sign-off must
 redo these with the real memories' views at SS and FF: setup and hold at the
 SRAM pins, clock insertion to the SRAM clock pins, the block's power and its
 static drop with the memories' real currents, and leakage.

@@ -427,7 +427,12 @@ cell count.
 
 Registers are a large share of the cells. Every flip-flop that can be scanned
 in the library has only an inverted output, so a register whose value is kept
-uninverted needs an inverter.
+uninverted needs an inverter. From release 1.1 synthesis stores a register
+complemented where its next-state logic absorbs the inversion (6,575
+registers), and every register keeps its source name on its output net. With
+the clock gates of section 4 the synthesized netlist holds 54,412 cells
+(run 17), and the routed block 60,320 placed cells (run 19), against 61,388
+and 66,066 in release 1.0.
 
 6 Floorplan
 ===========
@@ -550,10 +555,12 @@ scan chain of the final netlist, measure clock skew, insertion delay and
 slew at every clock-tree pin at each corner and mode, and check Vt shares,
 utilization, the keep-out, pin sides, macro orientation and routing layers.
 
-The RTL is frozen at commit d8c7448, the N = 4 design that runs 10 and 11
-signed off. The earlier freeze at commit dbda9e2 was lifted for the change
-to N = 4. A later RTL change needs a reason from a report, a review or a
-failing test, given in its commit message.
+The RTL is frozen at commit 4323003, the release 1.1 design, whose one
+change from the freeze of release 1.0 (commit d8c7448) is the clock gate of
+each SRAM, made for the SRAMs' clock-pin power (run 15). The earlier freeze
+at commit dbda9e2 was lifted for the change to N = 4. A later RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit message.
 
 9 Leakage ECO
 =============
