@@ -28,6 +28,11 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 12    0e8dc29  Views             n/a         n/a        n/a       n/a        n/a    n/a           models within 0.6 ps
 13    d8c7448  Bench, mutants    n/a         n/a        n/a       n/a        n/a    n/a           2 of 5 proved 
 14    0897820  Release runs      +30.7       0          +4.6      not kept   0      10,776        SIGNOFF PASS x 4
+15    ea3fded  Timing, power     +30.7       0          -0.4      not run    n/a    10,776        baseline, 62.59 mW
+16    4a113f7  Views             n/a         n/a        n/a       n/a        n/a    n/a           reset arcs exact
+17    dc1e627  rtl, equiv        n/a         n/a        n/a       n/a        n/a    n/a           complemented, PASS
+18    dc1e627  GDS, x5 layouts   +37.1       0          +7.1      0          n/a    10,609        60,320 placed
+19    dc1e627  Whole sign-off    +37.1       0          +7.1      0          0      10,609        SIGNOFF PASS x 2
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
