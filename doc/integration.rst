@@ -121,15 +121,16 @@ typical-only view.
 =============================== ============== ==============
 Figure                          Closed         After the ECO
 =============================== ============== ==============
-Power on the workload, TT       62.59 mW       62.29 mW
-Cell leakage, TT                114.0 uW       71.0 uW
+Power on the workload, TT       47.53 mW       46.77 mW
+Cell leakage, TT                112.2 uW       49.6 uW
 SRAM leakage, TT                773.4 uW       773.4 uW
-Cell leakage, SS                894.1 uW       628.5 uW
+Cell leakage, SS                897.3 uW       401.9 uW
 =============================== ============== ==============
 
 The block's static IR drop is 1.46% on VSS and 1.09% on VDD (10.2 mV worst)
-of the 3% rail budget, with each SRAM taken at 3 mW. It was judged with the
-supply fed at the SoC's bump array: a bump every 50 um in x and y for each
+of the 3% rail budget, and 1.44% after the ECO, with each SRAM taken at
+3 mW. It was judged with the supply fed at the SoC's bump array: a bump
+every 50 um in x and y for each
 rail, the two rails 25 um apart in x, and each bump's 16 um pad feeding the M9
 straps under it at its centre and edges. The block's straps run on M8 and M9,
 where the SoC grid joins them from above.
