@@ -56,6 +56,10 @@ bits a gate gave 64 gates and 1,107 more synthesized cells, because small
 sets then share a gate and keep their multiplexers, so it was not taken. The
 gates were kept for the cells.
 
+The delay line's 1,105 registers have no enable, so synthesis gave them no
+gate and the power breakdown lists all of them as ungated. Its latency stays
+14 + A cycles, and the bench's workload and sizes runs pass bit-exact.
+
 4 Hold buffers
 ==============
 
