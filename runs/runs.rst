@@ -33,6 +33,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 17    dc1e627  rtl, equiv        n/a         n/a        n/a       n/a        n/a    n/a           complemented, PASS
 18    dc1e627  GDS, x5 layouts   +37.1       0          +7.1      0          n/a    10,609        60,320 placed
 19    dc1e627  Whole sign-off    +37.1       0          +7.1      0          0      10,609        SIGNOFF PASS x 2
+20    1772574  Release runs      +37.1       0          +7.1      0          0      10,609        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
