@@ -7,19 +7,20 @@
 set -euo pipefail
 here=$(dirname "$0")
 python=${PYTHON_EXE:-python3}
+synthesis=${SYNTHESIS:-gatesyn}
 
 # ---- Keep pass --------------------------------------------------------------
 keep_dir=$SYNTH_DIR/keep
 free_dir=$SYNTH_DIR/free
 mkdir -p "$keep_dir" "$free_dir"
-SYNTH_POLICY=keep SYNTH_DIR="$keep_dir" SYNTH_NETLIST="$keep_dir/$DESIGN.v" gatesyn "$here/synth.tcl"
+SYNTH_POLICY=keep SYNTH_DIR="$keep_dir" SYNTH_NETLIST="$keep_dir/$DESIGN.v" "$synthesis" "$here/synth.tcl"
 
 # ---- Free pass --------------------------------------------------------------
-SYNTH_POLICY=free SYNTH_DIR="$free_dir" SYNTH_NETLIST="$free_dir/$DESIGN.v" gatesyn "$here/synth.tcl"
+SYNTH_POLICY=free SYNTH_DIR="$free_dir" SYNTH_NETLIST="$free_dir/$DESIGN.v" "$synthesis" "$here/synth.tcl"
 "$python" "$here/register_keeps.py" list "$keep_dir/synth_registers.tsv" \
     "$free_dir/synth_registers.tsv" "$SYNTH_DIR/register_keeps.sdc"
 
 # ---- Final pass -------------------------------------------------------------
-SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" gatesyn "$here/synth.tcl"
+SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" "$synthesis" "$here/synth.tcl"
 "$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" \
     "$SYNTH_DIR/synth_registers.tsv"

@@ -11,7 +11,7 @@ LAYOUT_TOOL  ?= klayout
 # The script reads its settings from the environment (DESIGN, RTL_FILES,
 # SDC_FUNC, SYNTH_DIR, SYNTH_NETLIST, SYNTH_EFFORT, THREADS, PLATFORM_DIR).
 SYNTH_EFFORT ?= medium
-SYNTH_CMD     = tools/synth.sh
+SYNTH_CMD     = SYNTHESIS=$(SYNTHESIS) tools/synth.sh
 
 # ---- Router -----------------------------------------------------------------
 # One flow stage a call, with THREADS taken from the environment
