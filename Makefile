@@ -28,7 +28,7 @@ export BUILD_DIR := $(BUILD)
 .PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad power-breakdown power-breakdown-bad eco-power-breakdown eco eco-gds eco-views eco-vt-share \
+        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad power-breakdown power-breakdown-bad eco-power-breakdown register-keeps-bad eco eco-gds eco-views eco-vt-share \
         eco-checks eco-scan-shift eco-clock-tree eco-route-check \
         views-compare views-compare-bad eco-views-compare
 all: power-sources gds views sram-clock
@@ -392,7 +392,8 @@ define refuse
 	else echo "$@: status $$status, not 1"; exit 1; fi
 endef
 
-signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad
+signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
+                    register-keeps-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -410,6 +411,11 @@ vt-share-bad:
 power-breakdown-bad:
 	$(call refuse,$(PYTHON_EXE) checks/power_breakdown tests/cases/power_breakdown_bad \
 	    tests/cases/power_breakdown_bad.v > /dev/null)
+
+# A final synthesis pass that lost a register of the keep pass
+register-keeps-bad:
+	$(call refuse,$(PYTHON_EXE) tools/register_keeps.py check tests/cases/register_keeps_keep.tsv \
+	    tests/cases/register_keeps_bad.tsv > /dev/null)
 
 # ---- Sign-off ---------------------------------------------------------------
 # The whole run takes over 20 minutes and about 36 GB at this size, so it

@@ -5,11 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # ---- Netlist ----------------------------------------------------------------
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $macro_lef
-read_verilog $::env(NETLIST)
-link_design $design
+read_synthesized_netlist
 set ::clock_tree_built 0
 read_constraints
 set_wire_models

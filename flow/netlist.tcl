@@ -10,11 +10,7 @@ file mkdir $folder
 
 # The synthesized netlist is read as it is, the stages from their databases
 if {$stage eq "synth"} {
-    read_lef $tech_lef
-    foreach lef $cell_lefs { read_lef $lef }
-    read_lef $macro_lef
-    read_verilog $::env(NETLIST)
-    link_design $design
+    read_synthesized_netlist
 } else {
     read_db $build/$stage.odb
 }

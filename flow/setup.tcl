@@ -43,6 +43,15 @@ proc read_constraints {} {
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
+# ---- Synthesized netlist ----------------------------------------------------
+proc read_synthesized_netlist {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::macro_lef
+    read_verilog $::env(NETLIST)
+    link_design $::design
+}
+
 # ---- Stage database ---------------------------------------------------------
 proc open_stage {name {tree_built 0}} {
     read_db $::build/$name.odb
