@@ -45,6 +45,12 @@ At SS and FF, the worst slack at an SRAM pin moved by 5.0 ps in every check
 and mode (setup at SS from +231.4 to +226.4 ps, hold at SS from +69.5 to
 +64.5 ps), and no worst slack of the block moved apart from the FF hold. Exactly one endpoint misses, the write
 data bit 9 of ``u_cur_sram_1``, by 0.4 ps. It was not repaired in this run.
+A rebuild of release 1.0's RTL and flow with the derated constraints was
+tried, to close the miss on release 1.0 itself, and stopped at the clock
+stage, whose check found an SRAM clocked from a branch without flip-flops
+(``u_ref_sram_w0_b0`` on ``clknet_5_0__f_clk``). The baseline was therefore
+kept as the released layout, and the miss is closed in release 1.1, whose
+hold repair sees the derated check.
 The SRAM paths rest on the typical-only view and are estimates.
 
 2 Workload power
