@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 EQUIVALENCE   ?= eqcheck
-EQ_STAGE      := 3_3_place
+EQ_STAGE      := 3_4_place
 EQ_DIR        := $(BUILD)/eqcheck
 EQ_BUDGET_S   ?= 1200
 

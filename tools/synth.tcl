@@ -75,7 +75,13 @@ if {[info exists ::env(SYNTH_KEEP_SDC)]} {
     read_sdc $::env(SYNTH_KEEP_SDC)
 }
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# A later change of the RTL is built like an earlier run, so that registers
+# keep the polarity that its layout gave them.
+if {[info exists ::env(SYNTH_LIKE)]} {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+}
 
 # ---- Results ----------------------------------------------------------------
 report_results                > $out_dir/synth_results.txt
@@ -84,4 +90,5 @@ report_design_area            > $out_dir/synth_area.txt
 report_estimate               > $out_dir/synth_estimate.txt
 report_checks -path_count 20  > $out_dir/synth_paths.txt
 write_register_record         $out_dir/synth_registers.tsv
+report_choices                > $out_dir/synth_choices.txt
 write_netlist $::env(SYNTH_NETLIST)
