@@ -89,6 +89,9 @@ foreach inst [$block getInsts] {
     set name   [$master getName]
     if {[flavour_of $name] ni {L SL}} continue
     if {[regexp {^(TAPCELL|FILLER|DECAP|ICG|DHL|DLL)} $name] || [$inst isDoNotTouch]} continue
+
+    # Spares keep their flavour for a later metal-only fix
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master isSequential]} {
         if {[regexp {^(SDFH|DFFHQN)} $name] && ![string match *sync_stage* [$inst getName]]} {
             lappend candidates $inst

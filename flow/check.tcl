@@ -38,7 +38,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 # The mode's constraints come from CHECK_SDC, one mode a session.
 set sdc $::env(CHECK_SDC)
-read_db $build/3_3_place.odb
+read_db $build/3_4_place.odb
 set_wire_models
 read_sdc $sdc
 foreach query $unmatched { lappend failures "$sdc: $query matches nothing" }
@@ -48,8 +48,8 @@ foreach query $unmatched { lappend failures "$sdc: $query matches nothing" }
 # stopped clocks, so only the functional mode is held to check_setup here.
 if {$sdc eq $sdc_func} {
     estimate_parasitics -placement
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $build/3_4_check_setup.txt
-    set report [open $build/3_4_check_setup.txt]
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $build/3_5_check_setup.txt
+    set report [open $build/3_5_check_setup.txt]
     set text [string trim [read $report]]
     close $report
     if {$text ne ""} { lappend failures "check_setup: $text" }

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 3_3_place
+open_stage 3_4_place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

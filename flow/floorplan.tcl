@@ -58,6 +58,29 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_in_core)}]
 
+# The spare pool joins the cells after global placement, a group for every
+# grid square of standard-cell area, so the die is sized with it.
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "floorplan: no master $name" }
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+set group_area [expr {[master_area $spare_tie_low] + [master_area $spare_tie_high]}]
+foreach {name count} $spare_group { set group_area [expr {$group_area + $count * [master_area $name]}] }
+set edge_area 0.0
+foreach {name count} $spare_edge_extra { set edge_area [expr {$edge_area + $count * [master_area $name]}] }
+set sram_count [llength $macros]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set halo_area [expr {$sram_count * 2 * $macro_halo * 2 * sqrt($macro_area / $sram_count)}]
+    set free_area [expr {$core_side ** 2 - $macro_area - $halo_area - $keepout_in_core}]
+    set grid_pitch [expr {$core_side / ceil($core_side / $spare_pitch)}]
+    set spare_groups [expr {round($free_area / $grid_pitch ** 2)}]
+    set spare_area [expr {$spare_groups * $group_area + 2 * ($core_side / $grid_pitch) * $edge_area}]
+    set core_side [expr {sqrt(($cell_area + $spare_area + $macro_area) / $utilization + $keepout_in_core)}]
+}
+puts [format "floorplan: about %d spare groups of %.2f um2, %.1f um2 with the edge cells" \
+    $spare_groups $group_area $spare_area]
+
 # Two reference macros stand one above the other with a channel between their
 # read-data edges. A smaller netlist cannot shrink the die below that, and
 # then misses the utilization target.

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 3_2_scan_stitch
+open_stage 3_3_scan_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,6 +25,6 @@ check_placement -verbose
 
 # ---- Timing -----------------------------------------------------------------
 estimate_parasitics -placement
-report_stage_timing 3_3_place
+report_stage_timing 3_4_place
 
-save_stage 3_3_place
+save_stage 3_4_place

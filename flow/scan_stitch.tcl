@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
-open_stage 3_1_global_place
+open_stage 3_2_spares
 
 set block [ord::get_db_block]
 
@@ -83,4 +83,4 @@ while {[llength $tie_nets]} {
     odb::dbNet_destroy $net
 }
 
-save_stage 3_2_scan_stitch
+save_stage 3_3_scan_stitch

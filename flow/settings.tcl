@@ -55,6 +55,35 @@ set bump_pad        16.0
 # ---- Placement --------------------------------------------------------------
 set place_density   0.60
 
+# ---- Spare cells ------------------------------------------------------------
+# Groups stand on a square grid of at most spare_pitch, so that every logic
+# cell has a group within about 15 um (0.71 of the pitch). Each group has its
+# own ties. Groups on the north and west rows, next to the job and reference
+# ports, carry extra buffers and delay cells for hold padding. The delay cell
+# is the RVT one that hold repair uses.
+set spare_pitch     21.0
+set spare_group     {
+    INVx1_ASAP7_75t_L    1
+    NAND2x1_ASAP7_75t_L  1
+    NOR2x1_ASAP7_75t_L   1
+    AND2x2_ASAP7_75t_L   1
+    OR2x2_ASAP7_75t_L    1
+    AOI22x1_ASAP7_75t_L  1
+    XOR2x1_ASAP7_75t_L   1
+    BUFx2_ASAP7_75t_L    2
+    HB4xp67_ASAP7_75t_R  1
+    SDFHx1_ASAP7_75t_L   1
+}
+set spare_edge_extra {
+    BUFx2_ASAP7_75t_L    1
+    HB4xp67_ASAP7_75t_R  2
+}
+set spare_tie_low   TIELOx1_ASAP7_75t_L
+set spare_tie_high  TIEHIx1_ASAP7_75t_L
+set spare_row_width 4.0
+set spare_units     {u_derive u_job_queue u_regs u_result}
+set spare_apb_unit  u_regs
+
 # ---- Scan -------------------------------------------------------------------
 set scan_chains_core 19
 set scan_chains_apb  1

@@ -1,11 +1,7 @@
 # ----------------------------------------------------------------------------
 # lic_refine_common.toml   Sign-off settings of the design and its ECO
 # ----------------------------------------------------------------------------
-design   = "design.json"
 patience = 3
-
-[files]
-synth = "build/lic_refine/synth/lic_refine.v"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
@@ -129,9 +125,9 @@ names  = ["job_data[4]", "job_data[5]", "job_data[6]", "job_data[7]", "job_data[
           "job_data[10]", "job_data[11]", "job_data[12]", "job_data[13]", "job_data[14]", "job_data[15]",
           "job_data[16]", "job_data[17]", "job_data[18]", "job_data[19]", "job_data[20]", "job_data[21]",
           "job_data[22]", "job_data[23]", "job_data[24]", "job_data[25]", "job_data[26]", "job_data[27]",
-          "job_data[52]", "job_data[53]", "job_data[54]", "job_data[55]", "job_data[56]", "job_data[57]",
+          "job_data[53]", "job_data[54]", "job_data[55]", "job_data[56]", "job_data[57]",
           "job_data[58]", "job_data[59]", "job_data[60]", "job_data[61]", "job_data[62]", "job_data[63]"]
-reason = "the descriptor's integer vector, kept for the sender, and its reserved bits; the window is cut around the vector outside the unit"
+reason = "the descriptor's integer vector, kept for the sender, and its reserved bits 63 to 53; the window is cut around the vector outside the unit"
 
 [[allow]]
 what   = "unread_input"

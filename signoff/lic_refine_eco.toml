@@ -5,7 +5,10 @@
 include = ["signoff/lic_refine.limits.toml", "signoff/lic_refine_common.toml", "signoff/power_sources.toml"]
 name    = "lic_refine_eco"
 
+design = "design.json"
+
 [files]
+synth = "build/lic_refine/synth/lic_refine.v"
 def = "build/lic_refine_eco/final.def"
 gds = "build/lic_refine_eco/final.gds"
 
@@ -30,3 +33,9 @@ min    = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0
+
+# ---- Descriptor bit 52 ------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["job_data[52]"]
+reason = "reserved descriptor bit, ignored by this design; the LICOFF change reads it"
