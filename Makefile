@@ -91,22 +91,29 @@ $(STAMPS)/3_1_global_place: flow/global_place.tcl $(FLOW_SETUP) $(STAMPS)/2_3_sc
 $(BUILD)/3_1_global_place.odb: $(STAMPS)/3_1_global_place | $(BUILD)/2_3_scan_swap.odb
 	$(call stage,flow/global_place.tcl,3_1_global_place)
 
-$(STAMPS)/3_2_scan_stitch: flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
+# The spare pool stands on the global placement, as fixed cells that the
+# chains take in and legalization works around.
+$(STAMPS)/3_2_spares: flow/spares.tcl $(FLOW_SETUP) $(STAMPS)/3_1_global_place FORCE
 	$(stamp)
-$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/3_2_scan_stitch | $(BUILD)/3_1_global_place.odb
-	$(call stage,flow/scan_stitch.tcl,3_2_scan_stitch)
+$(BUILD)/3_2_spares.odb: $(STAMPS)/3_2_spares | $(BUILD)/3_1_global_place.odb
+	$(call stage,flow/spares.tcl,3_2_spares)
 
-$(STAMPS)/3_3_place: flow/place.tcl $(FLOW_SETUP) $(STAMPS)/3_2_scan_stitch FORCE
+$(STAMPS)/3_3_scan_stitch: flow/scan_stitch.tcl flow/scan_chains.tcl $(FLOW_SETUP) $(STAMPS)/3_2_spares FORCE
 	$(stamp)
-$(BUILD)/3_3_place.odb: $(STAMPS)/3_3_place | $(BUILD)/3_2_scan_stitch.odb
-	$(call stage,flow/place.tcl,3_3_place)
+$(BUILD)/3_3_scan_stitch.odb: $(STAMPS)/3_3_scan_stitch | $(BUILD)/3_2_spares.odb
+	$(call stage,flow/scan_stitch.tcl,3_3_scan_stitch)
 
-place: $(BUILD)/3_3_place.odb
+$(STAMPS)/3_4_place: flow/place.tcl $(FLOW_SETUP) $(STAMPS)/3_3_scan_stitch FORCE
+	$(stamp)
+$(BUILD)/3_4_place.odb: $(STAMPS)/3_4_place | $(BUILD)/3_3_scan_stitch.odb
+	$(call stage,flow/place.tcl,3_4_place)
+
+place: $(BUILD)/3_4_place.odb
 
 # ---- Clock tree and timing repair -------------------------------------------
-$(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_3_place FORCE
+$(STAMPS)/4_cts: flow/cts.tcl $(FLOW_SETUP) $(SDC_FUNC) $(STAMPS)/3_4_place FORCE
 	$(stamp)
-$(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_3_place.odb
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts | $(BUILD)/3_4_place.odb
 	$(call stage,flow/cts.tcl,4_cts)
 
 # The SRAM clock arrivals against the flip-flops', one corner a session, after
@@ -283,6 +290,122 @@ eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
+# ---- LICOFF change -----------------------------------------------------------
+# The change of descriptor bit 52 is a set of patches to the RTL, the model and
+# the bench. make applies them to a copy, writes that copy's design file and
+# synthesizes its RTL. rtl/, model/ and tb/ stay as they are.
+METAL_BUILD   := build/$(DESIGN)_metal
+METAL_STAMP   := $(METAL_BUILD)/stamps
+METAL_SOURCE  := $(METAL_BUILD)/source
+METAL_PATCHES := eco/licoff_rtl.patch eco/licoff_model.patch eco/licoff_bench.patch
+METAL_RTL     := $(addprefix $(METAL_SOURCE)/,$(RTL))
+METAL_NETLIST := $(METAL_BUILD)/synth/$(DESIGN).v
+METAL_RUNS    := licoff=+test=licoff
+
+$(METAL_STAMP)/source: $(RTL) $(wildcard model/*.sv tb/*.sv tb/models/*.sv) $(METAL_PATCHES) \
+                       eco/metal_design.py design.json FORCE
+	$(stamp)
+$(METAL_BUILD)/design.json: $(METAL_STAMP)/source
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp -r rtl model tb $(METAL_SOURCE)/
+	@for patch in $(METAL_PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch --forward -s -d $(METAL_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON_EXE) eco/metal_design.py design.json $(METAL_SOURCE) $@ $(METAL_RUNS)
+
+$(METAL_STAMP)/synth: $(METAL_STAMP)/source $(STAMPS)/synth $(SDC_FUNC) tools/synth.tcl tools/synth.sh \
+                      tools/register_keeps.py tools/tools.mk FORCE
+	$(stamp)
+# The patched RTL is built like the closed design's synthesis, so that its
+# registers keep the polarities of the layout that the ECO changes.
+$(METAL_NETLIST): $(METAL_STAMP)/synth | $(METAL_BUILD)/design.json $(NETLIST)
+	@mkdir -p $(METAL_BUILD)/synth $(METAL_BUILD)/logs
+	RTL_FILES="$(METAL_RTL)" SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_LIKE_DIR=$(BUILD)/synth \
+	    $(SYNTH_CMD) > $(METAL_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/1_synth.log; exit 1; }
+
+.PHONY: metal-source metal-synth
+metal-source: $(METAL_BUILD)/design.json
+metal-synth: $(METAL_NETLIST)
+
+# ---- Metal-only ECO ---------------------------------------------------------
+# The change is built from spare cells on the leakage ECO's routed database,
+# the block as it ships. The nets that it joins are found by function in the
+# ECO's netlist first.
+NET_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+NET_LIBS    := $(foreach vt,LVT RVT SLVT, \
+    $(NET_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(NET_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(NET_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(NET_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(NET_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+$(METAL_STAMP)/6_1_fill: eco/licoff_eco.tcl eco/licoff_nets.py $(FLOW_SETUP) $(ECO_STAMP)/6_1_fill FORCE
+	$(stamp)
+$(METAL_BUILD)/6_1_fill.odb: $(METAL_STAMP)/6_1_fill | $(ECO_BUILD)/6_1_fill.odb
+	@mkdir -p $(METAL_BUILD)/logs
+	$(PYTHON_EXE) eco/licoff_nets.py $(ECO_BUILD)/final.v $(BUILD)/synth/synth_registers.tsv \
+	    $(METAL_BUILD)/licoff_nets.tcl $(NET_LIBS) > $(METAL_BUILD)/logs/6_0_licoff_nets.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/logs/6_0_licoff_nets.log; exit 1; }
+	METAL_DIR=$(METAL_BUILD) START_DIR=$(ECO_BUILD) METAL_NETS=$(METAL_BUILD)/licoff_nets.tcl \
+	    SYNTH_RECORD=$(BUILD)/synth/synth_registers.tsv CORNERS="ss ff tt" \
+	    $(ROUTER_CMD) eco/licoff_eco.tcl > $(METAL_BUILD)/logs/6_1_licoff_eco.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/logs/6_1_licoff_eco.log; exit 1; }
+	@grep -E '^licoff_eco: .*(spares connected|nets changed|flag hold)' $(METAL_BUILD)/logs/6_1_licoff_eco.log
+
+$(METAL_BUILD)/final.def: $(METAL_BUILD)/6_1_fill.odb
+
+$(METAL_STAMP)/6_2_gds: flow/merge_gds.py $(METAL_STAMP)/6_1_fill FORCE
+	$(stamp)
+$(METAL_BUILD)/final.gds: $(METAL_STAMP)/6_2_gds | $(METAL_BUILD)/6_1_fill.odb
+	$(GDS_CMD) flow/merge_gds.py $(METAL_BUILD)/final.def $@ > $(METAL_BUILD)/logs/6_2_gds.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/logs/6_2_gds.log; exit 1; }
+
+$(METAL_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(METAL_STAMP)/6_2_gds FORCE
+	$(stamp)
+$(METAL_BUILD)/views/$(DESIGN).lef: $(METAL_STAMP)/6_3_views | $(METAL_BUILD)/final.gds
+	$(call views,$(METAL_BUILD))
+
+.PHONY: metal metal-gds metal-views metal-views-compare metal-vt-share metal-checks metal-scan-shift \
+        metal-clock-tree metal-route-check metal-fourstate
+metal: $(METAL_BUILD)/6_1_fill.odb
+metal-gds: $(METAL_BUILD)/final.gds $(METAL_NETLIST)
+metal-views: $(METAL_BUILD)/views/$(DESIGN).lef
+
+metal-views-compare: $(METAL_BUILD)/views/$(DESIGN).lef
+	$(call views_compare,$(METAL_BUILD))
+
+# The own checks of the changed block. Its chains are the closed design's,
+# spares included, so the stitch log serves. The four-state run is the
+# patched bench's power-on run on the patched RTL.
+METAL_BENCH := $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
+
+metal-checks: metal-scan-shift metal-clock-tree metal-route-check metal-vt-share metal-views-compare \
+              metal-power-breakdown metal-fourstate
+
+metal-vt-share: $(METAL_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/vt_share --def $(METAL_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
+
+metal-scan-shift: $(METAL_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/scan_shift --netlist $(METAL_BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
+	    --work $(METAL_BUILD)/checks/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+
+metal-clock-tree: $(METAL_BUILD)/views/$(DESIGN).lef
+	$(call clock_tree_check,$(METAL_BUILD))
+
+metal-route-check: $(METAL_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) checks/floorplan_check --def $(METAL_BUILD)/final.def --settings flow/settings.tcl --stage route
+
+metal-power-breakdown: $(METAL_BUILD)/6_1_fill.odb
+	@mkdir -p $(METAL_BUILD)/checks
+	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_metal $(METAL_BUILD)/final.v \
+	    --out $(METAL_BUILD)/checks/power_breakdown.txt
+
+metal-fourstate: $(METAL_BUILD)/design.json
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH)" \
+	    FOURSTATE_DIR=$(METAL_BUILD)/fourstate
+
 # ---- Picture ----------------------------------------------------------------
 # Macros, cells, wiring on M4 to M7, the port pins and the keep-out of the
 # final routed layout, drawn at 800 pixels.
@@ -297,21 +420,21 @@ picture: doc/layout.png
 # ---- Continuous integration -------------------------------------------------
 # Synthesis through placement, then the checks of constraints, macros and
 # supplies, and the floorplan and scan targets.
-$(STAMPS)/3_4_check: flow/check.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/3_3_place FORCE
+$(STAMPS)/3_5_check: flow/check.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/3_4_place FORCE
 	$(stamp)
-$(BUILD)/3_4_check.log: $(STAMPS)/3_4_check | $(BUILD)/3_3_place.odb
-	CHECK_SDC=$(SDC_SHIFT) $(call stage,flow/check.tcl,3_4_check_shift)
-	CHECK_SDC=$(SDC_FUNC) $(call stage,flow/check.tcl,3_4_check_func)
-	@grep -h 'check:' $(LOGS)/3_4_check_shift.log $(LOGS)/3_4_check_func.log | tee $@
+$(BUILD)/3_5_check.log: $(STAMPS)/3_5_check | $(BUILD)/3_4_place.odb
+	CHECK_SDC=$(SDC_SHIFT) $(call stage,flow/check.tcl,3_5_check_shift)
+	CHECK_SDC=$(SDC_FUNC) $(call stage,flow/check.tcl,3_5_check_func)
+	@grep -h 'check:' $(LOGS)/3_5_check_shift.log $(LOGS)/3_5_check_func.log | tee $@
 
-floorplan-check: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_3_place.odb
+floorplan-check: $(BUILD)/2_1_floorplan.odb $(BUILD)/3_4_place.odb
 	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/2_1_floorplan.def --settings flow/settings.tcl --stage floorplan
-	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/3_3_place.def --settings flow/settings.tcl --stage place
+	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/3_4_place.def --settings flow/settings.tcl --stage place
 
 route-check: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/floorplan_check --def $(BUILD)/final.def --settings flow/settings.tcl --stage route
 
-ci-flow: $(BUILD)/3_4_check.log floorplan-check power-sources
+ci-flow: $(BUILD)/3_5_check.log floorplan-check power-sources
 
 # The known-bad placement must be refused with status 1, a failed target.
 floorplan-check-bad:
@@ -327,7 +450,7 @@ CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
-                eco-checks
+                eco-checks metal-checks
 eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown
 
 scan-shift: $(BUILD)/6_1_fill.odb
@@ -422,9 +545,10 @@ register-keeps-bad:
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff: power-sources gds views eco-gds eco-views
+signoff: power-sources gds views eco-gds eco-views metal-gds metal-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN)_metal.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # ---- Proofs ----------------------------------------------------------------
