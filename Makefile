@@ -553,9 +553,15 @@ signoff: power-sources gds views eco-gds eco-views metal-gds metal-views
 
 # ---- Proofs ----------------------------------------------------------------
 # The unbounded proofs take hours, so they stay out of CI.
-.PHONY: proofs
+.PHONY: proofs proof-cost-pending
 proofs:
 	$(MAKE) -f tb/formal/proofs.mk proofs proof-cases
+
+proof-cost-pending:
+	$(MAKE) -f tb/formal/cost_pending.mk proof-cost-pending
+
+include tb/formal/keeps/keeps.mk
+proofs: proofs-keeps
 
 # ---- Tests -----------------------------------------------------------------
 # The continuous-integration list: function checks, the flow through

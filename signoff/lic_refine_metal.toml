@@ -22,7 +22,8 @@ gds   = "build/lic_refine_metal/final.gds"
 start  = "build/lic_refine_eco/final.def"
 keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "ports"]
 layers = ["M8", "M9", "V7", "V8", "V9"]
-reason = "metal-only functional ECO from spare cells: only interconnect below M8 changes"
+except = ["spare_*_sdfh_*"]
+reason = "metal-only functional ECO from spare cells: only interconnect below M8 changes. The spare flip-flops that the change uses take the names of the RTL registers they now hold, so the placement item reads them as removed; base_layers still holds every cell, those included, to its master and place"
 
 # ---- Targets of the ECO -----------------------------------------------------
 [[goal]]
