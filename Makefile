@@ -402,6 +402,19 @@ metal-power-breakdown: $(METAL_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_metal $(METAL_BUILD)/final.v \
 	    --out $(METAL_BUILD)/checks/power_breakdown.txt
 
+# Slack of the change's new paths on the sign-off run's extraction, for each
+# mode and corner in a session of its own
+.PHONY: metal-new-paths
+metal-new-paths: $(METAL_BUILD)/6_1_fill.odb
+	@mkdir -p $(METAL_BUILD)/checks
+	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    METAL_DIR=$(METAL_BUILD) CORNERS=$$corner PATHS_MODE=$$mode PATHS_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    PATHS_SPEF=build/signoff/$(DESIGN)_metal/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	    $(ROUTER_CMD) eco/licoff_paths.tcl > $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h '^licoff_paths:' $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log; \
+	done; done | tee $(METAL_BUILD)/checks/new_paths.txt
+
 metal-fourstate: $(METAL_BUILD)/design.json
 	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH)" \
 	    FOURSTATE_DIR=$(METAL_BUILD)/fourstate
