@@ -7,7 +7,7 @@ BUSBITCHARS "[]" ;
 DESIGN lic_refine ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 230000 180360 ) ;
-COMPONENTS 12 ;
+COMPONENTS 14 ;
     - TAP_0 TAPCELL_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_L + PLACED ( 220000 170000 ) N ;
     - u_ref_sram_w0_b0.u_ram fakeram_256x128 + FIXED ( 2160 2184 ) N ;
@@ -20,6 +20,8 @@ COMPONENTS 12 ;
     - ff_1 SDFHx1_ASAP7_75t_L + PLACED ( 110000 20000 ) N ;
     - ff_2 SDFHx1_ASAP7_75t_L + PLACED ( 210000 165000 ) N ;
     - ctrl_0 NAND2x1_ASAP7_75t_L + PLACED ( 120000 20000 ) N ;
+    - spare_r0c0_inv_0 INVx1_ASAP7_75t_L + PLACED ( 100000 40000 ) N ;
+    - spare_r0c0_tie_low TIELOx1_ASAP7_75t_L + FIXED ( 100500 40000 ) N ;
 END COMPONENTS
 PINS 5 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
