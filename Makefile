@@ -382,7 +382,12 @@ metal-views-compare: $(METAL_BUILD)/views/$(DESIGN).lef
 METAL_BENCH := $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
 
 metal-checks: metal-scan-shift metal-clock-tree metal-route-check metal-vt-share metal-views-compare \
-              metal-power-breakdown metal-fourstate
+              metal-power-breakdown metal-fourstate metal-layers
+
+# The layers on which the change's routing differs from the shipping layout
+.PHONY: metal-layers
+metal-layers: $(METAL_BUILD)/6_1_fill.odb
+	$(PYTHON_EXE) eco/wire_layers.py $(ECO_BUILD)/final.def $(METAL_BUILD)/final.def
 
 metal-vt-share: $(METAL_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(METAL_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
