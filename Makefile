@@ -421,7 +421,7 @@ metal-new-paths: $(METAL_BUILD)/6_1_fill.odb
 	done; done | tee $(METAL_BUILD)/checks/new_paths.txt
 
 metal-fourstate: $(METAL_BUILD)/design.json
-	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH)" \
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(METAL_RTL)" FOURSTATE_BENCH="$(METAL_BENCH)" \
 	    FOURSTATE_DIR=$(METAL_BUILD)/fourstate
 
 # ---- Picture ----------------------------------------------------------------
