@@ -58,7 +58,7 @@ Cell leakage at TT, ECO script     112.2 uW           49.6 uW
 Cell leakage at SS, ECO script     897.3 uW           401.9 uW
 LVT, RVT, SLVT                     48.8, 39.6, 11.5%  17.0, 77.0, 5.9%
 Static IR drop                     1.46%              1.44%
-Clock skew, register clock slew   23.5 ps, 27.4 ps   23.5 ps, 26.8 ps
+Clock skew, register clock slew    23.5 ps, 27.4 ps   23.5 ps, 26.8 ps
 Lines, branches covered            99.1%, 99.1%       99.1%, 99.1%
 Mutants caught                     28 of 30, 17 of 20 28 of 30, 17 of 20
 DRC markers beyond stock           0                  0
