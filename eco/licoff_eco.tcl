@@ -181,11 +181,14 @@ set regs_point   [midpoint [centre $rdata8_flop] [centre $rdata9_flop]]
 # A spare flip-flop becomes an RTL register: it takes the register's name,
 # with _inverted where it stores the complement, and its QN net, which the
 # chain already reads, takes the register's name where it carries the value.
+# Bus bits in the names are escaped, as the netlist's own names are.
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
+
 proc adopt {flop instance stores_complement} {
-    $flop rename [expr {$stores_complement ? [inverted_name $instance] : $instance}]
+    $flop rename [escaped [expr {$stores_complement ? [inverted_name $instance] : $instance}]]
     set qn [[$flop findITerm QN] getNet]
     if {$stores_complement} {
-        $qn rename [string range $instance 0 [expr {[string first \$ $instance] - 1}]]
+        $qn rename [escaped [string range $instance 0 [expr {[string first \$ $instance] - 1}]]]
     }
     return $qn
 }
@@ -416,6 +419,7 @@ foreach name $changed {
     }
 }
 puts "licoff_eco: [llength $changed] nets changed, $rerouted of them had wires"
+puts "licoff_eco: changed nets [join $changed]"
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/6_1_fill_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
