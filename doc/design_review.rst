@@ -15,7 +15,10 @@ and power plans, and the design's own hazards. A second reading of the plan
 added S1 and S2. The change to four samples per cycle was reviewed the same
 way, on the changed specification, and added F1 to F6. The plan of release
 1.1 (power and area recovery) added P1 to P3, and the clock gating built for
-it was reviewed on the changed specification and added G1 to G4. The findings, their
+it was reviewed on the changed specification and added G1 to G4. The plan of
+release 1.2 (a spare-cell pool in the base layout, and the LICOFF change as a
+metal-only ECO under the configuration lic_refine_metal) added M1 to M4 and
+five minor findings, M5 to M9. The findings, their
 fixes and the test or run that covers each are given in the following table. Bench runs are those of the top-level
 testbench (``tb/lic_refine_tb.sv``), named by their ``+test`` plusarg.
 
@@ -72,7 +75,7 @@ F5    The stage change was given as about 40 cycles of low      Restated as abou
 F6    The SATD address used y while the data carries   low      Address given as 4(r - 1) + b for output row r   Bench run sizes (32-row CUs, bit-exact)
       the output row, which reaches a template word at
       r = 32
-P1    The SRAM's setup and hold checks carried no     high     Both modes derate the SRAM's checks by 10%, each Sign-off timing in both modes at SS and FF with
+P1    The SRAM's setup and hold checks carried no      high     Both modes derate the SRAM's checks by 10%, each Sign-off timing in both modes at SS and FF with
       derate, and taking the delay derate pair onto             more demanding (hold by the early factor of      the derate (runs 15 and 19). Release 1.0's
       them eases hold. With 55 ps of hold, release              1.10), and the baseline is release 1.0 timed     layout misses by 0.4 ps, which the new flow's
       1.0's worst FF hold reads -0.4 ps                         against them. SRAM-input hold buffers stay       hold repair closes
@@ -94,4 +97,37 @@ G3    A gate in front of each SRAM delays its clock    medium   The tree builder
 G4    A gate behind an enable from a crossing or a     medium   Synthesis keeps the multiplexer of an enable on  Sign-off crossings and gating checks in both
       port that arrives late misses the gate's setup            an excepted path or a late port, and the enable  modes (run 19)
                                                                 paths are timed as clock-gating checks
+M1    The metal ECO's configuration, modelled on the   high     lic_refine_metal names its own design file for   The sign-off run of lic_refine_metal (run
+      leakage ECO's, names the unpatched RTL, bench             the patched copy (RTL and bench) and the patched 25): rtl, equiv, bench,
+      and netlist. CONFIG reads 0x204 on the ECO                RTL's synthesis as its netlist. job_data[52]     gate-level simulation, coverage and mutants
+      netlist against 0x104 in the RTL, so rtl and              leaves the unread-input list
+      equiv fail, and no LICOFF job is driven
+M2    Carrying LICOFF in the candidate context adds a  high     One form for patch and ECO: a flag flip-flop per Equiv and rtl in the sign-off run of
+      flip-flop to every context register up to the             queue slot in lic_job_queue, selected in         lic_refine_metal (run 25).
+      compensation multiplier, against                          lic_derive by the candidate's slot, forcing the  Patched bench, back-to-back jobs of alternating
+      74 spare flip-flops in the pool.                          existing DEN = 0 decision and reciprocal index   LICOFF in both slots
+      A patch that carries it there while the ECO               0, off the multiplier path
+      looks it up by slot leaves registers without
+      partner
+M3    job_data[52] has a 0 ps minimum input delay.     high     Every group of the pool has two buffers and a    Sign-off hold at FF in both modes, in the
+      Through one spare gate its flag flip-flop misses          hold delay cell, and groups along the north and  sign-off run of lic_refine_metal (run
+      hold at FF, where fill-port inputs of the same            west edges carry extra ones                      25)
+      budget took 25 to 40 ps of padding (run 18)
+M4    A spare flip-flop clocked from a gated leaf,     high     Spare flip-flops hang on the ungated core clock  Patched bench, alternating LICOFF back to back.
+      such as the derivation's (open on 3.4% of                 (one group on pclk near lic_regs), the ECO       Scan shift simulation through every chain of
+      workload cycles, run 15), misses the cycle that           builds their load enable from spares, and they   the ECO netlist. Both in the sign-off run of
+      accepts the descriptor, so the job runs with the          are pre-stitched into the chains                 lic_refine_metal (run 25)
+      previous job's flag
+M5    An unsupported-size job with LICOFF set, and a   low      Error results unchanged. An unsupported-size job Patched bench, LICOFF set on unsupported and
+      current-block framing error, had no stated                with LICOFF set returns zero fields, and a       framing-error jobs (run 25)
+      result                                                    framing error keeps its own status
+M6    The plan called the derivation's 14-cycle budget low      Wording fixed. LICOFF changes neither            Assertion in lic_apply on the parameters in
+      the delay line, which has 14 + A stages                                                                    use, in the patched bench (run
+                                                                                                                 25)
+M7    The leakage ECO swaps every unused spare to RVT, low      Spares stay at the closure Vt through the swap,  Vt share check of lic_refine_eco and
+      which a metal-only ECO cannot undo                        and the RVT share is judged without them         lic_refine_metal without spares
+M8    The plan called the cost unchanged, but its      low      Wording fixed. The cost rule is unchanged and    Patched bench, bit-exact against the patched
+      values change with LICOFF, because Q follows P            its values follow Q                              model with LICOFF set (run 25)
+M9    Pre-stitched spare flip-flops lengthen the core  low      The integration notes' chain table follows the   Scan shift simulation through every chain of
+      chains beyond 785 or 786 flip-flops                       new lengths                                      lic_refine and lic_refine_metal
 ===== ================================================ ======== ================================================ ===============================================

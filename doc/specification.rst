@@ -25,6 +25,14 @@ specification. This document gives the function to the last rounding step,
 the architecture, and the floorplan and clocking. Results are bit-exact
 against the reference model in ``model/``.
 
+Release 1.2 is built as three designs from one base layout. ``lic_refine`` is
+the closed design and ``lic_refine_eco`` its leakage ECO (section 9, Leakage
+ECO), both with the function of release 1.1. ``lic_refine_metal`` is the
+metal-only ECO on the leakage ECO's database and adds one descriptor field,
+LICOFF (section 10, LICOFF, descriptor bit 52). The descriptor and the CONFIG
+register of each design are given in the interface specification, sections
+2.1 (Job descriptor) and 4 (Registers).
+
 The unit is implemented flat as one level, ``lic_refine``, on ASAP7 with six
 ``fakeram_256x128`` macros. Its size parameter is ``SAMPLES_PER_CYCLE`` (N),
 the number of prediction samples produced in a cycle, set to 4.
@@ -112,6 +120,10 @@ The offset is
   b  = clip(-512, 511, (D * RECIP[NT/8] + 65536) >> 17)
 
 NT/8 is 2, 3, 4, 5, 6 or 8, so the same table divides by NT.
+
+In ``lic_refine_metal`` a job with LICOFF set takes the DEN = 0 branch and
+the reciprocal index 0 in place of NT/8, which gives a = 64 and b = 0
+(section 10, LICOFF, descriptor bit 52).
 
 2.5 Compensation
 ----------------
@@ -353,6 +365,7 @@ lic_sequencer                        lic_template_left                     templ
 lic_template_left                    lic_template_acc                      left sums, held until the next start
 lic_interp_v                         lic_template_acc, lic_delay_line      N samples, row, group, last, candidate context
 lic_template_acc                     lic_derive                            the four sums and NT
+lic_job_queue                        lic_derive                            LICOFF flag of each slot (lic_refine_metal, section 10)
 lic_derive                           lic_apply                             scale and offset with the candidate number
 lic_apply                            lic_satd                              N compensated samples, row, group, last, context
 lic_satd                             lic_cost                              SATD of a candidate, with scale and offset
@@ -585,3 +598,86 @@ frozen table against the closed layout (placement, pins, outline, logic,
 clock tree and every metal and via layer), and its own goals of no negative
 slack. Its Vt shares are checked by the project's script (RVT at least 30%,
 SLVT at most 32% of cells).
+
+10 LICOFF, descriptor bit 52
+============================
+
+LICOFF turns the compensation off for one job. It is carried only by
+``lic_refine_metal``, the metal-only ECO of release 1.2, which connects spare
+cells of the base layout's pool on the routed database of the leakage ECO and
+changes only interconnect. In ``lic_refine`` and ``lic_refine_eco`` bit 52 is
+reserved and ignored, as bits 63:53 are in every design. The field's place in
+the descriptor is given in the interface specification, section 2.1 (Job
+descriptor).
+
+10.1 Function
+-------------
+
+For a job with LICOFF set every candidate is compensated with a = 64 and
+b = 0, so the compensation of section 2.5 (Compensation) becomes
+
+  Q(x, y) = clip(0, 1023, P(x, y))
+
+which is P itself. The template sums are still accumulated and the derivation
+of section 2.4 (Scale and offset) still runs, but its scale and offset are
+replaced by 64 and 0.
+
+The candidate order of section 2.1 (Candidates), the cost rule of section 2.6
+(Cost), the choice of the half-sample winner, the quarter-sample candidates
+around it, the choice of the best candidate and the tie rule are unchanged. The cost values change, because the SATD is taken
+on Q, which now follows P. The result returns SCALE 64 and OFFSET 0 with the
+best candidate's DX, DY and COST.
+
+The following table compares the outcome of a job with LICOFF clear and set.
+
+==================== ========================== ==============================
+Item                 LICOFF clear               LICOFF set
+==================== ========================== ==============================
+Scale a              Section 2.4                64
+Offset b             Section 2.4                0
+Compensated sample   Section 2.5                clip(0, 1023, P)
+Cost, winner, best   Section 2.6                Section 2.6, on Q = P
+Result, status 0     SCALE a, OFFSET b          SCALE 64, OFFSET 0
+Result, status 1 - 3 Zero fields                Zero fields
+==================== ========================== ==============================
+
+A job with LICOFF clear behaves exactly as in release 1.1. Error results are
+unchanged. An unsupported-size job with LICOFF set still returns status 1
+with zero fields, and a job with a framing error keeps its own status. Bits
+63:53 stay reserved and ignored.
+
+CONFIG reads version 2 (0x00000204) in ``lic_refine_metal`` and version 1
+(0x00000104) in ``lic_refine`` and ``lic_refine_eco``, as the interface
+specification gives in section 4 (Registers). Latency, throughput and the
+timing of every port are unchanged. The derivation keeps its budget of 14
+cycles and the delay line its 14 + A cycles (section 3.3, Candidate
+schedule), and the throughput is that of section 3.5 (Throughput).
+
+10.2 Implementation
+-------------------
+
+``lic_job_queue`` holds one LICOFF flip-flop for each queue slot, loaded from
+bit 52 with the rest of the descriptor and cleared by a core reset. The
+candidate context already carries the job's slot, so ``lic_derive`` selects
+that slot's flag and no context register gains a bit. Candidates of two jobs
+in the pipe each use their own job's flag. A slot is released only when its
+job's result is accepted, after the job's last candidate has left the
+derivation, so the flag holds for every candidate of the job.
+
+A set flag forces the derivation's existing DEN = 0 decision, which gives
+a = 64, and its offset reciprocal index to 0 in place of NT/8. RECIP[0] is 0,
+so b = (D * 0 + 65536) >> 17 = 0. Both forces act on register-to-register
+paths inside ``lic_derive``, away from the compensation multiplier.
+
+The change is a patch to a copy of the frozen RTL, written in the one form
+that the spare cells can build, so that the patched RTL and the ECO netlist
+pair register by register. Synthesis of the closed design removed the slot
+bit of the context in ``lic_template_acc`` and ``lic_derive``, which nothing
+read there, so the ECO rebuilds both bits from spare flip-flops. In
+``lic_refine_metal`` the change takes 26 spare cells, four of them flip-flops
+on the ungated core clock (the two flags and the two slot bits), and
+``job_data[52]`` reaches the flags through three spare buffers, whose 127 um
+of wire give the port's hold at FF its padding without a delay cell. The ECO
+changes 62 nets, on M1 to M7. The design's sign-off configuration names the
+patched RTL, its synthesis and the patched testbench and model, so that every
+check judges the changed function.
