@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// ref_fill_bad_keeps.sv   Reference fill check, wrong address bit
+// ----------------------------------------------------------------------------
+
+// Bit 6 of the write address is claimed zero instead of bit 7, so the
+// proof must fail.
+
+module ref_fill_keeps (
+  input logic       clk,
+  input logic       rst,
+  input logic [7:0] write_addr
+);
+
+  logic          checking;
+  (* keep *) logic assumed;
+  (* keep *) logic holds;
+
+  keeps_start u_start (.clk(clk), .rst(rst), .checking(checking), .reset_held(assumed));
+
+  assign holds = !checking || !write_addr[6];
+
+endmodule
+
+bind lic_ref_fill ref_fill_keeps u_keeps (.*);

@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// template_acc_keeps.sv   Kept registers of the template sums
+// ----------------------------------------------------------------------------
+
+module template_acc_keeps (
+  input logic        clk,
+  input logic        rst,
+  input logic [19:0] product_xx [4],
+  input logic [12:0] lane_sum,
+  input logic [12:0] reduce_sx,
+  input logic [22:0] reduce_xx,
+  input logic [22:0] reduce_xy
+);
+
+  logic          checking;
+  (* keep *) logic assumed;
+  (* keep *) logic holds;
+
+  keeps_start u_start (.clk(clk), .rst(rst), .checking(checking), .reset_held(assumed));
+
+  // Square bits and sum widths
+  assign holds = !checking || (!product_xx[0][1] && !product_xx[1][1] && !product_xx[2][1] && !product_xx[3][1]
+                 && !lane_sum[12] && !reduce_sx[12] && !reduce_xx[22] && !reduce_xy[22]);
+
+endmodule
+
+bind lic_template_acc template_acc_keeps u_keeps (.*);
