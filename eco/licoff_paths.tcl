@@ -5,9 +5,10 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # ---- Routed change, one corner and mode -------------------------------------
-# The mode's own constraints, with its case analysis, and the sign-off run's
-# extraction, one corner a session
+# The mode's own constraints behind the tree, with its case analysis, and the
+# sign-off run's extraction, one corner a session
 read_db $::env(METAL_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(PATHS_SPEF)
