@@ -425,9 +425,10 @@ metal-fourstate: $(METAL_BUILD)/design.json
 	    FOURSTATE_DIR=$(METAL_BUILD)/fourstate
 
 # ---- Picture ----------------------------------------------------------------
-# Macros, cells, wiring on M4 to M7, the port pins and the keep-out of the
-# final routed layout, drawn at 800 pixels.
-LAYOUT_DEF ?= $(BUILD)/final.def
+# Macros, cells, wiring on M4 to M7, the port pins, the spare groups and the
+# keep-out of the shipping block (the metal ECO's routed layout), drawn at
+# 800 pixels.
+LAYOUT_DEF ?= $(METAL_BUILD)/final.def
 $(STAMPS)/picture: flow/picture.py $(LAYOUT_DEF) FORCE
 	$(stamp)
 doc/layout.png: $(STAMPS)/picture

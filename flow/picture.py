@@ -60,6 +60,7 @@ for path in config.lef_files:
 
 cells = db.Region()
 macros = []
+spare_groups = {}
 with open(def_file) as design:
     text = design.read()
 components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
@@ -73,6 +74,9 @@ for name, master, x, y, orient in re.findall(
         macros.append((name, box))
     elif not re.match(r"(FILLER|DECAP|TAPCELL)", master):
         cells.insert(box)
+    if name.startswith("spare_"):
+        group = name.split("_")[1]
+        spare_groups[group] = spare_groups.get(group, box) + box
 macro_boxes = db.Region([box for name, box in macros])
 
 add("die", shapes_on("OUTLINE"), 1)
@@ -90,6 +94,14 @@ for metal in ("M4", "M5", "M6", "M7"):
         centre = box.bbox().center()
         pins.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 add("pins", pins, 5)
+
+# Spare groups, each a 2.4 um square at its cells' centre
+half = round(1.2 / source.dbu)
+spares = db.Region()
+for box in spare_groups.values():
+    centre = box.center()
+    spares.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+add("spares", spares, 8)
 
 # Macro names without the u_ prefixes, and the keep-out's, 3 um high
 text_size = round(3.0 / source.dbu)
@@ -121,6 +133,7 @@ styles = {
     "macros":  ("#355c7d", "#1d3447", 0),
     "keepout": ("#f0a030", "#c07000", 5),
     "pins":    ("#d02020", "#d02020", 0),
+    "spares":  ("#ff8c00", "#a05000", 0),
     "labels":  ("#ffffff", "#ffffff", 0),
     "notes":   ("#000000", "#000000", 0),
 }
@@ -141,4 +154,5 @@ for name, (fill, frame, dither) in styles.items():
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, width, width)
-print(f"picture: wrote {png_file}, {width} px, {len(macros)} macros, {pins.count()} pins")
+print(f"picture: wrote {png_file}, {width} px, {len(macros)} macros, {pins.count()} pins, "
+      f"{len(spare_groups)} spare groups")
