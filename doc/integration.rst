@@ -9,22 +9,27 @@ lic_refine integration
 1 Block
 =======
 
-lic_refine is a hard block of 187.38 x 187.38 um on ASAP7, with six
+lic_refine is a hard block of 187.92 x 187.92 um on ASAP7, with six
 ``fakeram_256x128`` SRAMs, one supply pair (VDD, VSS) and two asynchronous
 clocks, ``clk`` at 1.125 GHz and ``pclk`` at 250 MHz. The encoder carries four
-instances, one for each inter-prediction pipeline. Two variants are handed
-off: the closed design, and the same layout after the leakage ECO, which
-changes only cell thresholds. Both are signed off (run 19). Their
-pins, outline and routing are the same, so either can be placed without
-change to the top. These figures are those of release 1.1. Release 1.0
-(189.00 um square) has the same pins, edges and protocols.
+instances, one for each inter-prediction pipeline. Three variants are handed
+off from one base layout: the closed design, the same layout after the
+leakage ECO, which changes only cell thresholds, and the metal-only ECO
+``lic_refine_metal``, which adds descriptor bit 52 (LICOFF) from spare cells
+and changes only interconnect. ``lic_refine_metal`` is the shipping block of
+release 1.2. The three are signed off (run 25). Their pins, outline and
+power grid are the same, so any of them can be placed without change to the
+top. These figures are those of release 1.2, whose base holds a pool of
+spare cells (section 10). Releases 1.0 (189.00 um square) and 1.1 (187.38 um
+square) have the same pins, edges and protocols.
 
 2 Views
 =======
 
 ``make views`` writes the closed design's views into
-``build/lic_refine/views/`` and ``make eco-views`` the ECO's into
-``build/lic_refine_eco/views/``. Each Liberty model is written in a session
+``build/lic_refine/views/``, ``make eco-views`` the leakage ECO's into
+``build/lic_refine_eco/views/`` and ``make metal-views`` those of
+``lic_refine_metal`` into ``build/lic_refine_metal/views/``. Each Liberty model is written in a session
 that loads its corner alone, from the functional constraints without the
 ports' driving cells. The views are listed in the following table.
 
@@ -44,9 +49,9 @@ lic_refine_shift.sdc      Constraints                  shift
 ========================= ============================ =====================
 
 The models were compared with the routed block's own timing at its ports
-(``make views-compare``, runs 12 and 16). Input setup and hold,
-clock-to-output and clock insertion delay agree within 0.6 ps at SS and FF for
-both variants, and the setup slack of each reset input agrees within 0.01 ps.
+(``make views-compare``, runs 12, 16 and 25). Input setup and hold,
+clock-to-output and clock insertion delay agree within 5 ps at SS and FF for
+each variant, and the setup slack of each reset input agrees within 0.01 ps.
 
 The block bounds ``rst_n`` and ``presetn`` with a maximum delay of 0.888 ns
 that ignores clock latency, and has no hold check on them. The router writes
@@ -87,23 +92,23 @@ Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 4 Clocks
 ========
 
-Both clock pins are at the south centre. The registers and the SRAM clock
-pins of ``clk`` are balanced on one tree, each SRAM behind a clock gate of
-its own, and every SRAM arrives within 11.3 ps before and 3.3 ps after the
-flip-flops' mean at every corner (at most 3.1 ps before the earliest
-flip-flop). Insertion delay and skew at the registers, measured on the routed
-block with extracted wires, are given in the following table (late rising
-edge).
+Both clock pins are at the south centre. The registers, the spare
+flip-flops and the SRAM clock pins of ``clk`` are balanced on one tree, each
+SRAM behind a clock gate of its own, and every SRAM arrives within 1.4 ps
+before and 3.3 ps after the flip-flops' mean at every corner, inside the
+flip-flops' range. Insertion delay and skew at the registers, measured on the
+routed closed design with extracted wires, are given in the following table
+(late rising edge). The ECOs change them by at most 0.2 ps.
 
 ====== ======= ==================== =============== ===========
 Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
 ====== ======= ==================== =============== ===========
-clk    SS      248.8                237.4 to 260.5  23.0
-clk    TT      184.0                173.3 to 193.6  20.3
-clk    FF      147.9                136.6 to 157.7  21.0
-pclk   SS      71.2                 70.2 to 72.0    1.8
-pclk   TT      52.0                 51.0 to 52.8    1.8
-pclk   FF      41.1                 40.0 to 41.8    1.8
+clk    SS      245.8                230.5 to 259.8  29.3
+clk    TT      181.2                168.3 to 193.9  25.6
+clk    FF      145.6                133.4 to 157.3  23.9
+pclk   SS      73.2                 72.8 to 73.7    1.0
+pclk   TT      53.2                 52.7 to 53.8    1.2
+pclk   FF      41.7                 41.1 to 42.5    1.3
 ====== ======= ==================== =============== ===========
 
 The Liberty models give the same insertion delay on each clock pin. The SoC's
@@ -113,23 +118,26 @@ The port budgets of section 3 count from the mean arrival.
 5 Power
 =======
 
-The following table gives the power of the closed design and of the ECO.
-Workload power comes from the sign-off run's simulated workload at TT, and
-leakage from the ECO script's report. The SRAMs' figures come from their
-typical-only view.
+The following table gives the power of the three designs. Workload power
+comes from the sign-off run's simulated workload at TT, and cell leakage from
+the sign-off power table on the same workload. The ECO script, which gives
+every pin a duty of 0.5, reads 1 to 5 uW less (44.5 uW after the ECO). The
+spare cells take 0.10 mW of the workload power, most of it on the spare
+flip-flops' clock pins, and 1.0 uW of the leakage. The SRAMs' figures come
+from their typical-only view.
 
-=============================== ============== ==============
-Figure                          Closed         After the ECO
-=============================== ============== ==============
-Power on the workload, TT       47.53 mW       46.77 mW
-Cell leakage, TT                112.2 uW       49.6 uW
-SRAM leakage, TT                773.4 uW       773.4 uW
-Cell leakage, SS                897.3 uW       401.9 uW
-=============================== ============== ==============
+=============================== ============== ============== ==================
+Figure                          Closed         Leakage ECO    lic_refine_metal
+=============================== ============== ============== ==================
+Power on the workload, TT       47.45 mW       46.65 mW       46.65 mW
+Cell leakage, TT                118.4 uW       47.2 uW        47.2 uW
+SRAM leakage, TT                773.4 uW       773.4 uW       773.4 uW
+Cell leakage, SS (ECO script)   906.4 uW       375.9 uW       not run
+=============================== ============== ============== ==================
 
-The block's static IR drop is 1.46% on VSS and 1.09% on VDD (10.2 mV worst)
-of the 3% rail budget, and 1.44% after the ECO, with each SRAM taken at
-3 mW. It was judged with the supply fed at the SoC's bump array: a bump
+The block's static IR drop is 1.41% on VSS and 1.14% on VDD (9.9 mV worst)
+of the 3% rail budget, and 1.40% after the ECO and in ``lic_refine_metal``,
+with each SRAM taken at 3 mW. It was judged with the supply fed at the SoC's bump array: a bump
 every 50 um in x and y for each
 rail, the two rails 25 um apart in x, and each bump's 16 um pad feeding the M9
 straps under it at its centre and edges. The block's straps run on M8 and M9,
@@ -139,15 +147,17 @@ where the SoC grid joins them from above.
 ======
 
 The block has 20 scan chains, stitched in the order of the clock tree after
-the tree is built. In shift mode ``scan_en`` and ``scan_mode`` are held high,
+the tree is built. The 74 spare flip-flops are on the chains like any other,
+four of them holding LICOFF state in ``lic_refine_metal``, which changes no
+chain. In shift mode ``scan_en`` and ``scan_mode`` are held high,
 both resets are held released, and both clocks run at 200 MHz.
 
 ======== ========= ============ ================ ==========================
 Chains   Clock     Length       Ports            Budgets in shift
 ======== ========= ============ ================ ==========================
-0 to 18  clk       785 or 786   scan_in[18:0],   400 ps in and out; other
+0 to 18  clk       789 or 790   scan_in[18:0],   400 ps in and out; other
                                 scan_out[18:0]   ports functional
-19       pclk      70           scan_in[19],     400 ps in and out
+19       pclk      71           scan_in[19],     400 ps in and out
                                 scan_out[19]
 ======== ========= ============ ================ ==========================
 
@@ -205,3 +215,40 @@ hold time of 50 ps is timed as 55 ps and a setup time of 50 ps as 55 ps. The SoC
 redo these with the real memories' views at SS and FF: setup and hold at the
 SRAM pins, clock insertion to the SRAM clock pins, the block's power and its
 static drop with the memories' real currents, and leakage.
+
+10 Spare cells
+==============
+
+The base layout carries a pool of spare cells for late functional fixes in
+metal only. The pool stands on a 9 x 9 grid of 20.40 um over the core, with
+groups moved into the channels between the SRAMs where a grid point falls
+in a macro halo, and one more group each at the derivation, the register file
+and the result unit. Every logic cell lies within 14.8 um of a group. The
+pool holds 74 groups and 1,010 cells, 1.66% of the closed design's placed
+cells. Its cells are fixed, their inputs tied to their group's own tie cells
+and their outputs open. The following table gives a group.
+
+========================== ======= ============ =====================================
+Cell                       Count   Threshold    Note
+========================== ======= ============ =====================================
+NAND2x1, NOR2x1, INVx1     1 each  LVT
+AND2x2, OR2x2              1 each  LVT
+AOI22x1                    1       LVT          Two-input multiplexer with an inverter
+XOR2x1                     1       LVT
+BUFx2                      2       LVT          Repeaters
+HB4xp67                    1       RVT          Hold delay
+SDFHx1                     1       LVT          Scan flip-flop, on a chain
+TIELOx1, TIEHIx1           1 each  LVT          The group's ties
+BUFx2, HB4xp67             1, 2    LVT, RVT     North and west edge groups only
+========================== ======= ============ =====================================
+
+The spare flip-flops are clocked from the ungated ``clk``, except that of
+the group at the register file, which is on ``pclk``, and are stitched into
+the scan chains, so a fix that uses one makes no clock or scan change. Their
+data inputs are tied low and their scan outputs drive the next flip-flop of
+their chain. The leakage ECO leaves every spare at its closure threshold, so
+a metal fix finds fast cells. Spare cells are named
+``spare_<group>_<cell>_<index>``, with the group named by its grid row and
+column (``r4c5``) or by its unit. In ``lic_refine_metal`` 26 of them carry the
+LICOFF change (run 24), and its four flip-flops take the names of the RTL
+registers they hold.

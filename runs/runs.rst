@@ -34,6 +34,10 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 18    dc1e627  GDS, x5 layouts   +37.1       0          +7.1      0          n/a    10,609        60,320 placed
 19    dc1e627  Whole sign-off    +37.1       0          +7.1      0          0      10,609        SIGNOFF PASS x 2
 20    1772574  Release runs      +37.1       0          +7.1      0          0      10,609        SIGNOFF PASS x 4
+21    f856d9e  Synthesis, proofs n/a         n/a        n/a       n/a        n/a    n/a           87 equal, 74 constant
+22    1772574  Power analysis    n/a         n/a        n/a       n/a        n/a    n/a           pin states, 4.5 uW
+23    0d1b57b  GDS, x4 pools     +31.4       0          +9.6      0          0      10,689        1,010 spares, 1.66%
+24    3841f3c  Metal ECO, x2     +80.5 new   0          +55.8 new 0          0      10,689        26 spares, M1 to M7
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
