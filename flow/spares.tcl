@@ -307,6 +307,9 @@ foreach point $points {
     $high setDoNotTouch 1
 }
 
+# The power grid's connection rules take the new cells onto VDD and VSS
+global_connect
+
 # ---- Summary ----------------------------------------------------------------
 set logic 0
 foreach inst [$block getInsts] {
