@@ -31,3 +31,19 @@ lic_refine_eco,setup_slack_ns,0.014644
 lic_refine_eco,synth_cells,54406
 lic_refine_eco,timed_endpoints,62116
 lic_refine_eco,wire_length_um,388912
+lic_refine_metal,bench_candidate_cycles,324.66
+lic_refine_metal,bench_samples_per_cycle,4
+lic_refine_metal,candidate_sample_cycles,1298.64
+lic_refine_metal,cell_area_um2,10688.7
+lic_refine_metal,core_area_um2,33709
+lic_refine_metal,die_area_um2,35313.9
+lic_refine_metal,excepted_endpoints,2108
+lic_refine_metal,exceptions,16
+lic_refine_metal,hold_slack_ns,0.010293
+lic_refine_metal,max_delays_ns,0.888
+lic_refine_metal,period_ns,0.888
+lic_refine_metal,power_mw,46.6541
+lic_refine_metal,setup_slack_ns,0.014132
+lic_refine_metal,synth_cells,54808
+lic_refine_metal,timed_endpoints,62272
+lic_refine_metal,wire_length_um,395161
