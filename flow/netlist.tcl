@@ -26,5 +26,49 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
     incr removed
 }
+
+# Spare cells whose inputs still sit on their group's ties take no part in
+# the function, and the copy leaves them out with their ties. A spare
+# flip-flop's place on its chain is bridged, so the chain stays whole.
+proc tied_spare {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![regexp {^spare_.*_(low|high)$} [$net getName]]} { return 0 }
+    }
+    return 1
+}
+
+set spares 0
+foreach net [$block getNets] {
+    if {[regexp {^spare_.*_(low|high)$} [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_tie_* [$inst getName]]} continue
+    if {![tied_spare $inst]} continue
+    set scan_in [$inst findITerm SI]
+    if {$scan_in ne "NULL"} {
+        set from [$scan_in getNet]
+        set to [[$inst findITerm QN] getNet]
+        foreach iterm [$to getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $from
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_tie_* [$inst getName]]} continue
+    set output [$inst findITerm [expr {[string match *_low [$inst getName]] ? "L" : "H"}]]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr spares
+}
+
 write_verilog $folder/${stage}_functional.v
-puts "netlist: $stage written, $removed scan outputs left out of the functional copy"
+puts "netlist: $stage written, $removed scan outputs and $spares tied spare cells left out of the functional copy"
