@@ -17,7 +17,7 @@ off from one base layout: the closed design, the same layout after the
 leakage ECO, which changes only cell thresholds, and the metal-only ECO
 ``lic_refine_metal``, which adds descriptor bit 52 (LICOFF) from spare cells
 and changes only interconnect. ``lic_refine_metal`` is the shipping block of
-release 1.2. The three are signed off (run 25). Their pins, outline and
+release 1.2. The three are signed off (run 26). Their pins, outline and
 power grid are the same, so any of them can be placed without change to the
 top. These figures are those of release 1.2, whose base holds a pool of
 spare cells (section 10). Releases 1.0 (189.00 um square) and 1.1 (187.38 um
@@ -49,7 +49,7 @@ lic_refine_shift.sdc      Constraints                  shift
 ========================= ============================ =====================
 
 The models were compared with the routed block's own timing at its ports
-(``make views-compare``, runs 12, 16 and 25). Input setup and hold,
+(``make views-compare``, runs 12, 16 and 26). Input setup and hold,
 clock-to-output and clock insertion delay agree within 5 ps at SS and FF for
 each variant, and the setup slack of each reset input agrees within 0.01 ps.
 
@@ -94,7 +94,7 @@ Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 
 Both clock pins are at the south centre. The registers, the spare
 flip-flops and the SRAM clock pins of ``clk`` are balanced on one tree, each
-SRAM behind a clock gate of its own, and every SRAM arrives within 1.4 ps
+SRAM behind a clock gate of its own, and every SRAM arrives within 1.5 ps
 before and 3.3 ps after the flip-flops' mean at every corner, inside the
 flip-flops' range. Insertion delay and skew at the registers, measured on the
 routed closed design with extracted wires, are given in the following table
@@ -103,9 +103,9 @@ routed closed design with extracted wires, are given in the following table
 ====== ======= ==================== =============== ===========
 Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
 ====== ======= ==================== =============== ===========
-clk    SS      245.8                230.5 to 259.8  29.3
-clk    TT      181.2                168.3 to 193.9  25.6
-clk    FF      145.6                133.4 to 157.3  23.9
+clk    SS      245.9                230.7 to 261.2  30.5
+clk    TT      181.3                168.4 to 194.9  26.5
+clk    FF      145.6                133.4 to 158.1  24.6
 pclk   SS      73.2                 72.8 to 73.7    1.0
 pclk   TT      53.2                 52.7 to 53.8    1.2
 pclk   FF      41.7                 41.1 to 42.5    1.3
@@ -121,7 +121,7 @@ The port budgets of section 3 count from the mean arrival.
 The following table gives the power of the three designs. Workload power
 comes from the sign-off run's simulated workload at TT, and cell leakage from
 the sign-off power table on the same workload. The ECO script, which gives
-every pin a duty of 0.5, reads 1 to 5 uW less (44.5 uW after the ECO). The
+every pin a duty of 0.5, reads 3 to 5 uW less (52.8 uW after the ECO). The
 spare cells take 0.10 mW of the workload power, most of it on the spare
 flip-flops' clock pins, and 1.0 uW of the leakage. The SRAMs' figures come
 from their typical-only view.
@@ -129,10 +129,10 @@ from their typical-only view.
 =============================== ============== ============== ==================
 Figure                          Closed         Leakage ECO    lic_refine_metal
 =============================== ============== ============== ==================
-Power on the workload, TT       47.45 mW       46.65 mW       46.65 mW
-Cell leakage, TT                118.4 uW       47.2 uW        47.2 uW
+Power on the workload, TT       47.45 mW       46.70 mW       46.70 mW
+Cell leakage, TT                118.4 uW       55.5 uW        55.5 uW
 SRAM leakage, TT                773.4 uW       773.4 uW       773.4 uW
-Cell leakage, SS (ECO script)   906.4 uW       375.9 uW       not run
+Cell leakage, SS (ECO script)   906.4 uW       423.8 uW       not run
 =============================== ============== ============== ==================
 
 The block's static IR drop is 1.41% on VSS and 1.14% on VDD (9.9 mV worst)

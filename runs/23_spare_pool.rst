@@ -15,6 +15,11 @@ placement and the scan stitch. The layout of commit 0d1b57b was taken to
 GDS with eight threads and signed off whole in both configurations
 (run 25).
 
+The figures of this run are those of the layout before the spare cells'
+supply pins were connected at placement (run 25, section 4). That fix
+changed the layout from global routing on, and the release's figures are
+given in run 26.
+
 1 Pool
 ======
 

@@ -17,6 +17,11 @@ design (the synthesis reads the closed design's choices), so that its
 registers keep the polarities of the layout. Of 15,293 register bits only two
 differ from the closed design's record, and both are new.
 
+The figures of this run are those of the layout before the spare cells'
+supply pins were connected at placement (run 25, section 4). That fix
+changed the layout from global routing on, and the release's figures are
+given in run 26.
+
 1 What the change needs in the layout
 =====================================
 

@@ -1,0 +1,97 @@
+.. ----------------------------------------------------------------------------
+.. 26_release.rst   Release 1.2 from a clean checkout
+.. ----------------------------------------------------------------------------
+
+=========================================
+Run 26: release 1.2 from a clean checkout
+=========================================
+
+Commit 5d9f339 was cloned into an empty folder with an empty build folder,
+and ``make signoff`` built the three designs from synthesis to GDS and views
+with eight threads, ran the whole sign-off of each and then the project's
+own checks. It ended with exit 0 in 71 minutes (4,289 s). Its layouts hold the spare
+supply fix of run 25 (section 4), so their figures differ slightly from run
+25's and are the release's. Each sign-off run ended as follows::
+
+    SIGNOFF PASS lic_refine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lic_refine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lic_refine_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check has nothing to judge outside the project's own folder. The
+record check compared each run with ``runs/signoff.csv`` and passed.
+
+The release runs (``signoff run --release``) of the three designs followed
+on commit d0e5c1c in the same build, which differs from 5d9f339 only in the
+netlist copy of the project's equivalence proof, a file that no stage of
+``make signoff`` reads.
+
+1 Slack
+=======
+
+The following table gives the worst slack of each design by mode and
+corner, setup and then hold.
+
+================= ======= ============== ============== ==============
+Design            Mode    SS (ps)        TT (ps)        FF (ps)
+================= ======= ============== ============== ==============
+lic_refine        func    +31.1 / +27.8  +173.0 / +16.7 +225.9 / +9.6
+lic_refine        shift   +680.9 / +27.8 +748.7 / +16.7 +785.1 / +9.6
+lic_refine_eco    func    +15.7 / +30.8  +164.4 / +18.3 +221.4 / +10.3
+lic_refine_eco    shift   +649.1 / +30.8 +728.8 / +18.3 +774.6 / +10.3
+lic_refine_metal  func    +15.6 / +30.8  +164.3 / +18.3 +222.3 / +10.3
+lic_refine_metal  shift   +649.1 / +30.8 +728.8 / +18.3 +774.6 / +10.3
+================= ======= ============== ============== ==============
+
+2 Figures
+=========
+
+The following table gives the main figures, with and without the spare
+cells where a figure counts cells or their power.
+
+=============================== =============== =============== ================
+Figure                          lic_refine      lic_refine_eco  lic_refine_metal
+=============================== =============== =============== ================
+Placed cells, with spares       60,991          60,991          60,991
+Placed cells, without spares    59,981          59,981          59,985
+Synthesized cells               54,406          54,406          54,808
+Die                             187.92 um sq.   187.92 um sq.   187.92 um sq.
+Workload power at TT            47.447 mW       46.698 mW       46.698 mW
+  of which spare cells          0.104 mW        0.104 mW        0.099 mW
+Cell leakage at TT, power table 118.4 uW        55.5 uW         55.5 uW
+  without spares                117.4 uW        54.5 uW         54.5 uW
+LVT, RVT, SLVT without spares   47.8, 40.4,     17.6, 75.9,     17.6, 75.9,
+                                11.8%           6.4%            6.4%
+LVT, RVT, SLVT with spares      48.4, 39.9,     18.8, 74.8,     18.8, 74.8,
+                                11.6%           6.3%            6.3%
+Static IR drop, VSS and VDD     1.41%, 1.14%    1.40%, 1.14%    1.40%, 1.14%
+Clock skew, clock-pin slew      30.5, 76.9 ps   30.4, 76.9 ps   30.4, 76.9 ps
+Register clock slew at TT       24.5 ps         24.0 ps         24.0 ps
+Lines, branches covered         99.1%, 99.1%    99.1%, 99.1%    99.1%, 99.1%
+Mutants caught                  28/30, 17/20    28/30, 17/20    28/30, 17/20
+DRC markers beyond stock        0               0               0
+=============================== =============== =============== ================
+
+The metal ECO took the same 26 spares as in run 24 and changed the same 62
+nets. Its routing differs from the leakage ECO's in 64 nets, on M1 to M7
+(M1 354, M2 1,091, M3 879, M4 607, M5 454, M6 238 and M7 56 segments), and
+in no special net. The frozen check passed with every placement change
+under the listed spare flip-flops. The project's own checks passed on the
+three layouts: 60 chains shifted with no wrong bit, the clock trees at every
+corner and mode, the threshold shares, the power breakdowns, which reconcile
+power and cells with the sign-off reports, the floorplan, spare and route
+checks, the views against the routed blocks within 5 ps, the SRAM clock
+arrivals (within 1.5 ps before and 3.3 ps after the flip-flops' mean) and
+the four-state runs of both RTLs.
+
+3 Changes against run 25
+========================
+
+The layouts agree with run 25's through the scan restitch and differ from
+global routing on. The closed design has four placed cells fewer and 0.3 ps
+less setup slack. The leakage swap ends differently: its bins at 40 and 32 ps
+were undone whole, because timing still failed after every swapped cell on
+a failing path had been put back, and the ECO holds 74.8% RVT (with spares)
+against 75.4% in run 25. Its cell leakage is 55.5 uW by the sign-off power
+table against 47.2 uW, and 52.8 uW by the ECO script against 44.5 uW, and
+release 1.1 read 52.6 and 49.6 uW. The target of 71.0 uW holds on both
+bases.
