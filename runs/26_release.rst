@@ -23,7 +23,15 @@ record check compared each run with ``runs/signoff.csv`` and passed.
 The release runs (``signoff run --release``) of the three designs followed
 on commit d0e5c1c in the same build, which differs from 5d9f339 only in the
 netlist copy of the project's equivalence proof, a file that no stage of
-``make signoff`` reads.
+``make signoff`` reads. They passed::
+
+    SIGNOFF PASS lic_refine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lic_refine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lic_refine_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+in 1,222 s, 1,514 s and 1,355 s. The continuous-integration list
+(``.ci/run`` on a clean clone with an empty HOME) passed on d0e5c1c with
+8 passed and 0 failed, in 11.4 minutes beside the sign-off runs.
 
 1 Slack
 =======
@@ -82,6 +90,27 @@ power and cells with the sign-off reports, the floorplan, spare and route
 checks, the views against the routed blocks within 5 ps, the SRAM clock
 arrivals (within 1.5 ps before and 3.3 ps after the flip-flops' mean) and
 the four-state runs of both RTLs.
+
+The following table gives each new path of the LICOFF change on the
+release layout, in the functional mode, setup at SS and hold at FF:
+estimated on placement wires after the spares were connected and before
+routing, and on the sign-off run's extraction (``make metal-new-paths``).
+The reciprocal row is the worst of the 14 bits of ``recip_9`` (of the four
+that the ECO script reports, for the estimate).
+
+================================ ===================== =====================
+Endpoint                         Estimated, setup /    Signed off, setup /
+                                 hold (ps)             hold (ps)
+================================ ===================== =====================
+slot_licoff[0]                   -48.0 / +68.1         +86.1 / +57.9
+slot_licoff[1]                   -45.5 / +69.5         +83.8 / +57.8
+sum_ctx[14]                      +372.3 / +42.9        +417.0 / +41.4
+param_ctx[14]                    +475.3 / +40.3        +487.9 / +38.9
+den_zero_3                       +111.6 / +71.5        +131.6 / +64.9
+response_rdata[8]                +222.0 / +70.2        +245.4 / +66.5
+response_rdata[9]                +230.5 / +68.0        +245.9 / +64.7
+recip_9, worst bit               +113.3 / +90.4        +218.3 / +62.2
+================================ ===================== =====================
 
 3 Changes against run 25
 ========================
