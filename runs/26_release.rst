@@ -117,10 +117,11 @@ recip_9, worst bit               +113.3 / +90.4        +218.3 / +62.2
 
 The layouts agree with run 25's through the scan restitch and differ from
 global routing on. The closed design has four placed cells fewer and 0.3 ps
-less setup slack. The leakage swap ends differently: its bins at 40 and 32 ps
-were undone whole, because timing still failed after every swapped cell on
-a failing path had been put back, and the ECO holds 74.8% RVT (with spares)
-against 75.4% in run 25. Its cell leakage is 55.5 uW by the sign-off power
+less setup slack. The leakage swap ends differently: its 40 ps bin toward
+RVT and its 40 and 32 ps bins toward LVT were undone whole, as the swap does when timing still fails after eight
+rounds of putting back swapped cells on failing paths, and the ECO holds
+74.8% RVT (with spares) against 75.4% in run 25. Why those paths kept failing
+was not traced. Its cell leakage is 55.5 uW by the sign-off power
 table against 47.2 uW, and 52.8 uW by the ECO script against 44.5 uW, and
 release 1.1 read 52.6 and 49.6 uW. The target of 71.0 uW holds on both
 bases.
