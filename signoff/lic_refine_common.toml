@@ -136,3 +136,9 @@ names  = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", 
           "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
           "pstrb[2]", "pstrb[3]", "pprot[1]", "pprot[2]", "penable"]
 reason = "no writable register field lies above bit 11; pprot[0] alone gates writes; an access starts on psel, so that a setup phase lost in the APB reset cannot hang the bus"
+
+# ---- Coverage ---------------------------------------------------------------
+[[coverage.exclude]]
+module = "lic_cost"
+text   = ["end else if (pending && output_free) begin", "if (final_cand && !output_free) begin"]
+reason = "unreachable from reset: outside reset no final candidate reaches the cost unit while its best-candidate output is busy, so pending never rises; proved by k-induction on the whole top (make proof-cost-pending, tb/formal/cost_pending.sv)"
