@@ -40,6 +40,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 24    3841f3c  Metal ECO, x2     +80.5 new   0          +55.8 new 0          0      10,689        26 spares, M1 to M7
 25    3841f3c  Whole sign-off    +31.4       0          +9.6      0          0      10,689        SIGNOFF PASS x 3
 26    5d9f339  Release runs      +31.1       0          +9.6      0          0      10,688        SIGNOFF PASS x 6
+27    2ab0f8f  Proof, coverage   n/a         n/a        n/a       n/a        n/a    n/a           unreachable, excluded
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
