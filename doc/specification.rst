@@ -461,7 +461,10 @@ the core less the keep-out:
 The die adds a margin of 2.16 um on every side. With the macro area of 8,427
 um2 (six macros of 16.72 x 84 um) and 11,063 um2 of synthesized cells, the
 core is 193.86 um and the die 198.18 um square. The die is recomputed from each
-netlist, so these figures follow the RTL.
+netlist, so these figures follow the RTL. From release 1.2 the cell area
+includes the spare pool of section 6.5, estimated from the free area at the
+grid pitch. With the release 1.2 netlist's 8,912 um2 of cells the core is
+183.60 um and the die 187.92 um square.
 
 6.2 Macros and regions
 ----------------------
@@ -508,6 +511,25 @@ rail every 50 um in both directions, with the VDD and VSS bumps half a pitch
 apart in x. Each bump is a 16 um pad, so every M9 strap under it is a feed
 point. The static drop must stay within 3% of the supply on each rail, with
 each SRAM taken at 3 mW.
+
+6.5 Spare cells
+---------------
+
+From release 1.2 the base layout carries a pool of spare cells for
+functional fixes in metal only. Groups stand on a square grid of at most
+21 um over the core, so that every logic cell lies within about 15 um of a
+group (0.71 of the pitch), with one group more at the centre of the
+derivation, the register file and the result unit where no grid point is
+near. A grid point in a macro halo or the keep-out moves to the nearest free
+place within half a pitch. Each group holds a NAND2, a NOR2, an inverter, an
+AND2, an OR2, an AOI22, an XOR2, two buffers, an RVT delay cell, a scan
+flip-flop and its own tie cells; groups on the north and west rows hold one
+buffer and two delay cells more, for the hold padding of a port input.
+Inputs are tied and outputs open. Spare flip-flops are clocked from the
+ungated ``clk`` (the register file's group from ``pclk``) and sit on the scan
+chains. The pool is placed after global placement as fixed cells, and the
+leakage ECO leaves its cells at their closure threshold. The integration
+notes give the pool as placed.
 
 7 Clock tree
 ============
