@@ -125,3 +125,12 @@ was not traced. Its cell leakage is 55.5 uW by the sign-off power
 table against 47.2 uW, and 52.8 uW by the ECO script against 44.5 uW, and
 release 1.1 read 52.6 and 49.6 uW. The target of 71.0 uW holds on both
 bases.
+
+4 Record
+========
+
+The release runs compared their figures with rows of ``runs/signoff.csv``
+from release 1.1 (the closed design and the leakage ECO) and from run 25
+(``lic_refine_metal``), within the record check's 2%. Each design was then
+run once more with ``--record`` in the same build, which passed and wrote
+its rows from the release layout (1,287 s, 1,286 s and 1,154 s).

@@ -2,48 +2,48 @@ name,figure,value
 lic_refine,bench_candidate_cycles,324.66
 lic_refine,bench_samples_per_cycle,4
 lic_refine,candidate_sample_cycles,1298.64
-lic_refine,cell_area_um2,10608.9
-lic_refine,core_area_um2,33511
-lic_refine,die_area_um2,35111.3
+lic_refine,cell_area_um2,10688.4
+lic_refine,core_area_um2,33709
+lic_refine,die_area_um2,35313.9
 lic_refine,excepted_endpoints,2104
 lic_refine,exceptions,16
-lic_refine,hold_slack_ns,0.007105
+lic_refine,hold_slack_ns,0.009574
 lic_refine,max_delays_ns,0.888
 lic_refine,period_ns,0.888
-lic_refine,power_mw,47.5325
-lic_refine,setup_slack_ns,0.037063
+lic_refine,power_mw,47.4472
+lic_refine,setup_slack_ns,0.031085
 lic_refine,synth_cells,54406
-lic_refine,timed_endpoints,62116
-lic_refine,wire_length_um,388912
+lic_refine,timed_endpoints,62264
+lic_refine,wire_length_um,394152
 lic_refine_eco,bench_candidate_cycles,324.66
 lic_refine_eco,bench_samples_per_cycle,4
 lic_refine_eco,candidate_sample_cycles,1298.64
-lic_refine_eco,cell_area_um2,10608.9
-lic_refine_eco,core_area_um2,33511
-lic_refine_eco,die_area_um2,35111.3
+lic_refine_eco,cell_area_um2,10688.4
+lic_refine_eco,core_area_um2,33709
+lic_refine_eco,die_area_um2,35313.9
 lic_refine_eco,excepted_endpoints,2104
 lic_refine_eco,exceptions,16
-lic_refine_eco,hold_slack_ns,0.006463
+lic_refine_eco,hold_slack_ns,0.010257
 lic_refine_eco,max_delays_ns,0.888
 lic_refine_eco,period_ns,0.888
-lic_refine_eco,power_mw,46.766
-lic_refine_eco,setup_slack_ns,0.014644
+lic_refine_eco,power_mw,46.6981
+lic_refine_eco,setup_slack_ns,0.01566
 lic_refine_eco,synth_cells,54406
-lic_refine_eco,timed_endpoints,62116
-lic_refine_eco,wire_length_um,388912
+lic_refine_eco,timed_endpoints,62264
+lic_refine_eco,wire_length_um,394152
 lic_refine_metal,bench_candidate_cycles,324.66
 lic_refine_metal,bench_samples_per_cycle,4
 lic_refine_metal,candidate_sample_cycles,1298.64
-lic_refine_metal,cell_area_um2,10688.7
+lic_refine_metal,cell_area_um2,10688.4
 lic_refine_metal,core_area_um2,33709
 lic_refine_metal,die_area_um2,35313.9
 lic_refine_metal,excepted_endpoints,2108
 lic_refine_metal,exceptions,16
-lic_refine_metal,hold_slack_ns,0.010293
+lic_refine_metal,hold_slack_ns,0.010258
 lic_refine_metal,max_delays_ns,0.888
 lic_refine_metal,period_ns,0.888
-lic_refine_metal,power_mw,46.6541
-lic_refine_metal,setup_slack_ns,0.014132
+lic_refine_metal,power_mw,46.6982
+lic_refine_metal,setup_slack_ns,0.015626
 lic_refine_metal,synth_cells,54808
 lic_refine_metal,timed_endpoints,62272
 lic_refine_metal,wire_length_um,395161
