@@ -290,145 +290,11 @@ eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
-# ---- LICOFF change -----------------------------------------------------------
-# The change of descriptor bit 52 is a set of patches to the RTL, the model and
-# the bench. make applies them to a copy, writes that copy's design file and
-# synthesizes its RTL. rtl/, model/ and tb/ stay as they are.
-METAL_BUILD   := build/$(DESIGN)_metal
-METAL_STAMP   := $(METAL_BUILD)/stamps
-METAL_SOURCE  := $(METAL_BUILD)/source
-METAL_PATCHES := eco/licoff_rtl.patch eco/licoff_model.patch eco/licoff_bench.patch
-METAL_RTL     := $(addprefix $(METAL_SOURCE)/,$(RTL))
-METAL_NETLIST := $(METAL_BUILD)/synth/$(DESIGN).v
-METAL_RUNS    := licoff=+test=licoff
-
-$(METAL_STAMP)/source: $(RTL) $(wildcard model/*.sv tb/*.sv tb/models/*.sv) $(METAL_PATCHES) \
-                       eco/metal_design.py design.json FORCE
-	$(stamp)
-$(METAL_BUILD)/design.json: $(METAL_STAMP)/source
-	rm -rf $(METAL_SOURCE)
-	mkdir -p $(METAL_SOURCE)
-	cp -r rtl model tb $(METAL_SOURCE)/
-	@for patch in $(METAL_PATCHES); do \
-	    patch -p1 --no-backup-if-mismatch --forward -s -d $(METAL_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON_EXE) eco/metal_design.py design.json $(METAL_SOURCE) $@ $(METAL_RUNS)
-
-$(METAL_STAMP)/synth: $(METAL_STAMP)/source $(STAMPS)/synth $(SDC_FUNC) tools/synth.tcl tools/synth.sh \
-                      tools/register_keeps.py tools/tools.mk FORCE
-	$(stamp)
-# The patched RTL is built like the closed design's synthesis, so that its
-# registers keep the polarities of the layout that the ECO changes.
-$(METAL_NETLIST): $(METAL_STAMP)/synth | $(METAL_BUILD)/design.json $(NETLIST)
-	@mkdir -p $(METAL_BUILD)/synth $(METAL_BUILD)/logs
-	RTL_FILES="$(METAL_RTL)" SYNTH_DIR=$(METAL_BUILD)/synth SYNTH_NETLIST=$@ SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    SYNTH_LIKE_DIR=$(BUILD)/synth \
-	    $(SYNTH_CMD) > $(METAL_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/1_synth.log; exit 1; }
-
-.PHONY: metal-source metal-synth
-metal-source: $(METAL_BUILD)/design.json
-metal-synth: $(METAL_NETLIST)
-
-# ---- Metal-only ECO ---------------------------------------------------------
-# The change is built from spare cells on the leakage ECO's routed database,
-# the block as it ships. The nets that it joins are found by function in the
-# ECO's netlist first.
-NET_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-NET_LIBS    := $(foreach vt,LVT RVT SLVT, \
-    $(NET_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-    $(NET_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-    $(NET_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-    $(NET_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-    $(NET_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-
-$(METAL_STAMP)/6_1_fill: eco/licoff_eco.tcl eco/licoff_nets.py $(FLOW_SETUP) $(ECO_STAMP)/6_1_fill FORCE
-	$(stamp)
-$(METAL_BUILD)/6_1_fill.odb: $(METAL_STAMP)/6_1_fill | $(ECO_BUILD)/6_1_fill.odb
-	@mkdir -p $(METAL_BUILD)/logs
-	$(PYTHON_EXE) eco/licoff_nets.py $(ECO_BUILD)/final.v $(BUILD)/synth/synth_registers.tsv \
-	    $(METAL_BUILD)/licoff_nets.tcl $(NET_LIBS) > $(METAL_BUILD)/logs/6_0_licoff_nets.log 2>&1 \
-	    || { tail -20 $(METAL_BUILD)/logs/6_0_licoff_nets.log; exit 1; }
-	METAL_DIR=$(METAL_BUILD) START_DIR=$(ECO_BUILD) METAL_NETS=$(METAL_BUILD)/licoff_nets.tcl \
-	    SYNTH_RECORD=$(BUILD)/synth/synth_registers.tsv CORNERS="ss ff tt" \
-	    $(ROUTER_CMD) eco/licoff_eco.tcl > $(METAL_BUILD)/logs/6_1_licoff_eco.log 2>&1 \
-	    || { tail -20 $(METAL_BUILD)/logs/6_1_licoff_eco.log; exit 1; }
-	@grep -E '^licoff_eco: .*(spares connected|nets changed|flag hold)' $(METAL_BUILD)/logs/6_1_licoff_eco.log
-
-$(METAL_BUILD)/final.def: $(METAL_BUILD)/6_1_fill.odb
-
-$(METAL_STAMP)/6_2_gds: flow/merge_gds.py $(METAL_STAMP)/6_1_fill FORCE
-	$(stamp)
-$(METAL_BUILD)/final.gds: $(METAL_STAMP)/6_2_gds | $(METAL_BUILD)/6_1_fill.odb
-	$(GDS_CMD) flow/merge_gds.py $(METAL_BUILD)/final.def $@ > $(METAL_BUILD)/logs/6_2_gds.log 2>&1 \
-	    || { tail -20 $(METAL_BUILD)/logs/6_2_gds.log; exit 1; }
-
-$(METAL_STAMP)/6_3_views: flow/views.tcl $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) $(METAL_STAMP)/6_2_gds FORCE
-	$(stamp)
-$(METAL_BUILD)/views/$(DESIGN).lef: $(METAL_STAMP)/6_3_views | $(METAL_BUILD)/final.gds
-	$(call views,$(METAL_BUILD))
-
-.PHONY: metal metal-gds metal-views metal-views-compare metal-vt-share metal-checks metal-scan-shift \
-        metal-clock-tree metal-route-check metal-fourstate
-metal: $(METAL_BUILD)/6_1_fill.odb
-metal-gds: $(METAL_BUILD)/final.gds $(METAL_NETLIST)
-metal-views: $(METAL_BUILD)/views/$(DESIGN).lef
-
-metal-views-compare: $(METAL_BUILD)/views/$(DESIGN).lef
-	$(call views_compare,$(METAL_BUILD))
-
-# The own checks of the changed block. Its chains are the closed design's,
-# spares included, so the stitch log serves. The four-state run is the
-# patched bench's power-on run on the patched RTL.
-METAL_BENCH := $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
-
-metal-checks: metal-scan-shift metal-clock-tree metal-route-check metal-vt-share metal-views-compare \
-              metal-power-breakdown metal-fourstate metal-layers
-
-# The layers on which the change's routing differs from the shipping layout
-.PHONY: metal-layers
-metal-layers: $(METAL_BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) eco/wire_layers.py $(ECO_BUILD)/final.def $(METAL_BUILD)/final.def
-
-metal-vt-share: $(METAL_BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) checks/vt_share --def $(METAL_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
-
-metal-scan-shift: $(METAL_BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) checks/scan_shift --netlist $(METAL_BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
-	    --work $(METAL_BUILD)/checks/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
-
-metal-clock-tree: $(METAL_BUILD)/views/$(DESIGN).lef
-	$(call clock_tree_check,$(METAL_BUILD))
-
-metal-route-check: $(METAL_BUILD)/6_1_fill.odb
-	$(PYTHON_EXE) checks/floorplan_check --def $(METAL_BUILD)/final.def --settings flow/settings.tcl --stage route
-
-metal-power-breakdown: $(METAL_BUILD)/6_1_fill.odb
-	@mkdir -p $(METAL_BUILD)/checks
-	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_metal $(METAL_BUILD)/final.v \
-	    --out $(METAL_BUILD)/checks/power_breakdown.txt
-
-# Slack of the change's new paths on the sign-off run's extraction, for each
-# mode and corner in a session of its own
-.PHONY: metal-new-paths
-metal-new-paths: $(METAL_BUILD)/6_1_fill.odb
-	@mkdir -p $(METAL_BUILD)/checks
-	@for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	    METAL_DIR=$(METAL_BUILD) CORNERS=$$corner PATHS_MODE=$$mode PATHS_SDC=constraints/$(DESIGN)_$$mode.sdc \
-	    PATHS_SPEF=build/signoff/$(DESIGN)_metal/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
-	    $(ROUTER_CMD) eco/licoff_paths.tcl > $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log; exit 1; }; \
-	    grep -h '^licoff_paths:' $(METAL_BUILD)/logs/new_paths_$${mode}_$$corner.log; \
-	done; done | tee $(METAL_BUILD)/checks/new_paths.txt
-
-metal-fourstate: $(METAL_BUILD)/design.json
-	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(METAL_RTL)" FOURSTATE_BENCH="$(METAL_BENCH)" \
-	    FOURSTATE_DIR=$(METAL_BUILD)/fourstate
-
 # ---- Picture ----------------------------------------------------------------
 # Macros, cells, wiring on M4 to M7, the port pins, the spare groups and the
-# keep-out of the shipping block (the metal ECO's routed layout), drawn at
+# keep-out of the shipping block (the leakage ECO's routed layout), drawn at
 # 800 pixels.
-LAYOUT_DEF ?= $(METAL_BUILD)/final.def
+LAYOUT_DEF ?= $(ECO_BUILD)/final.def
 $(STAMPS)/picture: flow/picture.py $(LAYOUT_DEF) FORCE
 	$(stamp)
 doc/layout.png: $(STAMPS)/picture
@@ -469,7 +335,7 @@ CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
-                eco-checks metal-checks
+                eco-checks
 eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown
 
 scan-shift: $(BUILD)/6_1_fill.odb
@@ -564,10 +430,9 @@ register-keeps-bad:
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-signoff: power-sources gds views eco-gds eco-views metal-gds metal-views
+signoff: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
-	signoff run signoff/$(DESIGN)_metal.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # ---- Proofs ----------------------------------------------------------------

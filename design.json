@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "pclk",
@@ -75,7 +75,8 @@
       "reset_apb": "+test=reset_apb",
       "reset_both": "+test=reset_both",
       "random": "+test=random +seed=1",
-      "random_2": "+test=random +seed=2"
+      "random_2": "+test=random +seed=2",
+      "licoff": "+test=licoff"
     }
   },
   "spec": "doc/specification.rst",

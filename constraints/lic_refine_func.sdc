@@ -4,7 +4,7 @@
 # Times in ps and loads in fF, as the ASAP7 libraries give them.
 
 # ---- Core clock -------------------------------------------------------------
-create_clock -name clk -period 888 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
@@ -23,15 +23,15 @@ set_case_analysis 0 [get_ports scan_mode]
 # through lic_sync, and the address, data and response stay stable until the
 # level has been seen on the other side. Only the wire delay of each crossing
 # is bounded, to one core period.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]   ;# synchronized crossing, no hold relation
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]   ;# synchronized crossing, no hold relation
 
 # ---- Resets -----------------------------------------------------------------
 # Both resets assert asynchronously into lic_reset_sync and leave it through two
 # flip-flops, so only their wire delay is bounded.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]   ;# asynchronous reset inputs, caught by synchronizers
 
 # ---- Port drivers and loads -------------------------------------------------

@@ -28,9 +28,9 @@ set_case_analysis 1 [get_ports presetn]
 # level has been seen on the other side. Only the wire delay of each crossing
 # is bounded, to one functional core period, because the chains never cross
 # between the clocks.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]   ;# synchronized crossing, no hold relation
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]   ;# synchronized crossing, no hold relation
 
 # ---- Resets -----------------------------------------------------------------

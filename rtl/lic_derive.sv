@@ -18,6 +18,7 @@ module lic_derive
   input  logic [25:0]        sum_xy,
   input  logic [6:0]         sum_nt,
   input  cand_ctx_t          sum_ctx,
+  input  logic [1:0]         slot_licoff,
 
   // Scale and offset
   output logic               param_valid,
@@ -78,6 +79,11 @@ module lic_derive
       param_ctx <= sum_ctx;
     end
   end
+
+  // A LICOFF job takes DEN = 0 (scale 64) and reciprocal index 0 (offset 0)
+  logic licoff;
+
+  assign licoff = slot_licoff[param_ctx.slot];
 
   spaced_sums: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) !sum_valid || !busy);
 
@@ -151,7 +157,7 @@ module lic_derive
     num_3      <= num;
     den_3      <= den[31:0];
     shift_3    <= (den_length > 6'd6) ? 5'(den_length - 6'd6) : 5'd0;
-    den_zero_3 <= (den_length == 6'd0);
+    den_zero_3 <= (den_length == 6'd0) | licoff;
   end
 
   logic [5:0]         den_shifted;
@@ -244,7 +250,7 @@ module lic_derive
 
   always_ff @(posedge gclk) begin
     deviation_9 <= signed'({2'b00, held_sy}) - signed'({1'b0, scaled_sx_8});
-    recip_9     <= recip_rom[{2'b00, nt_eighth}][13:0];
+    recip_9     <= recip_rom[licoff ? 6'd0 : {2'b00, nt_eighth}][13:0];
     scale_9     <= scale_8;
   end
 

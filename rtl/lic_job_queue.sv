@@ -21,6 +21,7 @@ module lic_job_queue (
 
   // Slot state
   output lic_pkg::slot_info_t [1:0] slot_info,
+  output logic [1:0]              slot_licoff,
   input  logic                    job_take,
   input  logic                    job_take_slot,
   input  logic                    head_release,
@@ -59,6 +60,7 @@ module lic_job_queue (
   logic [1:0]      hcode [2];
   logic [15:0]     lambda [2];
   logic [7:0]      tag [2];
+  logic [1:0]      licoff;
 
   // Fill state, indexed by port and then by slot
   logic [1:0][1:0] fill_done;
@@ -121,6 +123,13 @@ module lic_job_queue (
       end
     end
 
+    // LICOFF flag, loaded with the descriptor before any candidate of the slot reads it
+    always_ff @(posedge clk) begin
+      if (load[s]) begin
+        licoff[s] <= job_data[52];
+      end
+    end
+
     // Taken by the sequencer
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -141,6 +150,7 @@ module lic_job_queue (
       slot_info[s].hcode  = hcode[s];
       slot_info[s].lambda = lambda[s];
       slot_info[s].tag    = tag[s];
+      slot_licoff[s]      = licoff[s];
       if (unsupported[s]) begin
         slot_info[s].status = STATUS_UNSUPPORTED;
       end else if (fill_failed[PORT_REF][s]) begin

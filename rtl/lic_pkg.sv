@@ -21,7 +21,7 @@ package lic_pkg;
   localparam int DERIVE_BUDGET           = 14;
   localparam int DELAY_DEPTH             = DERIVE_BUDGET + ACC_DEPTH;
 
-  localparam logic [7:0] VERSION         = 8'd1;
+  localparam logic [7:0] VERSION         = 8'd2;
 
   // ==========================================================================
   // Formats

@@ -185,6 +185,8 @@ module lic_refine (
   logic             cur_fill_end;
   logic             cur_fill_error;
 
+  logic [1:0]       slot_licoff;
+
   lic_job_queue u_job_queue (
     .clk              (clk),
     .rst_early        (rst_early),
@@ -196,6 +198,7 @@ module lic_refine (
     .idle             (idle),
     .jobs             (jobs),
     .slot_info        (slot_info),
+    .slot_licoff      (slot_licoff),
     .job_take         (job_take),
     .job_take_slot    (job_take_slot),
     .head_release     (head_release),
@@ -570,6 +573,7 @@ module lic_refine (
     .sum_xy       (sum_xy),
     .sum_nt       (sum_nt),
     .sum_ctx      (sum_ctx),
+    .slot_licoff  (slot_licoff),
     .param_valid  (param_valid),
     .param_scale  (param_scale),
     .param_offset (param_offset),

@@ -16,13 +16,13 @@ top_layer        = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 0.888
+max_delay_ns = 0.800
 
-# Clocks, functional mode
+# Clocks, functional mode: the 1.25 GHz speed grade
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 0.888
+period_ns      = 0.800
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

@@ -10,9 +10,3 @@ design = "design.json"
 synth = "build/lic_refine/synth/lic_refine.v"
 def = "build/lic_refine/final.def"
 gds = "build/lic_refine/final.gds"
-
-# ---- Descriptor bit 52 ------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["job_data[52]"]
-reason = "reserved descriptor bit, ignored by this design; the LICOFF change reads it"

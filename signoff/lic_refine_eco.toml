@@ -33,9 +33,3 @@ min    = 0.0
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.0
-
-# ---- Descriptor bit 52 ------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["job_data[52]"]
-reason = "reserved descriptor bit, ignored by this design; the LICOFF change reads it"

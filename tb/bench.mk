@@ -7,9 +7,9 @@
 # ==========================================================================
 
 BENCH_DIR       ?= build/bench
-BENCH_PERIOD_NS ?= 0.888
+BENCH_PERIOD_NS ?= 0.800
 BENCH_RUNS      := workload sizes backpressure lic_params framing apb \
-                   reset_core reset_apb reset_both random random_2
+                   reset_core reset_apb reset_both random random_2 licoff
 BENCH_RESETS    := reset_core reset_apb reset_both
 BENCH_SEEDS     ?= 11 12 13
 

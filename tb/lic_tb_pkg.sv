@@ -262,7 +262,10 @@ package lic_tb_pkg;
     endfunction
 
     function string text();
-      return $sformatf("job %0d (%0dx%0d tag %0d)", number, model.width, model.height, model.tag);
+      string flag;
+      flag = "";
+      if (model.licoff) flag = " LICOFF";
+      return $sformatf("job %0d (%0dx%0d tag %0d%s)", number, model.width, model.height, model.tag, flag);
     endfunction
 
   endclass
