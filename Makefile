@@ -302,6 +302,20 @@ doc/layout.png: $(STAMPS)/picture
 
 picture: doc/layout.png
 
+# ---- Re-timing --------------------------------------------------------------
+# A routed database of another build timed at SS under this checkout's
+# functional constraints, on that build's own extraction, with no repair. The
+# failing endpoints are counted by unit and each unit's worst path reported.
+RETIME_DIR ?= $(BUILD)/retime
+.PHONY: retime
+retime:
+	@test -n "$(RETIME_DB)" -a -n "$(RETIME_SPEF)" || { echo "retime: give RETIME_DB and RETIME_SPEF"; exit 1; }
+	@mkdir -p $(RETIME_DIR)
+	BUILD_DIR=$(RETIME_DIR) CORNERS=ss RETIME_DB=$(RETIME_DB) RETIME_SPEF=$(RETIME_SPEF) RETIME_SDC=$(SDC_FUNC) \
+	    RETIME_REPORT=$(RETIME_DIR)/worst_paths.txt $(ROUTER_CMD) flow/retime.tcl > $(RETIME_DIR)/retime.log 2>&1 \
+	    || { tail -20 $(RETIME_DIR)/retime.log; exit 1; }
+	@grep -E '^(worst slack|tns|retime:)' $(RETIME_DIR)/retime.log
+
 # ---- Continuous integration -------------------------------------------------
 # Synthesis through placement, then the checks of constraints, macros and
 # supplies, and the floorplan and scan targets.

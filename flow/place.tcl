@@ -15,7 +15,12 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
 # Setup repair before the tree, on ideal clocks, so that the tree and the
-# later repair start from a placement within the margin.
+# later repair start from a placement within the margin. The slack before it
+# shows what the RTL and synthesis leave to repair.
+puts "place: before setup repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -format end -group_path_count 20 > $build/3_4_place_unrepaired_setup.txt
 repair_timing -setup -setup_margin $setup_margin
 
 # ---- Legalization -----------------------------------------------------------
