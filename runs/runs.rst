@@ -41,6 +41,8 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 25    3841f3c  Whole sign-off    +31.4       0          +9.6      0          0      10,689        SIGNOFF PASS x 3
 26    5d9f339  Release runs      +31.1       0          +9.6      0          0      10,688        SIGNOFF PASS x 6
 27    2ab0f8f  Proof, coverage   n/a         n/a        n/a       n/a        n/a    n/a           unreachable, excluded
+28    d0e5c1c  Re-timed 0.800 ns -63.6       -23,057    n/a       n/a        n/a    10,688        1.2 layout, no repair
+28    0698202  GDS at 0.800 ns   +23.8 flow  0          +10.1     0          n/a    not kept      SLVT 20.5%
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
