@@ -75,13 +75,7 @@ if {[info exists ::env(SYNTH_KEEP_SDC)]} {
     read_sdc $::env(SYNTH_KEEP_SDC)
 }
 
-# A later change of the RTL is built like an earlier run, so that registers
-# keep the polarity that its layout gave them.
-if {[info exists ::env(SYNTH_LIKE)]} {
-    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages -like $::env(SYNTH_LIKE)
-} else {
-    synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
-}
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # ---- Results ----------------------------------------------------------------
 report_results                > $out_dir/synth_results.txt
