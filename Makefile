@@ -349,7 +349,7 @@ CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
-                eco-checks
+                lef-compare eco-checks
 eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown
 
 scan-shift: $(BUILD)/6_1_fill.odb
@@ -406,6 +406,14 @@ eco-power-breakdown: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_eco $(ECO_BUILD)/final.v \
 	    --out $(ECO_BUILD)/checks/power_breakdown.txt
 
+# The hand-off LEFs of both designs against the pins and outline of release
+# 1.2: every pin on the same edge in the same order, the outline in the slot.
+LEF_REFERENCE := checks/release12_pins.txt
+.PHONY: lef-compare lef-compare-bad
+lef-compare: $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+	$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE)
+	$(PYTHON_EXE) checks/lef_compare --lef $(ECO_BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE)
+
 # ---- Refusals of the own checks ---------------------------------------------
 # Each check must refuse its known-bad input with status 1, a failed target.
 define refuse
@@ -415,7 +423,7 @@ define refuse
 endef
 
 signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
-                    register-keeps-bad
+                    register-keeps-bad lef-compare-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -433,6 +441,11 @@ vt-share-bad:
 power-breakdown-bad:
 	$(call refuse,$(PYTHON_EXE) checks/power_breakdown tests/cases/power_breakdown_bad \
 	    tests/cases/power_breakdown_bad.v > /dev/null)
+
+# A reference with two west pins swapped and a result pin on the north edge
+lef-compare-bad: $(BUILD)/views/$(DESIGN).lef
+	$(call refuse,$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef \
+	    --reference tests/cases/lef_compare_bad.txt > /dev/null)
 
 # A final synthesis pass that lost a register of the keep pass
 register-keeps-bad:
