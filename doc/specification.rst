@@ -25,13 +25,13 @@ specification. This document gives the function to the last rounding step,
 the architecture, and the floorplan and clocking. Results are bit-exact
 against the reference model in ``model/``.
 
-Release 1.2 is built as three designs from one base layout. ``lic_refine`` is
-the closed design and ``lic_refine_eco`` its leakage ECO (section 9, Leakage
-ECO), both with the function of release 1.1. ``lic_refine_metal`` is the
-metal-only ECO on the leakage ECO's database and adds one descriptor field,
-LICOFF (section 10, LICOFF, descriptor bit 52). The descriptor and the CONFIG
-register of each design are given in the interface specification, sections
-2.1 (Job descriptor) and 4 (Registers).
+Release 2.0 is built as two designs from one base layout, closed at
+1.25 GHz. ``lic_refine`` is the closed design and ``lic_refine_eco`` its
+leakage ECO (section 9, Leakage ECO), which is the block that ships. LICOFF,
+descriptor bit 52, is part of the RTL of both (section 10, LICOFF, descriptor
+bit 52). Release 1.2 had the field only in a metal-only ECO, which is
+retired. The descriptor and the CONFIG register are given in the interface
+specification, sections 2.1 (Job descriptor) and 4 (Registers).
 
 The unit is implemented flat as one level, ``lic_refine``, on ASAP7 with six
 ``fakeram_256x128`` macros. Its size parameter is ``SAMPLES_PER_CYCLE`` (N),
@@ -121,9 +121,9 @@ The offset is
 
 NT/8 is 2, 3, 4, 5, 6 or 8, so the same table divides by NT.
 
-In ``lic_refine_metal`` a job with LICOFF set takes the DEN = 0 branch and
-the reciprocal index 0 in place of NT/8, which gives a = 64 and b = 0
-(section 10, LICOFF, descriptor bit 52).
+A job with LICOFF set takes the DEN = 0 branch and the reciprocal index 0 in
+place of NT/8, which gives a = 64 and b = 0 (section 10, LICOFF, descriptor
+bit 52).
 
 2.5 Compensation
 ----------------
@@ -365,7 +365,7 @@ lic_sequencer                        lic_template_left                     templ
 lic_template_left                    lic_template_acc                      left sums, held until the next start
 lic_interp_v                         lic_template_acc, lic_delay_line      N samples, row, group, last, candidate context
 lic_template_acc                     lic_derive                            the four sums and NT
-lic_job_queue                        lic_derive                            LICOFF flag of each slot (lic_refine_metal, section 10)
+lic_job_queue                        lic_derive                            LICOFF flag of each slot (section 10)
 lic_derive                           lic_apply                             scale and offset with the candidate number
 lic_apply                            lic_satd                              N compensated samples, row, group, last, context
 lic_satd                             lic_cost                              SATD of a candidate, with scale and offset
@@ -381,13 +381,14 @@ lic_template_left
 4 Clocks, resets and modes
 ==========================
 
-The core clock ``clk`` runs at 1.125 GHz (0.888 ns) and the APB clock
-``pclk`` at 250 MHz (4.0 ns), asynchronous to each other. Uncertainty is 27 ps
-for setup and 8 ps for hold on ``clk``, and 120 ps and 8 ps on ``pclk``. Timing
-uses 5% on-chip variation, early and late, on cells and nets, and 10% on the
-memories, which have only a typical view. The memories' setup and hold checks
-are made 10% more demanding as well, for the same missing corners (a hold
-check of 50 ps is timed as 55 ps).
+The core clock ``clk`` runs at 1.25 GHz, a period of 0.800 ns at the slow
+corner (SS, 0.63 V, 100 C), and the APB clock ``pclk`` at 250 MHz (4.0 ns),
+asynchronous to each other. Uncertainty is 27 ps for setup and 8 ps for hold
+on ``clk``, and 120 ps and 8 ps on ``pclk``. Timing uses 5% on-chip
+variation, early and late, on cells and nets, and 10% on the memories, which
+have only a typical view. The memories' setup and hold checks are made 10%
+more demanding as well, for the same missing corners (a hold check of 50 ps
+is timed as 55 ps).
 
 There are two modes. In ``func`` both clocks run at speed. In ``shift``,
 ``scan_en`` and ``scan_mode`` are held high and both clocks run at 200 MHz
@@ -401,13 +402,16 @@ counters, state and every output register) take a synchronous reset. Datapath
 registers that are always written before they are used have no reset. Clock
 gates are open while their domain is in reset, so gated registers clear too.
 In scan mode the synchronizers are bypassed, and both resets must be held
-released while the chains shift.
+released while the chains shift. In the functional mode the path from each
+reset pin to its synchronizers has a ``set_max_delay`` of one core period,
+0.800 ns, that ignores clock latency, and no hold check.
 
 The APB bridge carries one access at a time, with a four-phase request and
 acknowledge. Address, data and the core side's response are held stable while
 the request or acknowledge level crosses through ``lic_sync``, so each data
-crossing is qualified by a synchronizer. Every
-crossing has a ``set_max_delay`` of at most 0.888 ns with the hold check cut.
+crossing is qualified by a synchronizer. Every crossing has a
+``set_max_delay`` of one core period, 0.800 ns, in both modes, with the hold
+check cut.
 
 Clock gates are instantiated through ``lic_clock_gate`` on the interpolator,
 line buffer, template unit, derivation, SATD, the fill write registers and
@@ -576,6 +580,10 @@ reset_core      Core resets in mid-traffic, at the minimum length and as short
 reset_apb       APB resets alone, swept likewise
 reset_both      Both resets together, and a reset in scan mode
 random          Mixed random traffic, seeds 1 and 2
+licoff          Back-to-back jobs with LICOFF alternating in both queue
+                entries, LICOFF on unsupported and framing-error jobs, a
+                stalled result port, and a core reset with both entries
+                full. Reads CONFIG as 0x00000204
 =============== ============================================================
 
 The RTL carries assertions for the architecture's invariants: the
@@ -590,12 +598,12 @@ scan chain of the final netlist, measure clock skew, insertion delay and
 slew at every clock-tree pin at each corner and mode, and check Vt shares,
 utilization, the keep-out, pin sides, macro orientation and routing layers.
 
-The RTL is frozen at commit 4323003, the release 1.1 design, whose one
-change from the freeze of release 1.0 (commit d8c7448) is the clock gate of
-each SRAM, made for the SRAMs' clock-pin power (run 15). The earlier freeze
-at commit dbda9e2 was lifted for the change to N = 4. A later RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit message.
+The RTL of release 1.1 was frozen at commit 4323003, whose one change from
+the freeze of release 1.0 (commit d8c7448) is the clock gate of each SRAM,
+made for the SRAMs' clock-pin power (run 15), and release 1.2 kept it.
+Release 2.0 opens it for LICOFF (commit 0698202) and for the pipeline stages
+that the shorter period needs. An RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 9 Leakage ECO
 =============
@@ -619,17 +627,16 @@ The ECO has its own sign-off configuration with the closed design's limits, a
 frozen table against the closed layout (placement, pins, outline, logic,
 clock tree and every metal and via layer), and its own goals of no negative
 slack. Its Vt shares are checked by the project's script (RVT at least 30%,
-SLVT at most 32% of cells).
+SLVT at most 32% of cells). The leakage ECO's layout is the block that
+ships.
 
 10 LICOFF, descriptor bit 52
 ============================
 
-LICOFF turns the compensation off for one job. It is carried only by
-``lic_refine_metal``, the metal-only ECO of release 1.2, which connects spare
-cells of the base layout's pool on the routed database of the leakage ECO and
-changes only interconnect. In ``lic_refine`` and ``lic_refine_eco`` bit 52 is
-reserved and ignored, as bits 63:53 are in every design. The field's place in
-the descriptor is given in the interface specification, section 2.1 (Job
+LICOFF turns the compensation off for one job. It is part of the base design
+from release 2.0 and is carried by ``lic_refine`` and ``lic_refine_eco``
+alike. Bits 63:53 stay reserved and ignored. The field's place in the
+descriptor is given in the interface specification, section 2.1 (Job
 descriptor).
 
 10.1 Function
@@ -646,9 +653,10 @@ replaced by 64 and 0.
 
 The candidate order of section 2.1 (Candidates), the cost rule of section 2.6
 (Cost), the choice of the half-sample winner, the quarter-sample candidates
-around it, the choice of the best candidate and the tie rule are unchanged. The cost values change, because the SATD is taken
-on Q, which now follows P. The result returns SCALE 64 and OFFSET 0 with the
-best candidate's DX, DY and COST.
+around it, the choice of the best candidate and the tie rule are unchanged.
+The cost values change, because the SATD is taken on Q, which now follows P.
+The result returns SCALE 64 and OFFSET 0 with the best candidate's DX, DY
+and COST.
 
 The following table compares the outcome of a job with LICOFF clear and set.
 
@@ -663,43 +671,35 @@ Result, status 0     SCALE a, OFFSET b          SCALE 64, OFFSET 0
 Result, status 1 - 3 Zero fields                Zero fields
 ==================== ========================== ==============================
 
-A job with LICOFF clear behaves exactly as in release 1.1. Error results are
-unchanged. An unsupported-size job with LICOFF set still returns status 1
-with zero fields, and a job with a framing error keeps its own status. Bits
-63:53 stay reserved and ignored.
+A job with LICOFF clear returns the same result as in release 1.1. Error
+results are unchanged. An unsupported-size job with LICOFF set still returns
+status 1 with zero fields, and a job with a framing error keeps its own
+status.
 
-CONFIG reads version 2 (0x00000204) in ``lic_refine_metal`` and version 1
-(0x00000104) in ``lic_refine`` and ``lic_refine_eco``, as the interface
-specification gives in section 4 (Registers). Latency, throughput and the
-timing of every port are unchanged. The derivation keeps its budget of 14
-cycles and the delay line its 14 + A cycles (section 3.3, Candidate
-schedule), and the throughput is that of section 3.5 (Throughput).
+CONFIG reads version 2 (0x00000204), as the interface specification gives in
+section 4 (Registers). LICOFF changes no latency, throughput or port timing.
+The derivation and the delay line keep the lengths of section 3.3 (Candidate
+schedule) with the flag set or clear, and the throughput is that of section
+3.5 (Throughput).
 
 10.2 Implementation
 -------------------
 
 ``lic_job_queue`` holds one LICOFF flip-flop for each queue slot, loaded from
-bit 52 with the rest of the descriptor and cleared by a core reset. The
-candidate context already carries the job's slot, so ``lic_derive`` selects
-that slot's flag and no context register gains a bit. Candidates of two jobs
-in the pipe each use their own job's flag. A slot is released only when its
-job's result is accepted, after the job's last candidate has left the
-derivation, so the flag holds for every candidate of the job.
+bit 52 with the rest of the descriptor. The candidate context already carries
+the job's slot, so ``lic_derive`` selects that slot's flag and no context
+register gains a bit. Candidates of two jobs in the pipe each use their own
+job's flag. A slot is released only when its job's result is accepted, after
+the job's last candidate has left the derivation, so the flag holds for every
+candidate of the job.
 
-A set flag forces the derivation's existing DEN = 0 decision, which gives
-a = 64, and its offset reciprocal index to 0 in place of NT/8. RECIP[0] is 0,
-so b = (D * 0 + 65536) >> 17 = 0. Both forces act on register-to-register
-paths inside ``lic_derive``, away from the compensation multiplier.
+The flags take no reset. Every descriptor writes its slot's flag when it is
+loaded, before any candidate of that slot reads it, which is the rule of
+section 4 for datapath registers. A core reset empties both slots and leaves
+the flags as they are, and the next descriptor of each slot overwrites its
+flag before use.
 
-The change is a patch to a copy of the frozen RTL, written in the one form
-that the spare cells can build, so that the patched RTL and the ECO netlist
-pair register by register. Synthesis of the closed design removed the slot
-bit of the context in ``lic_template_acc`` and ``lic_derive``, which nothing
-read there, so the ECO rebuilds both bits from spare flip-flops. In
-``lic_refine_metal`` the change takes 26 spare cells, four of them flip-flops
-on the ungated core clock (the two flags and the two slot bits), and
-``job_data[52]`` reaches the flags through three spare buffers, whose 127 um
-of wire give the port's hold at FF its padding without a delay cell. The ECO
-changes 62 nets, on M1 to M7. The design's sign-off configuration names the
-patched RTL, its synthesis and the patched testbench and model, so that every
-check judges the changed function.
+A set flag forces the derivation's DEN = 0 decision, which gives a = 64, and
+its offset reciprocal index to 0 in place of NT/8. RECIP[0] is 0, so
+b = (D * 0 + 65536) >> 17 = 0. Both forces act on register-to-register paths
+inside ``lic_derive``, away from the compensation multiplier.
