@@ -9,10 +9,10 @@ lic_refine interface
 1 Ports
 =======
 
-The ports, formats and registers are common to the three designs of release
-1.2: ``lic_refine``, its leakage ECO ``lic_refine_eco`` and the metal-only ECO
-``lic_refine_metal``. They differ only in descriptor bit 52 (section 2.1) and
-the CONFIG value (section 4).
+The ports, formats and registers are those of both designs of release 2.0,
+the closed design ``lic_refine`` and its leakage ECO ``lic_refine_eco``,
+which changes only cell thresholds. The two are the same at every port and
+register.
 
 All data ports except the configuration port are synchronous to ``clk``. The
 configuration port is synchronous to ``pclk``. Every handshake is valid/ready:
@@ -24,7 +24,7 @@ The ports are listed in the following table.
 ============== ===== ======= ======= ==================================================
 Port           Dir   Width   Clock   Function
 ============== ===== ======= ======= ==================================================
-clk            in    1               Core clock, 1.125 GHz
+clk            in    1               Core clock, 1.25 GHz
 rst_n          in    1               Core reset, active low
 pclk           in    1               APB clock, 250 MHz, asynchronous to clk
 presetn        in    1               APB reset, active low
@@ -80,9 +80,7 @@ Bits     Field      Meaning
 27:16    MVY        Integer vector y, two's complement, for the sender's records
 43:28    LAMBDA     Rate weight, unsigned
 51:44    TAG        Returned unchanged in the result
-52       LICOFF     ``lic_refine_metal`` only: 1 = compensation off for this
-                    job. Reserved and ignored in ``lic_refine`` and
-                    ``lic_refine_eco``
+52       LICOFF     1 = compensation off for this job
 63:53    reserved   Ignored
 ======== ========== =========================================================
 
@@ -98,8 +96,8 @@ themselves (specification, section 10, LICOFF, descriptor bit 52). Its result
 with status 0 carries SCALE 64 and OFFSET 0, and DX, DY and COST of the best
 candidate chosen by the usual rules. Its error results are those of any other
 job. An unsupported size returns status 1 and a framing error status 2 or 3,
-with zero fields. With LICOFF clear a job gives exactly the result of
-``lic_refine``.
+with zero fields. With LICOFF clear a job returns the same result as in
+release 1.1.
 
 2.2 Reference fill beat
 -----------------------
@@ -207,11 +205,11 @@ result in order once both of its fills have ended.
   A result that is complete while the result ahead of it waits on the port is
   offered in the second cycle after that result is accepted, so ``res_valid``
   is low for one cycle between them.
-- In ``lic_refine_metal`` the two queue entries may hold jobs with different
-  LICOFF values, and at the change from one job to the next the candidates of
-  both are in evaluation at once. Each job uses its own LICOFF for every
-  candidate, so back-to-back jobs with alternating LICOFF return the results
-  that each would return alone.
+- The two queue entries may hold jobs with different LICOFF values, and at
+  the change from one job to the next the candidates of both are in
+  evaluation at once. Each job uses its own LICOFF for every candidate, so
+  back-to-back jobs with alternating LICOFF return the results that each
+  would return alone.
 - An APB access is carried out in full before the next one starts. A rate-table
   write and a job cannot meet, because rate writes are refused while the unit
   is enabled or not idle.
@@ -228,19 +226,13 @@ Address   Name      Access Reset      Fields
 ========= ========= ====== ========== ================================================
 0x000     CTRL      RW     0x00000000 [0] ENABLE: accept descriptors
 0x004     STATUS    RO     0x00000001 [0] IDLE, [2:1] JOBS queued (0 to 2)
-0x008     CONFIG    RO     by design  [7:0] samples per cycle (4), [15:8] version
+0x008     CONFIG    RO     0x00000204 [7:0] samples per cycle (4), [15:8] version (2)
 0x040+4i  RATE[i]   RW     0x00000000 [11:0] rate of candidate i, i = 0 to 15
 ========= ========= ====== ========== ================================================
 
-The CONFIG value of each design is given in the following table.
-
-==================== ========== ======= ==================================
-Design               CONFIG     Version Descriptor bit 52
-==================== ========== ======= ==================================
-``lic_refine``       0x00000104 1       Reserved, ignored
-``lic_refine_eco``   0x00000104 1       Reserved, ignored
-``lic_refine_metal`` 0x00000204 2       LICOFF
-==================== ========== ======= ==================================
+CONFIG reads 0x00000204 in ``lic_refine`` and ``lic_refine_eco``. Version 2
+is the first that carries LICOFF (section 2.1), and a block that reads
+version 1 (0x00000104) ignores descriptor bit 52.
 
 IDLE is set when no descriptor is queued, no job is being filled, evaluated or
 returned, and no fill beat of a partial fill has been taken. JOBS counts the
