@@ -9,29 +9,51 @@ lic_refine integration
 1 Block
 =======
 
-lic_refine is a hard block of 187.92 x 187.92 um on ASAP7, with six
-``fakeram_256x128`` SRAMs, one supply pair (VDD, VSS) and two asynchronous
-clocks, ``clk`` at 1.125 GHz and ``pclk`` at 250 MHz. The encoder carries four
-instances, one for each inter-prediction pipeline. Three variants are handed
-off from one base layout: the closed design, the same layout after the
-leakage ECO, which changes only cell thresholds, and the metal-only ECO
-``lic_refine_metal``, which adds descriptor bit 52 (LICOFF) from spare cells
-and changes only interconnect. ``lic_refine_metal`` is the shipping block of
-release 1.2. The three are signed off (run 26). Their pins, outline and
-power grid are the same, so any of them can be placed without change to the
-top. These figures are those of release 1.2, whose base holds a pool of
-spare cells (section 10). Releases 1.0 (189.00 um square) and 1.1 (187.38 um
-square) have the same pins, edges and protocols.
+lic_refine is a hard block on ASAP7, with six ``fakeram_256x128`` SRAMs, one
+supply pair (VDD, VSS) and two asynchronous clocks, ``clk`` at 1.25 GHz
+(0.800 ns) and ``pclk`` at 250 MHz. The encoder carries four instances, one
+for each inter-prediction pipeline. Two variants are handed off from one base
+layout: the closed design and the same layout after the leakage ECO, which
+changes only cell thresholds. The leakage ECO, ``lic_refine_eco``, is the
+shipping block. The two have the same pins, outline and power grid, so either
+can be placed without change to the top.
+
+Release 2.0 is a new base-layer spin of release 1.2 for the faster clock. It
+keeps the slot of release 1.2, the reservation of 189 x 189 um for each
+instance, with the same pins, edges and pin order. Its outline follows the
+2.0 netlist inside the slot. What changes for the SoC is given in the following
+table.
+
+========================== =============================== ===================
+Item                       Release 1.2                     Release 2.0
+========================== =============================== ===================
+Core clock                 1.125 GHz (0.888 ns)            1.25 GHz (0.800 ns)
+Crossing and reset bounds  0.888 ns                        0.800 ns
+Descriptor bit 52          LICOFF in ``lic_refine_metal``  LICOFF in both
+                           only                            designs
+CONFIG                     0x00000104, 0x00000204 in       0x00000204
+                           ``lic_refine_metal``
+Shipping block             ``lic_refine_metal``            ``lic_refine_eco``
+Slot                       189 x 189 um                    unchanged
+Pins, edges, port budgets  Section 3                       unchanged
+========================== =============================== ===================
+
+Figures in this document that are measured on a layout (outline, clock
+insertion and skew, power, IR drop, chain lengths and the spare pool as
+placed) are release 1.2's until the 2.0 layout is signed off, and each is
+marked as such. Release 1.2 is 187.92 um square. Releases 1.0 (189.00 um
+square) and 1.1 (187.38 um square) have the same pins, edges and protocols,
+with CONFIG version 1 and bit 52 ignored.
 
 2 Views
 =======
 
 ``make views`` writes the closed design's views into
-``build/lic_refine/views/``, ``make eco-views`` the leakage ECO's into
-``build/lic_refine_eco/views/`` and ``make metal-views`` those of
-``lic_refine_metal`` into ``build/lic_refine_metal/views/``. Each Liberty model is written in a session
-that loads its corner alone, from the functional constraints without the
-ports' driving cells. The views are listed in the following table.
+``build/lic_refine/views/`` and ``make eco-views`` those of the leakage ECO,
+the shipping block, into ``build/lic_refine_eco/views/``. Each Liberty model
+is written in a session that loads its corner alone, from the functional
+constraints at 0.800 ns without the ports' driving cells. The views are
+listed in the following table.
 
 ========================= ============================ =====================
 File                      View                         Corner, mode
@@ -48,24 +70,25 @@ lic_refine_func.sdc       Constraints                  func
 lic_refine_shift.sdc      Constraints                  shift
 ========================= ============================ =====================
 
-The models were compared with the routed block's own timing at its ports
-(``make views-compare``, runs 12, 16 and 26). Input setup and hold,
-clock-to-output and clock insertion delay agree within 5 ps at SS and FF for
-each variant, and the setup slack of each reset input agrees within 0.01 ps.
+``make views-compare`` and ``make eco-views-compare`` compare the models
+with the routed block's own timing at its ports. In release 1.2 input setup
+and hold, clock-to-output and clock insertion delay agreed within 5 ps at SS
+and FF for each variant, and the setup slack of each reset input within
+0.01 ps (runs 12, 16 and 26).
 
-The block bounds ``rst_n`` and ``presetn`` with a maximum delay of 0.888 ns
-that ignores clock latency, and has no hold check on them. The router writes
-every setup arc of a model with the clock tree's latency taken off, which left
-these two inputs up to 194 ps more lenient than the block's bound. The view
-script therefore rewrites their setup arcs to the block's own figure, the data
-delay plus setup time without latency, and gives each arc the same value at
-every slew of the clock pin. The arcs also take in the few gate inputs of the
-scan-mode reset bypass, where the bound ends without a clock, so an arc to one
-clock can be up to 8.3 ps more demanding than that clock's own paths. The SoC
-must bound both resets as the block's SDC does, with
-``set_max_delay 888 -ignore_clock_latency`` and a false path for hold. Timed
-against the clock as synchronous inputs instead, the arcs are pessimistic by
-about the insertion delay of section 4.
+The block bounds ``rst_n`` and ``presetn`` with a maximum delay of one core
+period, 0.800 ns, that ignores clock latency, and has no hold check on them.
+The router writes every setup arc of a model with the clock tree's latency
+taken off, which left these two inputs up to 194 ps more lenient than the
+block's bound (run 12). The view script therefore rewrites their setup arcs to
+the block's own figure, the data delay plus setup time without latency, and
+gives each arc the same value at every slew of the clock pin. The arcs also
+take in the few gate inputs of the scan-mode reset bypass, where the bound
+ends without a clock, so an arc to one clock can be more demanding than that
+clock's own paths (by up to 8.3 ps in run 16). The SoC must bound both resets
+as the block's SDC does, with ``set_max_delay 800 -ignore_clock_latency`` and
+a false path for hold. Timed against the clock as synchronous inputs instead,
+the arcs are pessimistic by about the insertion delay of section 4.
 
 3 Pins and budgets
 ==================
@@ -94,11 +117,12 @@ Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 
 Both clock pins are at the south centre. The registers, the spare
 flip-flops and the SRAM clock pins of ``clk`` are balanced on one tree, each
-SRAM behind a clock gate of its own, and every SRAM arrives within 1.5 ps
-before and 3.3 ps after the flip-flops' mean at every corner, inside the
-flip-flops' range. Insertion delay and skew at the registers, measured on the
-routed closed design with extracted wires, are given in the following table
-(late rising edge). The ECOs change them by at most 0.2 ps.
+SRAM behind a clock gate of its own. In release 1.2 every SRAM arrived within
+1.5 ps before and 3.3 ps after the flip-flops' mean at every corner, inside
+the flip-flops' range. Insertion delay and skew at the registers are given in
+the following table (late rising edge). They are release 1.2's, measured on
+its routed closed design with extracted wires, and stand until the 2.0 tree
+is measured. The ECOs of release 1.2 changed them by at most 0.2 ps.
 
 ====== ======= ==================== =============== ===========
 Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
@@ -118,7 +142,9 @@ The port budgets of section 3 count from the mean arrival.
 5 Power
 =======
 
-The following table gives the power of the three designs. Workload power
+The following table gives the power of the closed design and the leakage
+ECO of release 1.2, at 1.125 GHz. These are release 1.2's figures, and the
+figures of release 2.0 at 1.25 GHz come from its own sign-off. Workload power
 comes from the sign-off run's simulated workload at TT, and cell leakage from
 the sign-off power table on the same workload. The ECO script, which gives
 every pin a duty of 0.5, reads 3 to 5 uW less (52.8 uW after the ECO). The
@@ -126,31 +152,32 @@ spare cells take 0.10 mW of the workload power, most of it on the spare
 flip-flops' clock pins, and 1.0 uW of the leakage. The SRAMs' figures come
 from their typical-only view.
 
-=============================== ============== ============== ==================
-Figure                          Closed         Leakage ECO    lic_refine_metal
-=============================== ============== ============== ==================
-Power on the workload, TT       47.45 mW       46.70 mW       46.70 mW
-Cell leakage, TT                118.4 uW       55.5 uW        55.5 uW
-SRAM leakage, TT                773.4 uW       773.4 uW       773.4 uW
-Cell leakage, SS (ECO script)   906.4 uW       423.8 uW       not run
-=============================== ============== ============== ==================
+=============================== ============== ==============
+Figure, release 1.2             Closed         Leakage ECO
+=============================== ============== ==============
+Power on the workload, TT       47.45 mW       46.70 mW
+Cell leakage, TT                118.4 uW       55.5 uW
+SRAM leakage, TT                773.4 uW       773.4 uW
+Cell leakage, SS (ECO script)   906.4 uW       423.8 uW
+=============================== ============== ==============
 
-The block's static IR drop is 1.41% on VSS and 1.14% on VDD (9.9 mV worst)
-of the 3% rail budget, and 1.40% after the ECO and in ``lic_refine_metal``,
-with each SRAM taken at 3 mW. It was judged with the supply fed at the SoC's bump array: a bump
-every 50 um in x and y for each
-rail, the two rails 25 um apart in x, and each bump's 16 um pad feeding the M9
-straps under it at its centre and edges. The block's straps run on M8 and M9,
-where the SoC grid joins them from above.
+In release 1.2 the block's static IR drop was 1.41% on VSS and 1.14% on VDD
+(9.9 mV worst) of the 3% rail budget, and 1.40% after the ECO, with each SRAM
+taken at 3 mW. The drop is judged with the supply fed at the SoC's bump array:
+a bump every 50 um in x and y for each rail, the two rails 25 um apart in x,
+and each bump's 16 um pad feeding the M9 straps under it at its centre and
+edges. The block's straps run on M8 and M9, where the SoC grid joins them from
+above.
 
 6 Scan
 ======
 
 The block has 20 scan chains, stitched in the order of the clock tree after
-the tree is built. The 74 spare flip-flops are on the chains like any other,
-four of them holding LICOFF state in ``lic_refine_metal``, which changes no
-chain. In shift mode ``scan_en`` and ``scan_mode`` are held high,
-both resets are held released, and both clocks run at 200 MHz.
+the tree is built. The spare flip-flops are on the chains like any other. In
+shift mode ``scan_en`` and ``scan_mode`` are held high, both resets are held
+released, and both clocks run at 200 MHz. The chains are given in the
+following table, with the lengths of release 1.2, which the 2.0 netlist
+changes.
 
 ======== ========= ============ ================ ==========================
 Chains   Clock     Length       Ports            Budgets in shift
@@ -220,13 +247,14 @@ static drop with the memories' real currents, and leakage.
 ==============
 
 The base layout carries a pool of spare cells for late functional fixes in
-metal only. The pool stands on a 9 x 9 grid of 20.40 um over the core, with
-groups moved into the channels between the SRAMs where a grid point falls
-in a macro halo, and one more group each at the derivation, the register file
-and the result unit. Every logic cell lies within 14.8 um of a group. The
-pool holds 74 groups and 1,010 cells, 1.66% of the closed design's placed
-cells. Its cells are fixed, their inputs tied to their group's own tie cells
-and their outputs open. The following table gives a group.
+metal only. Groups stand on a square grid over the core, with groups moved
+into the channels between the SRAMs where a grid point falls in a macro halo,
+and one more group each at the derivation, the register file and the result
+unit. In release 1.2 the grid was 9 x 9 at 20.40 um, every logic cell lay
+within 14.8 um of a group, and the pool held 74 groups and 1,010 cells, 1.66%
+of the closed design's placed cells. The 2.0 pool follows its own core. Its
+cells are fixed, their inputs tied to their group's own tie cells and their
+outputs open. The following table gives a group.
 
 ========================== ======= ============ =====================================
 Cell                       Count   Threshold    Note
@@ -249,6 +277,6 @@ data inputs are tied low and their scan outputs drive the next flip-flop of
 their chain. The leakage ECO leaves every spare at its closure threshold, so
 a metal fix finds fast cells. Spare cells are named
 ``spare_<group>_<cell>_<index>``, with the group named by its grid row and
-column (``r4c5``) or by its unit. In ``lic_refine_metal`` 26 of them carry the
-LICOFF change (run 24), and its four flip-flops take the names of the RTL
-registers they hold.
+column (``r4c5``) or by its unit. In release 1.2 the metal ECO used 26 of them
+for LICOFF (run 24). In release 2.0 LICOFF is in the RTL, so the whole pool
+is free for later fixes.
