@@ -18,9 +18,16 @@ way, on the changed specification, and added F1 to F6. The plan of release
 it was reviewed on the changed specification and added G1 to G4. The plan of
 release 1.2 (a spare-cell pool in the base layout, and the LICOFF change as a
 metal-only ECO under the configuration lic_refine_metal) added M1 to M4 and
-five minor findings, M5 to M9. The findings, their
-fixes and the test or run that covers each are given in the following table. Bench runs are those of the top-level
-testbench (``tb/lic_refine_tb.sv``), named by their ``+test`` plusarg.
+five minor findings, M5 to M9. The findings, their fixes and the test or run
+that covers each are given in the following table. Bench runs are those of
+the top-level testbench (``tb/lic_refine_tb.sv``), named by their ``+test``
+plusarg.
+
+Release 2.0 carries LICOFF in the RTL and retires lic_refine_metal with its
+patched RTL, bench and model. The covers of M1 to M9 that name them stand in
+release 1.2 (commit d0e5c1c), and in release 2.0 LICOFF is covered by the
+bench run licoff. The review of the release 2.0 plan is given in section 2,
+whose S1 to S5 are numbered apart from S1 and S2 above.
 
 ===== ================================================ ======== ================================================ ===============================================
 No.   Failing case                                     Severity Fix                                              Cover
@@ -97,37 +104,99 @@ G3    A gate in front of each SRAM delays its clock    medium   The tree builder
 G4    A gate behind an enable from a crossing or a     medium   Synthesis keeps the multiplexer of an enable on  Sign-off crossings and gating checks in both
       port that arrives late misses the gate's setup            an excepted path or a late port, and the enable  modes (run 19)
                                                                 paths are timed as clock-gating checks
-M1    The metal ECO's configuration, modelled on the   high     lic_refine_metal names its own design file for   The sign-off run of lic_refine_metal (run
-      leakage ECO's, names the unpatched RTL, bench             the patched copy (RTL and bench) and the patched 25): rtl, equiv, bench,
-      and netlist. CONFIG reads 0x204 on the ECO                RTL's synthesis as its netlist. job_data[52]     gate-level simulation, coverage and mutants
-      netlist against 0x104 in the RTL, so rtl and              leaves the unread-input list
+M1    The metal ECO's configuration, modelled on the   high     lic_refine_metal names its own design file for   The sign-off run of lic_refine_metal (run 25):
+      leakage ECO's, names the unpatched RTL, bench             the patched copy (RTL and bench) and the patched rtl, equiv, bench, gate-level simulation,
+      and netlist. CONFIG reads 0x204 on the ECO                RTL's synthesis as its netlist. job_data[52]     coverage and mutants. Stands in release 1.2,
+      netlist against 0x104 in the RTL, so rtl and              leaves the unread-input list                     since lic_refine_metal is retired in 2.0
       equiv fail, and no LICOFF job is driven
 M2    Carrying LICOFF in the candidate context adds a  high     One form for patch and ECO: a flag flip-flop per Equiv and rtl in the sign-off run of
-      flip-flop to every context register up to the             queue slot in lic_job_queue, selected in         lic_refine_metal (run 25).
-      compensation multiplier, against                          lic_derive by the candidate's slot, forcing the  Patched bench, back-to-back jobs of alternating
-      74 spare flip-flops in the pool.                          existing DEN = 0 decision and reciprocal index   LICOFF in both slots
-      A patch that carries it there while the ECO               0, off the multiplier path
+      flip-flop to every context register up to the             queue slot in lic_job_queue, selected in         lic_refine_metal (run 25). Patched bench,
+      compensation multiplier, against                          lic_derive by the candidate's slot, forcing the  back-to-back jobs of alternating LICOFF in both
+      74 spare flip-flops in the pool.                          existing DEN = 0 decision and reciprocal index   slots. Stands in release 1.2, since
+      A patch that carries it there while the ECO               0, off the multiplier path                       lic_refine_metal is retired in 2.0
       looks it up by slot leaves registers without
       partner
 M3    job_data[52] has a 0 ps minimum input delay.     high     Every group of the pool has two buffers and a    Sign-off hold at FF in both modes, in the
-      Through one spare gate its flag flip-flop misses          hold delay cell, and groups along the north and  sign-off run of lic_refine_metal (run
-      hold at FF, where fill-port inputs of the same            west edges carry extra ones                      25)
-      budget took 25 to 40 ps of padding (run 18)
+      Through one spare gate its flag flip-flop misses          hold delay cell, and groups along the north and  sign-off run of lic_refine_metal (run 25).
+      hold at FF, where fill-port inputs of the same            west edges carry extra ones                      Stands in release 1.2, since lic_refine_metal
+      budget took 25 to 40 ps of padding (run 18)                                                                is retired in 2.0
 M4    A spare flip-flop clocked from a gated leaf,     high     Spare flip-flops hang on the ungated core clock  Patched bench, alternating LICOFF back to back.
       such as the derivation's (open on 3.4% of                 (one group on pclk near lic_regs), the ECO       Scan shift simulation through every chain of
       workload cycles, run 15), misses the cycle that           builds their load enable from spares, and they   the ECO netlist. Both in the sign-off run of
-      accepts the descriptor, so the job runs with the          are pre-stitched into the chains                 lic_refine_metal (run 25)
-      previous job's flag
+      accepts the descriptor, so the job runs with the          are pre-stitched into the chains                 lic_refine_metal (run 25). Stands in
+      previous job's flag                                                                                        release 1.2, since lic_refine_metal is retired
+                                                                                                                 in 2.0
 M5    An unsupported-size job with LICOFF set, and a   low      Error results unchanged. An unsupported-size job Patched bench, LICOFF set on unsupported and
-      current-block framing error, had no stated                with LICOFF set returns zero fields, and a       framing-error jobs (run 25)
-      result                                                    framing error keeps its own status
+      current-block framing error, had no stated                with LICOFF set returns zero fields, and a       framing-error jobs (run 25). Stands in
+      result                                                    framing error keeps its own status               release 1.2, since lic_refine_metal is retired
+                                                                                                                 in 2.0
 M6    The plan called the derivation's 14-cycle budget low      Wording fixed. LICOFF changes neither            Assertion in lic_apply on the parameters in
-      the delay line, which has 14 + A stages                                                                    use, in the patched bench (run
-                                                                                                                 25)
+      the delay line, which has 14 + A stages                                                                    use, in the patched bench (run 25). Stands in
+                                                                                                                 release 1.2, since lic_refine_metal is retired
+                                                                                                                 in 2.0
 M7    The leakage ECO swaps every unused spare to RVT, low      Spares stay at the closure Vt through the swap,  Vt share check of lic_refine_eco and
-      which a metal-only ECO cannot undo                        and the RVT share is judged without them         lic_refine_metal without spares
+      which a metal-only ECO cannot undo                        and the RVT share is judged without them         lic_refine_metal without spares. The check of
+                                                                                                                 lic_refine_metal stands in release 1.2, since
+                                                                                                                 the configuration is retired in 2.0
 M8    The plan called the cost unchanged, but its      low      Wording fixed. The cost rule is unchanged and    Patched bench, bit-exact against the patched
-      values change with LICOFF, because Q follows P            its values follow Q                              model with LICOFF set (run 25)
+      values change with LICOFF, because Q follows P            its values follow Q                              model with LICOFF set (run 25). Stands in
+                                                                                                                 release 1.2, since lic_refine_metal is retired
+                                                                                                                 in 2.0
 M9    Pre-stitched spare flip-flops lengthen the core  low      The integration notes' chain table follows the   Scan shift simulation through every chain of
-      chains beyond 785 or 786 flip-flops                       new lengths                                      lic_refine and lic_refine_metal
+      chains beyond 785 or 786 flip-flops                       new lengths                                      lic_refine and lic_refine_metal. The run on
+                                                                                                                 lic_refine_metal stands in release 1.2, since
+                                                                                                                 the configuration is retired in 2.0
 ===== ================================================ ======== ================================================ ===============================================
+
+2 Release 2.0 findings
+======================
+
+The plan of release 2.0 (the core clock at 1.25 GHz in the same slot, with
+LICOFF in the RTL) was reviewed the same way, on the changed specification.
+Its findings are given in the following table. A cover marked pending has no
+2.0 run yet.
+
+===== ================================================ ======== ================================================ ===============================================
+No.   Failing case                                     Severity Fix                                              Cover
+===== ================================================ ======== ================================================ ===============================================
+S1    The lock would still hold the 1.1 bench and      high     The bench and model of the LICOFF release take   Sign-off lock check and the bench in CI, from
+      model. The locked bench checks CONFIG version 1           the lock. The bench make file and the formal     the first 2.0 commit (0698202) on
+      and fills descriptor bits 63:52 at random, so             checks follow the RTL
+      with LICOFF in the RTL every run fails its
+      CONFIG read and about half the jobs return
+      scale 64 and offset 0 against the 1.1 model. The
+      bench make file still ran at 0.888 ns, and a
+      formal check hard-coded the derivation's 11
+      stages
+S2    Reference-fill port paths have no register       medium   The framing and counters are placed in the       Sign-off setup at SS on the ref_* inputs,
+      boundary to split. At 0.800 ns two fill-counter           column gap next to the west pins, or the port is pending a 2.0 sign-off run. Bench runs framing
+      endpoints fail (-19.0 and -5.3 ps). From the              registered with ready falling a beat earlier and and backpressure
+      west pins the path has 960 - (440 + 246) =                a one-beat skid entry
+      274 ps inside the block and uses 293 ps, across
+      the SRAM columns. Registering the inputs makes
+      LAST seen a cycle late, so ready stays high one
+      beat too long and a back-to-back fill's first
+      beat is taken as a surplus beat
+S3    The stage-accounting rule was wrong. A stage in  medium   The rule is stated unit by unit, and the         Bench run workload (at most 336 cycles a
+      lic_interp_h or lic_interp_v delays the top               specification re-derives its latencies from it   candidate) and the bit-exact runs, on the RTL
+      template and the CU rows alike, yet the rule                                                               with the 2.0 stages, pending
+      added a delay-line stage for it.
+      lic_template_left works one candidate ahead
+      (about one cycle a job), and lic_derive uses 11
+      of its 14 cycles. Only lic_template_acc stages
+      (A) lengthen the delay line
+S4    A placement gate of -40 ps lets layouts through  medium   The exit gate for RTL work is -40 ps placed.     The run table's placed and routed WNS for each
+      that cannot close after routing. In release 1.2           Detailed routing starts only at placed setup     2.0 run, pending (no 2.0 layout run yet)
+      routing gained about 8 ps over placement, so a            slack of at least 0 with no TNS at SS
+      layout placed at -40 ps routes to about -32 ps
+S5    The kept spare pool repeats the 1.2 skew miss.   low      Each spare flip-flop takes its clock from the    The project's clock-tree check at SS, TT and FF
+      Spare flip-flops on the ungated tree raised skew          nearest ungated leaf of the built tree, balanced in both modes, on the 2.0 layout, pending
+      from 23.0 to 30.5 ps at SS, against the tree's            like a functional register
+      target of 30 ps
+===== ================================================ ======== ================================================ ===============================================
+
+The review also worked through the following and found them sound: the
+throughput margin (11.3 cycles a candidate, against about one cycle a job for
+each added stage), the static IR drop (about 1.6% at 1.25 GHz against 3%),
+the SRAM, crossing and reset paths at 0.800 ns, the Vt shares, hold after
+SLVT flip-flops, and the LICOFF flag without a reset.
