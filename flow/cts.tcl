@@ -12,11 +12,140 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# ---- Spare flip-flops off the tree ------------------------------------------
+# The spare flip-flops stand on a grid over the whole core. As sinks they
+# would pull leaves of the ungated tree out toward the pool and raise its
+# skew, so their clock pins are taken off before the tree is built.
+set block [ord::get_db_block]
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    lappend spare_flops $inst [[$pin getNet] getName]
+    $pin disconnect
+}
+
 # ---- Clock trees ------------------------------------------------------------
 # The clock pins sit at the south centre, so each trunk starts there.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -apply_ndr half
 repair_clock_nets
+
+# ---- Spare flip-flops on the leaves -----------------------------------------
+# Each spare flip-flop takes its clock from the nearest leaf of its own clock
+# that no clock gate lies above, where it is balanced like the functional
+# registers of that leaf. Leaves that clock only SRAMs are left out.
+proc lib_cell {inst} { get_lib_cells -of_objects [sta::db_inst_to_sta $inst] }
+
+set flop_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [get_property [lib_cell $inst] is_clock_gate]} continue
+    dict set flop_clock_pins $iterm 1
+}
+
+# Leaf nets below a clock net, each with the places of its pins
+proc ungated_leaves {clock_net} {
+    set leaves {}
+    set todo [list $clock_net]
+    while {[llength $todo]} {
+        set net  [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        set points {}
+        set flops 0
+        foreach iterm [$net getITerms] {
+            lappend points [lrange [$iterm getAvgXY] 1 2]
+            if {[dict exists $::flop_clock_pins $iterm]} {
+                incr flops
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+            set cell [lib_cell $inst]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$flops} { lappend leaves $net $points }
+    }
+    return $leaves
+}
+
+# Mean clock arrival of the functional registers on a leaf net
+proc leaf_arrival {net} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![dict exists $::flop_clock_pins $iterm] || [string match spare_* [[$iterm getInst] getName]]} continue
+        set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+# The spare groups lie up to 70 um from the nearest ungated leaf. A spare
+# farther than spare_clock_reach from every pin of its leaf would delay that
+# leaf's registers with its wire, so it gets a leaf buffer of its own beside
+# the leaf's, on the same branch. Of the clock buffers, the one that brings
+# the spare and the leaf's registers nearest to their arrival before is kept.
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+set joined 0
+set buffered 0
+foreach {inst clock_name} $spare_flops {
+    if {![dict exists $leaves $clock_name]} { dict set leaves $clock_name [ungated_leaves [$block findNet $clock_name]] }
+    set pin [$inst findITerm CLK]
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    set best {}
+    foreach {net points} [dict get $leaves $clock_name] {
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no ungated leaf of $clock_name for [$inst getName]" }
+    set distance [expr {double($best_distance) / $dbu}]
+
+    if {$distance <= $spare_clock_reach} {
+        $pin connect $best
+        incr joined
+        puts [format "cts: %s on %s, %.1f um from its nearest pin" [$inst getName] [$best getName] $distance]
+        continue
+    }
+
+    estimate_parasitics -placement
+    set target [leaf_arrival $best]
+    set leaf_buffer [driver_of $best]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_[$inst getName]]
+    $buffer setOrient [$leaf_buffer getOrient]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_[$inst getName]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    set choice {}
+    foreach master $clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
+        set miss [expr {abs($arrival - $target) + abs([leaf_arrival $best] - $target)}]
+        if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $master $miss $arrival] }
+    }
+    lassign $choice master miss arrival
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    incr buffered
+    puts [format "cts: %s on a %s beside %s, %.1f um from its nearest pin, clocked at %.1f ps against %.1f ps" \
+        [$inst getName] $master [$leaf_buffer getName] $distance $arrival $target]
+}
+global_connect
+puts "cts: spare flip-flops, $joined on ungated leaves and $buffered on leaf buffers of their own"
 
 # ---- Constraints behind the tree --------------------------------------------
 # Port budgets now count from the mean clock arrival at the registers.

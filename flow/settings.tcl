@@ -94,6 +94,10 @@ set clock_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  30
 
+# A spare flip-flop joins its clock leaf directly within this distance of a
+# pin of the leaf, a little over the median leaf radius of 6.4 um.
+set spare_clock_reach 10.0
+
 # ---- Timing repair ----------------------------------------------------------
 # On the first full netlist a hold margin of 20 ps put a buffer on almost
 # every scan link (17,500 buffers), where 10 ps took 5,500.
