@@ -415,7 +415,7 @@ define refuse
 endef
 
 signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
-                    register-keeps-bad
+                    register-keeps-bad route-gate-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -433,6 +433,17 @@ vt-share-bad:
 power-breakdown-bad:
 	$(call refuse,$(PYTHON_EXE) checks/power_breakdown tests/cases/power_breakdown_bad \
 	    tests/cases/power_breakdown_bad.v > /dev/null)
+
+# Setup 60 ps short at SS must stop the global route stage before it routes.
+# It runs in a folder of its own that holds a link to the tree stage's
+# database, so that nothing of the build is written over.
+.PHONY: route-gate-bad
+route-gate-bad: $(BUILD)/4_2_scan_restitch.odb
+	@mkdir -p $(BUILD)/route_gate_bad
+	@ln -sf ../4_2_scan_restitch.odb $(BUILD)/route_gate_bad/4_2_scan_restitch.odb
+	$(call refuse,BUILD_DIR=$(BUILD)/route_gate_bad SDC_FUNC=tests/cases/route_gate_setup.sdc \
+	    $(ROUTER_CMD) flow/global_route.tcl > $(LOGS)/route_gate_bad.log 2>&1)
+	@grep 'does not start' $(LOGS)/route_gate_bad.log
 
 # A final synthesis pass that lost a register of the keep pass
 register-keeps-bad:

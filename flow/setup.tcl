@@ -114,6 +114,18 @@ proc report_stage_timing {stage} {
     report_vt_shares
 }
 
+# ---- Slack gates ------------------------------------------------------------
+# Reports the worst and total negative slack of one corner, setup (max) or
+# hold (min), and returns whether both are at least 0.
+proc slack_met {stage corner side} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    puts [format "%s: %s at %s, WNS %.1f ps, TNS %.1f ps" $stage $check [string toupper $corner] $worst $total]
+    expr {$worst >= 0 && $total >= 0}
+}
+
 # ---- Netlist queries --------------------------------------------------------
 # The instance that drives a net, or an empty string
 proc driver_of {net} {
