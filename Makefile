@@ -415,7 +415,7 @@ define refuse
 endef
 
 signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
-                    register-keeps-bad route-gate-bad
+                    register-keeps-bad route-gate-bad route-repair-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -444,6 +444,17 @@ route-gate-bad: $(BUILD)/4_2_scan_restitch.odb
 	$(call refuse,BUILD_DIR=$(BUILD)/route_gate_bad SDC_FUNC=tests/cases/route_gate_setup.sdc \
 	    $(ROUTER_CMD) flow/global_route.tcl > $(LOGS)/route_gate_bad.log 2>&1)
 	@grep 'does not start' $(LOGS)/route_gate_bad.log
+
+# The same constraints must leave the routed repair with a setup miss that
+# stops its stage and removes its database.
+.PHONY: route-repair-bad
+route-repair-bad: $(BUILD)/5_2_route.odb
+	@mkdir -p $(BUILD)/route_repair_bad
+	@ln -sf ../5_2_route.odb $(BUILD)/route_repair_bad/5_2_route.odb
+	$(call refuse,BUILD_DIR=$(BUILD)/route_repair_bad SDC_FUNC=tests/cases/route_gate_setup.sdc \
+	    $(ROUTER_CMD) flow/route_repair.tcl > $(LOGS)/route_repair_bad.log 2>&1)
+	@grep '^Error' $(LOGS)/route_repair_bad.log
+	@test ! -e $(BUILD)/route_repair_bad/5_3_route_repair.odb
 
 # A final synthesis pass that lost a register of the keep pass
 register-keeps-bad:
