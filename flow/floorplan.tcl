@@ -172,27 +172,25 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---- Pins -------------------------------------------------------------------
-# Clocks enter at the south centre, where the trunk starts.
-set centre [expr {$die_side / 2}]
-place_pin -pin_name clk  -layer $pin_layer_ver -force_to_die_boundary \
-    -location [list [expr {$centre - $clock_pin_pitch / 2}] 0]
-place_pin -pin_name pclk -layer $pin_layer_ver -force_to_die_boundary \
-    -location [list [expr {$centre + $clock_pin_pitch / 2}] 0]
-
-proc ports {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+# The four instances share one slot in the SoC, so every pin keeps the place
+# along its edge that it had in release 1.2, and with it the edge and order.
+# The clocks enter at the south centre, where the trunk starts.
+source [file join [file dirname [info script]] pin_places.tcl]
+set placed {}
+dict for {edge pins} $pin_places {
+    foreach {name offset} $pins {
+        switch $edge {
+            west  { set layer $pin_layer_hor; set location [list 0 $offset] }
+            east  { set layer $pin_layer_hor; set location [list $die_side $offset] }
+            south { set layer $pin_layer_ver; set location [list $offset 0] }
+            north { set layer $pin_layer_ver; set location [list $offset $die_side] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        dict set placed $name 1
     }
-    return $names
 }
-
-set keepout_edge [expr {$die_side - $keepout_size}]
-set_io_pin_constraint -region left:*   -pin_names [ports {ref_*}]
-set_io_pin_constraint -region top:0-$keepout_edge   -pin_names [ports {cur_* job_*}]
-set_io_pin_constraint -region right:0-$keepout_edge -pin_names [ports {res_*}]
-set_io_pin_constraint -region bottom:* -pin_names [ports {psel penable pwrite paddr* pwdata* pstrb* pprot* prdata* pready pslverr presetn rst_n scan_*}]
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver -min_distance 0.5 \
-    -exclude top:$keepout_edge-$die_side -exclude right:$keepout_edge-$die_side
+foreach port [get_ports *] {
+    if {![dict exists $placed [get_name $port]]} { error "floorplan: port [get_name $port] has no place of release 1.2" }
+}
 
 save_stage 2_1_floorplan

@@ -44,7 +44,6 @@ set tap_distance    20
 # ---- Pins -------------------------------------------------------------------
 set pin_layer_hor   M4
 set pin_layer_ver   M5
-set clock_pin_pitch 4.0
 
 # ---- Power grid -------------------------------------------------------------
 set power_net       VDD
