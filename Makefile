@@ -423,7 +423,7 @@ define refuse
 endef
 
 signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
-                    register-keeps-bad lef-compare-bad
+                    register-keeps-bad lef-compare-bad route-gate-bad route-repair-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
@@ -446,6 +446,28 @@ power-breakdown-bad:
 lef-compare-bad: $(BUILD)/views/$(DESIGN).lef
 	$(call refuse,$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef \
 	    --reference tests/cases/lef_compare_bad.txt > /dev/null)
+
+# Setup 60 ps short at SS must stop the global route stage before it routes.
+# It runs in a folder of its own that holds a link to the tree stage's
+# database, so that nothing of the build is written over.
+.PHONY: route-gate-bad
+route-gate-bad: $(BUILD)/4_2_scan_restitch.odb
+	@mkdir -p $(BUILD)/route_gate_bad
+	@ln -sf ../4_2_scan_restitch.odb $(BUILD)/route_gate_bad/4_2_scan_restitch.odb
+	$(call refuse,BUILD_DIR=$(BUILD)/route_gate_bad SDC_FUNC=tests/cases/route_gate_setup.sdc \
+	    $(ROUTER_CMD) flow/global_route.tcl > $(LOGS)/route_gate_bad.log 2>&1)
+	@grep 'does not start' $(LOGS)/route_gate_bad.log
+
+# The same constraints must leave the routed repair with a setup miss that
+# stops its stage and removes its database.
+.PHONY: route-repair-bad
+route-repair-bad: $(BUILD)/5_2_route.odb
+	@mkdir -p $(BUILD)/route_repair_bad
+	@ln -sf ../5_2_route.odb $(BUILD)/route_repair_bad/5_2_route.odb
+	$(call refuse,BUILD_DIR=$(BUILD)/route_repair_bad SDC_FUNC=tests/cases/route_gate_setup.sdc \
+	    $(ROUTER_CMD) flow/route_repair.tcl > $(LOGS)/route_repair_bad.log 2>&1)
+	@grep '^Error' $(LOGS)/route_repair_bad.log
+	@test ! -e $(BUILD)/route_repair_bad/5_3_route_repair.odb
 
 # A final synthesis pass that lost a register of the keep pass
 register-keeps-bad:

@@ -44,7 +44,6 @@ set tap_distance    20
 # ---- Pins -------------------------------------------------------------------
 set pin_layer_hor   M4
 set pin_layer_ver   M5
-set clock_pin_pitch 4.0
 
 # ---- Power grid -------------------------------------------------------------
 set power_net       VDD
@@ -93,6 +92,10 @@ set scan_chain_max   1000
 set clock_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  30
+
+# A spare flip-flop joins its clock leaf directly within this distance of a
+# pin of the leaf, a little over the median leaf radius of 6.4 um.
+set spare_clock_reach 10.0
 
 # ---- Timing repair ----------------------------------------------------------
 # On the first full netlist a hold margin of 20 ps put a buffer on almost
