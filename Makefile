@@ -422,7 +422,7 @@ define refuse
 	else echo "$@: status $$status, not 1"; exit 1; fi
 endef
 
-signoff-checks-bad: scan-shift-bad clock-tree-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
+signoff-checks-bad: scan-shift-bad clock-tree-bad clock-skew-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
                     register-keeps-bad lef-compare-bad route-gate-bad route-repair-bad
 
 scan-shift-bad:
@@ -434,6 +434,14 @@ clock-tree-bad: $(BUILD)/views/$(DESIGN).lef
 	$(call refuse,CORNERS=ss CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) CHECK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc \
 	    CHECK_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(CHECKS)/clock_tree_bad.txt \
 	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_tree_bad.log 2>&1)
+
+# The same tree held to a skew of 10 ps must fail.
+.PHONY: clock-skew-bad
+clock-skew-bad: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(CHECKS)
+	$(call refuse,CORNERS=ss CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) CHECK_MAX_SKEW=10 \
+	    CHECK_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(CHECKS)/clock_skew_bad.txt \
+	    $(ROUTER_CMD) checks/clock_tree.tcl > $(LOGS)/clock_skew_bad.log 2>&1)
 
 vt-share-bad:
 	$(call refuse,$(PYTHON_EXE) checks/vt_share --def tests/cases/vt_share_bad.def --settings flow/settings.tcl > /dev/null)

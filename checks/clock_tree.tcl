@@ -11,6 +11,9 @@ set spef    $::env(CHECK_SPEF)
 set report  $::env(CHECK_REPORT)
 set corner  [lindex $corners 0]
 
+# Skew is held to the tree builder's own target at every corner and mode.
+set max_skew [expr {[info exists ::env(CHECK_MAX_SKEW)] ? $::env(CHECK_MAX_SKEW) : $clock_max_skew}]
+
 read_db $build/6_1_fill.odb
 set_wire_models
 read_spef $spef
@@ -139,18 +142,20 @@ foreach clock [all_clocks] {
         }
     }
 
-    set verdict [expr {$over ? "FAIL" : "PASS"}]
-    if {$over} { incr failures }
+    set skew    [expr {$latest - $earliest}]
+    set verdict [expr {$over || $skew > $max_skew ? "FAIL" : "PASS"}]
+    if {$verdict eq "FAIL"} { incr failures }
     set row [format "%-6s %-4s %-5s %7d %9.1f %9.1f %9.1f %8.1f %8.1f %8s %-8s %6d  %s" \
-        $mode $corner $name [llength $sinks] $earliest $mean $latest [expr {$latest - $earliest}] \
+        $mode $corner $name [llength $sinks] $earliest $mean $latest $skew \
         $worst_slew $worst_limit $source $over $worst_pin]
     puts $out $row
     puts "clock_tree: $verdict $row"
     if {$unlimited} { puts "clock_tree: $unlimited pins of the $name tree have no slew limit in their libraries" }
+    if {$skew > $max_skew} { puts [format "clock_tree: %s skew %.1f ps over %.1f ps" $name $skew $max_skew] }
 }
 close $out
 
 if {$failures} {
-    puts "clock_tree: $failures clocks with pins over their slew limit in $mode at $corner"
+    puts "clock_tree: $failures clocks over their skew or slew limit in $mode at $corner"
     exit 1
 }

@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. XX_flow_closure.rst   Layout flow of release 2.0 at 0.800 ns
+.. 30_flow_closure.rst   Layout flow of release 2.0 at 0.800 ns
 .. ----------------------------------------------------------------------------
 
 ==============================================
-Run XX: layout flow of release 2.0 at 0.800 ns
+Run 30: layout flow of release 2.0 at 0.800 ns
 ==============================================
 
 The release 2.0 RTL with LICOFF (commit 1704341) was taken from synthesis to
