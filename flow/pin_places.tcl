@@ -2,9 +2,10 @@
 # pin_places.tcl   Pin places of release 1.2, by edge
 # ----------------------------------------------------------------------------
 
-# Each pin's distance along its edge from the die's south-west corner, in um,
-# as release 1.2 (commit d0e5c1c) placed it. West and east pins are ordered
-# from south to north, south and north pins from west to east.
+# Written by flow/pin_places.py from the floorplan of release 1.2 (commit d0e5c1c).
+# Each pin's distance along its edge from the die's south-west corner, in um.
+# West and east pins are ordered from south to north, south and north pins
+# from west to east.
 set pin_places {
     west {
         ref_data[9]        60.396
