@@ -468,7 +468,8 @@ core is 193.86 um and the die 198.18 um square. The die is recomputed from each
 netlist, so these figures follow the RTL. From release 1.2 the cell area
 includes the spare pool of section 6.5, estimated from the free area at the
 grid pitch. With the release 1.2 netlist's 8,912 um2 of cells the core is
-183.60 um and the die 187.92 um square.
+183.60 um and the die 187.92 um square. The release 2.0 die must stay within
+the same slot of 189 x 189 um (35,721 um2) in the SoC.
 
 6.2 Macros and regions
 ----------------------
@@ -502,6 +503,12 @@ keep-out, and APB, scan, reset and clock pins on the south edge. ``clk`` and
 ``pclk`` are at the south centre, where the clock trunk starts. Pins are on
 M4 (west and east) and M5 (north and south).
 
+The four instances share one slot in the SoC, so from release 2.0 every pin
+keeps the place along its edge that release 1.2 gave it, measured from the
+die's south-west corner. The floorplan reads these places from a table
+written from the release 1.2 floorplan, and stops on a port without one.
+The hand-off LEF is compared with release 1.2's pins and outline.
+
 6.4 Power grid
 --------------
 
@@ -531,7 +538,10 @@ flip-flop and its own tie cells; groups on the north and west rows hold one
 buffer and two delay cells more, for the hold padding of a port input.
 Inputs are tied and outputs open. Spare flip-flops are clocked from the
 ungated ``clk`` (the register file's group from ``pclk``) and sit on the scan
-chains. The pool is placed after global placement as fixed cells, and the
+chains. They are no sinks of the tree builder: once the tree is built, each
+joins the nearest leaf of its clock that no clock gate lies above, directly
+within 10 um of a pin of that leaf and otherwise through a leaf buffer of its
+own beside the leaf's, sized so that the leaf keeps its arrival. The pool is placed after global placement as fixed cells, and the
 leakage ECO leaves its cells at their closure threshold. The integration
 notes give the pool as placed.
 
@@ -543,9 +553,16 @@ registers and the SRAM clock pins of ``clk`` together, and each SRAM gets a
 leaf buffer of its own under a branch that also drives flip-flop leaves. The
 clock-tree stage stops if an SRAM is clocked from a branch that reaches no
 flip-flop. The clock wires are estimated on M5, and the tree uses LVT
-buffers. The project's clock script measures skew, insertion delay and the
-slew at every pin of each tree, at each corner and mode, and a second script
-gives the SRAMs' clock arrival against the flip-flops' at each corner.
+buffers with a skew target of 30 ps. The project's clock script measures
+skew, insertion delay and the slew at every pin of each tree, at each corner
+and mode, and fails where the skew exceeds that target or a pin its slew
+limit. A second script gives the SRAMs' clock arrival against the
+flip-flops' at each corner.
+
+Detailed routing starts only when setup at SS has no negative slack after
+the tree and its repair and again at global route. The last violations are
+repaired on the routed database from its extraction, and that stage fails on
+any router violation or any setup or hold miss at SS or FF.
 
 Twenty scan chains run at 200 MHz in shift mode: 19 chains of 785 or 786
 flip-flops on ``clk`` and one of 70 on ``pclk``. They are first stitched by
