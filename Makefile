@@ -264,7 +264,7 @@ $(ECO_BUILD)/6_1_fill.odb: $(ECO_STAMP)/6_1_fill | $(BUILD)/6_1_fill.odb
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_DIR=$(ECO_BUILD) CORNERS="ss ff tt" $(ROUTER_CMD) eco/vt_swap.tcl > $(ECO_BUILD)/logs/6_1_vt_swap.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/6_1_vt_swap.log; exit 1; }
-	@grep -E '^(vt|slack|leakage):' $(ECO_BUILD)/logs/6_1_vt_swap.log
+	@grep -E '^(vt|slack|leakage):|^vt_swap: (to .* kept|put back)' $(ECO_BUILD)/logs/6_1_vt_swap.log
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/6_1_fill.odb
 
