@@ -40,6 +40,16 @@ proc standard_cell_leakage {corner} {
     return [expr {[lindex $power 2] - [lindex $power 18]}]
 }
 
+# Spares leak at their closure flavour, and the shares are judged without them
+proc spare_leakage {corner} {
+    set scene [sta::find_scene $corner]
+    set sum 0.0
+    foreach cell [get_cells -quiet spare_*] {
+        set sum [expr {$sum + [lindex [sta::instance_power $cell $scene] 2]}]
+    }
+    return $sum
+}
+
 proc report_eco_state {label} {
     puts "==== $label"
     report_vt_shares
@@ -49,8 +59,9 @@ proc report_eco_state {label} {
     }
     foreach corner {tt ss} {
         if {$corner ni $::corners} continue
-        puts [format "leakage: %-6s %-2s %8.2f uW cells  %8.2f uW with SRAMs" $label $corner \
-            [expr {1e6 * [standard_cell_leakage $corner]}] \
+        set cells [standard_cell_leakage $corner]
+        puts [format "leakage: %-6s %-2s %8.2f uW cells  %8.2f uW without spares  %8.2f uW with SRAMs" $label $corner \
+            [expr {1e6 * $cells}] [expr {1e6 * ($cells - [spare_leakage $corner])}] \
             [expr {1e6 * [lindex [sta::design_power [sta::find_scene $corner]] 2]}]]
         report_power -corner $corner
     }
