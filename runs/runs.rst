@@ -41,6 +41,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 25    3841f3c  Whole sign-off    +31.4       0          +9.6      0          0      10,689        SIGNOFF PASS x 3
 26    5d9f339  Release runs      +31.1       0          +9.6      0          0      10,688        SIGNOFF PASS x 6
 27    2ab0f8f  Proof, coverage   n/a         n/a        n/a       n/a        n/a    n/a           unreachable, excluded
+31    e9fd85b  ECO, x3 layouts   +9.4        0          +9.8      n/a        n/a    10,958        no bin undone, 71.25 uW
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
