@@ -43,6 +43,9 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 27    2ab0f8f  Proof, coverage   n/a         n/a        n/a       n/a        n/a    n/a           unreachable, excluded
 28    d0e5c1c  Re-timed 0.800 ns -63.6       -23,057    n/a       n/a        n/a    10,688        1.2 layout, no repair
 28    0698202  GDS at 0.800 ns   +23.8 flow  0          +10.1     0          n/a    not kept      SLVT 20.5%
+29    33b0c53  Whole sign-off    +29.0       0          +9.6      0          0      10,958        FAIL, record only
+30    7170a9e  GDS, timing       +31.3       0          +9.6      0          n/a    10,944        timing checks PASS
+31    e9fd85b  ECO, x3 layouts   +9.4        0          +9.8      n/a        n/a    10,958        no bin undone, 71.25 uW
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
