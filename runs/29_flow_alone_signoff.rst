@@ -33,7 +33,7 @@ mean insertion delay of 242 ps, 10,958 um2 of cells in 35,619 um2 of die
 (188.73 um square) and 412 mm of wire. The flow alone therefore closes the
 LICOFF RTL at 0.800 ns in sign-off, with the SLVT share of run 28 (20.5%).
 
-The run showed one fault of the flow that the sign-off command does not
-judge: the pin placer had ordered the pins of the new netlist differently
-from release 1.2 on every edge. Run 30 places them where release 1.2 did.
-The project's own checks were not run on this layout.
+The sign-off command does not judge the pin order, and on this layout the
+pin placer had ordered the new netlist's pins differently from release 1.2
+on every edge. Run 30 places them where release 1.2 did. The project's own
+checks were not run on this layout.
