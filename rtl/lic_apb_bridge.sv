@@ -36,7 +36,7 @@ module lic_apb_bridge (
   output logic [31:0] reg_wdata,
   output logic [3:0]  reg_strobe,
   output logic        reg_privileged,
-  input  logic [31:0] reg_rdata,
+  input  logic [11:0] reg_rdata,
   input  logic        reg_error
 );
 
@@ -58,6 +58,7 @@ module lic_apb_bridge (
   logic [31:0] apb_wdata;
   logic [3:0]  apb_strobe;
   logic        apb_privileged;
+  logic [11:0] apb_rdata;
 
   logic        acknowledge_sync;
   logic        core_in_reset;
@@ -66,7 +67,7 @@ module lic_apb_bridge (
   logic        finish_normal;
 
   logic        acknowledge;
-  logic [31:0] response_rdata;
+  logic [11:0] response_rdata;
   logic        response_error;
 
   // The request and acknowledge are levels (four-phase), so neither side
@@ -135,13 +136,16 @@ module lic_apb_bridge (
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      prdata <= '0;
+      apb_rdata <= '0;
     end else if (finish_refused) begin
-      prdata <= '0;
+      apb_rdata <= '0;
     end else if (finish_normal) begin
-      prdata <= response_rdata;
+      apb_rdata <= response_rdata;
     end
   end
+
+  // No register field lies above bit 11
+  assign prdata = {20'd0, apb_rdata};
 
   lic_sync u_acknowledge_sync (
     .clk      (pclk),

@@ -107,7 +107,7 @@ module lic_refine (
   logic [31:0]  reg_wdata;
   logic [3:0]   reg_strobe;
   logic         reg_privileged;
-  logic [31:0]  reg_rdata;
+  logic [11:0]  reg_rdata;
   logic         reg_error;
   logic         enable;
   logic         idle;

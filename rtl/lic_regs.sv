@@ -14,7 +14,7 @@ module lic_regs (
   input  logic [3:0]   reg_strobe,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         reg_privileged,
-  output logic [31:0]  reg_rdata,
+  output logic [11:0]  reg_rdata,
   output logic         reg_error,
 
   input  logic         idle,
@@ -73,7 +73,7 @@ module lic_regs (
         reg_rdata[2:0] = {jobs, idle};
       end
       if (select_config) begin
-        reg_rdata = CONFIG_VALUE;
+        reg_rdata = CONFIG_VALUE[11:0];
       end
       if (select_rate) begin
         reg_rdata[RATE_BITS-1:0] = rate[rate_index];

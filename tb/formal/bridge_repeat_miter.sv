@@ -27,7 +27,8 @@ module bridge_repeat_miter (
 
   logic        reg_access_a, reg_write_a, reg_privileged_a, reg_error_a, enable_a;
   logic [11:0] reg_addr_a;
-  logic [31:0] reg_wdata_a, reg_rdata_a, prdata_a;
+  logic [31:0] reg_wdata_a, prdata_a;
+  logic [11:0] reg_rdata_a;
   logic [3:0]  reg_strobe_a;
   logic [191:0] rate_table_a;
   logic        pready_a, pslverr_a;
@@ -46,7 +47,8 @@ module bridge_repeat_miter (
 
   logic        reg_access_b, reg_write_b, reg_privileged_b, reg_error_b, enable_b;
   logic [11:0] reg_addr_b;
-  logic [31:0] reg_wdata_b, reg_rdata_b, prdata_b;
+  logic [31:0] reg_wdata_b, prdata_b;
+  logic [11:0] reg_rdata_b;
   logic [3:0]  reg_strobe_b;
   logic [191:0] rate_table_b;
   logic        pready_b, pslverr_b;
