@@ -87,7 +87,7 @@ module lic_ref_fill (
 
   logic         write_valid;
   logic [1:0]   write_macro;
-  logic [7:0]   write_addr;
+  logic [6:0]   write_addr;
   logic [127:0] write_data;
   logic         data_clk;
 
@@ -100,7 +100,7 @@ module lic_ref_fill (
     end else begin
       write_valid <= store;
       write_macro <= {ref_target_slot, row[0]};
-      write_addr  <= {1'b0, row[5:1], word};
+      write_addr  <= {row[5:1], word};
     end
   end
 
@@ -123,11 +123,12 @@ module lic_ref_fill (
   // SRAM ports
   // ==========================================================================
 
+  // Window rows use addresses 0 to 83, so bit 7 of an address is not stored
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       ref_sram_ce[i]   = ref_rd_en[i] | (write_valid & (write_macro == 2'(i)));
       ref_sram_we[i]   = !ref_rd_en[i] & write_valid & (write_macro == 2'(i));
-      ref_sram_addr[i] = ref_rd_en[i] ? ref_rd_addr[i] : write_addr;
+      ref_sram_addr[i] = ref_rd_en[i] ? ref_rd_addr[i] : {1'b0, write_addr};
     end
   end
 
