@@ -43,15 +43,17 @@ module lic_ref_read
   logic      [5:0] mp_window_row;
   logic      [2:0] mp_last_cycle;
   logic      [1:0] mp_last_word;
-  logic      [5:0] mp_last_row;
   cand_ctx_t       mp_read_ctx;
 
-  logic mp_read;
-  logic mp_last;
+  logic       mp_read;
+  logic       mp_last;
+  logic [5:0] mp_last_row;
 
-  assign mp_read   = mp_active && (mp_cycle <= {1'b0, mp_last_word});
-  assign mp_last   = mp_active && (mp_cycle == mp_last_cycle) && (mp_row == mp_last_row);
-  assign mp_accept = !mp_active || mp_last;
+  // Last row of a candidate, H + 7
+  assign mp_last_row = size_of(mp_read_ctx.hcode) + 6'd7;
+  assign mp_read     = mp_active && (mp_cycle <= {1'b0, mp_last_word});
+  assign mp_last     = mp_active && (mp_cycle == mp_last_cycle) && (mp_row == mp_last_row);
+  assign mp_accept   = !mp_active || mp_last;
 
   function automatic logic [2:0] slot_last_cycle(input logic [1:0] wcode);
     logic [3:0] groups;
@@ -71,7 +73,6 @@ module lic_ref_read
   logic      [5:0] next_window_row;
   logic      [2:0] next_last_cycle;
   logic      [1:0] next_last_word;
-  logic      [5:0] next_last_row;
   cand_ctx_t       next_ctx;
   logic            next_read;
   logic      [1:0] next_macro;
@@ -83,7 +84,6 @@ module lic_ref_read
     next_window_row = mp_window_row;
     next_last_cycle = mp_last_cycle;
     next_last_word  = mp_last_word;
-    next_last_row   = mp_last_row;
     next_ctx        = mp_read_ctx;
 
     if (mp_active && !mp_last) begin
@@ -101,7 +101,6 @@ module lic_ref_read
       next_window_row = mp_launch_ctx.qy[2] ? 6'd0 : 6'd1;
       next_last_cycle = slot_last_cycle(mp_launch_ctx.wcode);
       next_last_word  = 2'(words_per_row(mp_launch_ctx.wcode) - 3'd1);
-      next_last_row   = size_of(mp_launch_ctx.hcode) + 6'd7;
       next_ctx        = mp_launch_ctx;
     end else begin
       next_active = 1'b0;
@@ -122,7 +121,6 @@ module lic_ref_read
     mp_window_row <= next_window_row;
     mp_last_cycle <= next_last_cycle;
     mp_last_word  <= next_last_word;
-    mp_last_row   <= next_last_row;
     mp_read_ctx   <= next_ctx;
   end
 

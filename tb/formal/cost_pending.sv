@@ -211,9 +211,8 @@ module cost_pending
   assign main_job      = !checked || !main_active || running[main_ctx.slot];
   assign main_order    = !checked || !main_active || (main_ctx.slot == head) || head_done || final_ahead[head];
   assign main_counters = !checked || !main_active
-                      || ((u_ref_read.mp_row <= u_ref_read.mp_last_row)
+                      || ((u_ref_read.mp_row <= size_of(main_ctx.hcode) + 6'd7)
                           && (u_ref_read.mp_cycle <= u_ref_read.mp_last_cycle)
-                          && (u_ref_read.mp_last_row == size_of(main_ctx.hcode) + 6'd7)
                           && (u_ref_read.mp_last_cycle == last_cycle)
                           && (u_ref_read.mp_last_word == 2'(words_per_row(main_ctx.wcode) - 3'd1)));
   assign main_template = !checked || !main_active
