@@ -179,7 +179,7 @@ module lic_ref_read
   // ==========================================================================
 
   logic            data_active;
-  logic      [1:0] data_macro;
+  logic            data_bank;
   logic      [5:0] data_row;
   logic      [1:0] data_word;
   logic            data_last;
@@ -194,12 +194,12 @@ module lic_ref_read
       data_active <= mp_read;
       rd_valid    <= data_active;
     end
-    data_macro <= {mp_read_ctx.slot, mp_window_row[0]};
+    data_bank  <= mp_window_row[0];
     data_row   <= mp_row;
     data_word  <= mp_cycle[1:0];
     data_last  <= (mp_row == mp_last_row);
     data_ctx   <= mp_read_ctx;
-    rd_word    <= ref_rd_data[data_macro][119:0];
+    rd_word    <= ref_rd_data[{data_ctx.slot, data_bank}][119:0];
     rd_row     <= data_row;
     rd_index   <= data_word;
     rd_last    <= data_last;
