@@ -5,11 +5,13 @@
 """Compares the register records of two synthesis passes.
 
     register_keeps.py list KEEP_RECORD FREE_RECORD OUT_SDC
+    register_keeps.py extend KEEP_RECORD FINAL_RECORD OUT_SDC
     register_keeps.py check KEEP_RECORD FINAL_RECORD
 
 list writes a dont_touch constraint for every register that the keep pass
-kept and the free pass joined or dropped. check fails on any register that
-the keep pass kept and the final pass did not.
+kept and the free pass joined or dropped. extend adds one to OUT_SDC for
+every register that the keep pass kept and the final pass did not. check
+fails on any such register.
 """
 import sys
 
@@ -32,7 +34,7 @@ def read_record(path):
 
 
 def main(argv):
-    if len(argv) != {"list": 5, "check": 4}.get(argv[1] if len(argv) > 1 else "", 0):
+    if len(argv) != {"list": 5, "extend": 5, "check": 4}.get(argv[1] if len(argv) > 1 else "", 0):
         raise SystemExit(__doc__)
     keep = read_record(argv[2])
     other = read_record(argv[3])
@@ -46,6 +48,13 @@ def main(argv):
             if lost:
                 sdc.write(f"set_dont_touch [get_cells {{{patterns}}}]\n")
         print(f"register_keeps: {len(lost)} of {len(kept)} registers kept by dont_touch")
+        return 0
+
+    if argv[1] == "extend":
+        patterns = " ".join(f"{keep[name][1].split('$')[0]}*" for name in lost)
+        with open(argv[4], "a") as sdc:
+            sdc.write(f"set_dont_touch [get_cells {{{patterns}}}]\n")
+        print(f"register_keeps: {len(lost)} more registers kept by dont_touch, lost by the final pass")
         return 0
 
     # A kept register whose QN gives the source value stores its complement

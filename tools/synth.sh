@@ -33,6 +33,18 @@ env $(like free/ free) SYNTH_POLICY=free SYNTH_DIR="$free_dir" SYNTH_NETLIST="$f
     "$free_dir/synth_registers.tsv" "$SYNTH_DIR/register_keeps.sdc"
 
 # ---- Final pass -------------------------------------------------------------
-env $(like "" final) SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" "$synthesis" "$here/synth.tcl"
-"$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" \
-    "$SYNTH_DIR/synth_registers.tsv"
+# The final pass may join a register that the free pass left alone. That
+# register is then added to the dont_touch list and the pass runs again, up
+# to three times in all.
+for attempt in 1 2 3; do
+    env $(like "" final) SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" "$synthesis" "$here/synth.tcl"
+    if "$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" \
+        "$SYNTH_DIR/synth_registers.tsv"; then
+        exit 0
+    fi
+    if [ "$attempt" -lt 3 ]; then
+        "$python" "$here/register_keeps.py" extend "$keep_dir/synth_registers.tsv" \
+            "$SYNTH_DIR/synth_registers.tsv" "$SYNTH_DIR/register_keeps.sdc"
+    fi
+done
+exit 1
