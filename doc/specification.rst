@@ -210,6 +210,14 @@ A reference beat is written unchanged. Window row r, beat k goes to bank r mod
 the left template. Fills write only to a free half, so a fill write never
 meets a read on one macro.
 
+The reference fill port is registered. A beat taken at the pins waits in the
+write data register, and the counters, the LAST check and the memory write
+work on it in the next cycle, so that inputs arriving 440 ps into the cycle
+reach no counter logic. Ready still takes LAST from the pin and falls in the
+cycle after a LAST. It stays low while the fill's end reaches the job queue,
+three cycles after every reference fill against two on the current-block
+port, so no beat is taken between a LAST and the next fill's target.
+
 Each memory is clocked through a clock gate of its own in ``lic_sram_256x128``,
 opened by the memory's chip enable, with ``scan_en`` as its test enable. The
 memory view draws its clock-pin energy on every edge, and the chip enables
@@ -583,6 +591,13 @@ compensation uses the candidate's own scale and offset from its first sample
 (lic_apply), the left sums belong to the candidate that the main path starts
 (lic_sequencer), and no memory sees two accesses in one cycle (lic_ref_fill,
 lic_cur_fill).
+
+A proof of ``lic_ref_fill`` alone, under the job queue's rule that a target
+stays until its fill ends, shows that no reference beat is taken between a
+LAST and the end of that fill, and that every beat is counted in the next
+cycle for the target under which it was taken (``ref-port`` in
+``tb/formal/proofs.mk``). The same proof with LAST left out of ready fails
+(``ref-port-bad``).
 
 A short four-state run from reset checks that no control output is unknown
 after reset. The project's own scripts also shift a pattern through every

@@ -2,7 +2,9 @@
 // lic_fill_framing.sv   Fill port ready, LAST check and discard
 // ----------------------------------------------------------------------------
 
-module lic_fill_framing (
+module lic_fill_framing #(
+  parameter bit REGISTERED = 1'b0
+) (
   input  logic clk,
   input  logic rst_early,
   input  logic rst,
@@ -24,13 +26,36 @@ module lic_fill_framing (
 );
 
   logic accept;
+  logic last_accept;
+  logic taken;
+  logic taken_last;
   logic discarding;
   logic missed_last;
 
   assign accept      = valid & ready;
-  assign ending      = accept & beat_last;
-  assign store       = accept & !discarding;
-  assign missed_last = store & expected_last & !beat_last;
+  assign last_accept = accept & beat_last;
+
+  // Beats taken in one cycle are counted in the next on a registered port
+  if (REGISTERED) begin : g_registered
+    always_ff @(posedge clk) begin
+      if (rst_early || rst) begin
+        taken <= 1'b0;
+      end else begin
+        taken <= accept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      taken_last <= beat_last;
+    end
+  end else begin : g_direct
+    assign taken      = accept;
+    assign taken_last = beat_last;
+  end
+
+  assign ending      = taken & taken_last;
+  assign store       = taken & !discarding;
+  assign missed_last = store & expected_last & !taken_last;
 
   // After a missing LAST the rest of the job's beats are taken and dropped
   always_ff @(posedge clk) begin
@@ -53,20 +78,22 @@ module lic_fill_framing (
     end
   end
 
-  // Ready stays low for the two cycles in which an ended fill moves the
-  // job queue on to the next target.
+  // Ready falls after a LAST until the job queue has moved on to the next
+  // target. It takes LAST at the pin even on a registered port, so that the
+  // beat after a LAST is never taken into the old fill.
   always_ff @(posedge clk) begin
     if (rst_early || rst) begin
       ready <= 1'b0;
     end else begin
-      ready <= target_valid & !ending & !fill_end;
+      ready <= target_valid & !last_accept & !ending & !fill_end;
     end
   end
 
-  // Beats are taken only for a queued job
+  // Beats are taken and counted only for a queued job
   always_ff @(posedge clk) begin
     if (!rst_early && !rst) begin
       assert (!ready || target_valid);
+      assert (!taken || target_valid);
     end
   end
 

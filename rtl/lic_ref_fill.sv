@@ -52,7 +52,11 @@ module lic_ref_fill (
   assign last_row      = (row == size_of(ref_target_hcode) + 6'd8);
   assign expected_last = last_word & last_row;
 
-  lic_fill_framing u_framing (
+  // The counters and writes work on the beat held in the data register, a
+  // cycle after it is taken at the pins.
+  lic_fill_framing #(
+    .REGISTERED (1'b1)
+  ) u_framing (
     .clk           (clk),
     .rst_early     (rst_early),
     .rst           (rst),
@@ -82,27 +86,17 @@ module lic_ref_fill (
   end
 
   // ==========================================================================
-  // Write pipeline
+  // Write data
   // ==========================================================================
 
-  logic         write_valid;
   logic [1:0]   write_macro;
   logic [6:0]   write_addr;
   logic [127:0] write_data;
   logic         data_clk;
 
   // Window row r, word k is written to bank r mod 2 at 4 * floor(r/2) + k
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-      write_macro <= '0;
-      write_addr  <= '0;
-    end else begin
-      write_valid <= store;
-      write_macro <= {ref_target_slot, row[0]};
-      write_addr  <= {row[5:1], word};
-    end
-  end
+  assign write_macro = {ref_target_slot, row[0]};
+  assign write_addr  = {row[5:1], word};
 
   lic_clock_gate u_data_gate (
     .clk         (clk),
@@ -126,8 +120,8 @@ module lic_ref_fill (
   // Window rows use addresses 0 to 83, so bit 7 of an address is not stored
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      ref_sram_ce[i]   = ref_rd_en[i] | (write_valid & (write_macro == 2'(i)));
-      ref_sram_we[i]   = !ref_rd_en[i] & write_valid & (write_macro == 2'(i));
+      ref_sram_ce[i]   = ref_rd_en[i] | (store & (write_macro == 2'(i)));
+      ref_sram_we[i]   = !ref_rd_en[i] & store & (write_macro == 2'(i));
       ref_sram_addr[i] = ref_rd_en[i] ? ref_rd_addr[i] : {1'b0, write_addr};
     end
   end
@@ -141,7 +135,7 @@ module lic_ref_fill (
   always_ff @(posedge clk) begin
     if (!rst_early && !rst) begin
       // A fill writes only its own free half, so no read meets a write
-      assert (!write_valid || !ref_rd_en[write_macro]);
+      assert (!store || !ref_rd_en[write_macro]);
     end
   end
 

@@ -36,12 +36,12 @@ CASES  := $(addsuffix _bad,$(PROOFS))
 
 .SECONDARY:
 
-.PHONY: proofs proof-cases sum-step sum-step-bad bridge-repeat \
+.PHONY: proofs proof-cases sum-step sum-step-bad bridge-repeat ref-port ref-port-bad \
         $(addprefix proof-,$(PROOFS)) $(addprefix proof-,$(CASES))
 
-proofs: $(addprefix proof-,$(PROOFS)) sum-step
+proofs: $(addprefix proof-,$(PROOFS)) sum-step ref-port
 
-proof-cases: $(addprefix proof-,$(CASES)) sum-step-bad
+proof-cases: $(addprefix proof-,$(CASES)) sum-step-bad ref-port-bad
 
 # ==========================================================================
 # Core model
@@ -129,3 +129,34 @@ bridge-repeat: rtl/lic_apb_bridge.sv tb/formal/bridge_repeat_miter.sv
 	    > $(PROOF_DIR)/bridge_repeat/bridge.sby
 	cd $(PROOF_DIR)/bridge_repeat && sby -f bridge.sby > sby.log 2>&1; grep 'Assert failed\|DONE' sby.log | tail -2
 	grep -q 'DONE (FAIL' $(PROOF_DIR)/bridge_repeat/sby.log
+
+# ==========================================================================
+# Registered reference port
+# ==========================================================================
+
+# The reference fill unit alone, with its job queue's promise assumed. The
+# wrong version leaves LAST at the pin out of ready and must fail.
+REF_PORT_RTL := rtl/lic_pkg.sv rtl/lic_clock_gate.sv rtl/lic_ref_fill.sv $(PROOF_CELLS) tb/formal/ref_port_check.sv
+
+define ref_port_run
+mkdir -p $(PROOF_DIR)/$(1)
+printf '%s\n' '[options]' 'mode prove' 'multiclock on' $(3) '' '[engines]' 'abc pdr' '' '[script]' \
+    'read_slang --top lic_ref_fill --ignore-assertions --single-unit $(notdir $(REF_PORT_RTL) $(2))' \
+    'hierarchy -top lic_ref_fill' 'proc' 'flatten' 'opt_clean' \
+    'add -assert u_ref_port_check.holds' 'add -assume u_ref_port_check.assumed' \
+    'prep -top lic_ref_fill' 'techmap' 'setundef -anyseq' '' '[files]' \
+    $(abspath $(REF_PORT_RTL) $(2)) > $(PROOF_DIR)/$(1)/ref_port.sby
+cd $(PROOF_DIR)/$(1) && sby -f ref_port.sby > sby.log 2>&1; tail -1 sby.log
+endef
+
+ref-port: rtl/lic_fill_framing.sv $(REF_PORT_RTL)
+	$(call ref_port_run,ref_port,rtl/lic_fill_framing.sv)
+	grep -q 'DONE (PASS' $(PROOF_DIR)/ref_port/sby.log
+
+ref-port-bad: rtl/lic_fill_framing.sv $(REF_PORT_RTL)
+	mkdir -p $(PROOF_DIR)/ref_port_bad
+	sed 's/ready <= target_valid & !last_accept & /ready <= target_valid \& /' \
+	    rtl/lic_fill_framing.sv > $(PROOF_DIR)/ref_port_bad/lic_fill_framing.sv
+	! grep -q 'last_accept & !ending' $(PROOF_DIR)/ref_port_bad/lic_fill_framing.sv
+	$(call ref_port_run,ref_port_bad,$(PROOF_DIR)/ref_port_bad/lic_fill_framing.sv,'expect fail')
+	grep -q 'DONE (FAIL' $(PROOF_DIR)/ref_port_bad/sby.log
