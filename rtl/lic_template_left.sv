@@ -54,6 +54,7 @@ module lic_template_left
   // ==========================================================================
 
   cand_ctx_t  ctx;
+  logic [3:0] phase_y;
   logic       upper;
   logic [5:0] last_row;
   logic [4:0] steps;
@@ -75,9 +76,12 @@ module lic_template_left
     end
   end
 
+  // The vertical phase is kept one-hot, so that each filter term is an
+  // AND-OR of its shifted entries.
   always_ff @(posedge gclk) begin
     if (tl_start) begin
-      ctx <= tl_ctx;
+      ctx     <= tl_ctx;
+      phase_y <= 4'b0001 << tl_ctx.qy[1:0];
     end
   end
 
@@ -325,39 +329,163 @@ module lic_template_left
   // Vertical filter, two outputs a step
   // ==========================================================================
 
-  logic signed [21:0]      vertical_term      [2][TAPS][4];
-  logic signed [23:0]      vertical_pair      [2][4];
-  logic signed [23:0]      vertical_pair_next [2][4];
-  logic signed [25:0]      vertical_sum       [2];
-  logic        [1:0][9:0]  prediction_next;
+  // The filter stage compresses the taps' terms to three rows and the
+  // prediction stage adds them, because a full carry in the filter stage
+  // missed the slow corner before repair, as did a compression to two rows.
+  // The taps add up to at most 112 in magnitude, so a sum of 16-bit entries
+  // with the rounding constant fits 23 bits. A negative tap's term is
+  // inverted and its one added in the constant row with the rounding. The
+  // second and third rows are carry rows, whose bit 0 and bits 2:0 are always
+  // zero, so these are not stored, nor bit 0 of the first row, which then
+  // carries into no other bit.
+  localparam int VERTICAL_BITS = 23;
+
+  function automatic logic term_used(input int k, input int j);
+    for (int p = 0; p < 4; p++) begin
+      if (SHIFT[p][k][j] != 4'hf) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Row of a term among the used ones, in tap order
+  function automatic int term_row(input int k, input int j);
+    int row;
+    row = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (((tap < k) || ((tap == k) && (slot < j))) && term_used(tap, slot)) begin
+          row++;
+        end
+      end
+    end
+    return row;
+  endfunction
+
+  localparam int VERTICAL_ROWS = term_row(TAPS, 0) + 1;
+
+  function automatic logic [VERTICAL_BITS-1:0] vertical_constant();
+    logic [VERTICAL_BITS-1:0] value;
+    value = VERTICAL_BITS'(512);
+    for (int k = 0; k < TAPS; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (term_used(k, j) && (filter_tap(2'd2, 3'(k)) < 0)) begin
+          value = value + 1'b1;
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // Rows at each level of three-to-two compression, which are stored one
+  // level after another
+  function automatic int tree_rows(input int level);
+    int count;
+    count = VERTICAL_ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_offset(input int level);
+    int offset;
+    offset = 0;
+    for (int l = 0; l < level; l++) begin
+      offset += tree_rows(l);
+    end
+    return offset;
+  endfunction
+
+  // Every count above three comes down to exactly three
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (tree_rows(level) > 3) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int TREE_LEVELS = tree_levels();
+  localparam int TREE_SIZE   = tree_offset(TREE_LEVELS) + 3;
+
+  function automatic logic [1:0][VERTICAL_BITS-1:0] compress(input logic [VERTICAL_BITS-1:0] a,
+                                                             input logic [VERTICAL_BITS-1:0] b,
+                                                             input logic [VERTICAL_BITS-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Split for the simulator, which would otherwise take the levels for a loop
+  logic [VERTICAL_BITS-1:0]           vertical_tree [2][TREE_SIZE] /* verilator split_var */;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_first_next;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_second_next;
+  logic [1:0][VERTICAL_BITS-1:3]      vertical_third_next;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_first;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_second;
+  logic [1:0][VERTICAL_BITS-1:3]      vertical_third;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_sum;
+  logic [1:0][9:0]                    prediction_next;
+
+  for (genvar o = 0; o < 2; o++) begin : g_output
+
+    // Terms of the used taps, then the constant row
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      for (genvar j = 0; j < 4; j++) begin : g_term
+        if (term_used(k, j)) begin : g_used
+          localparam int ROW = term_row(k, j);
+
+          logic [VERTICAL_BITS-1:0] term;
+
+          always_comb begin
+            term = '0;
+            for (int p = 0; p < 4; p++) begin
+              if (SHIFT[p][k][j] != 4'hf) begin
+                term |= {VERTICAL_BITS{phase_y[p]}} & (VERTICAL_BITS'($signed(entry[o + k])) << SHIFT[p][k][j]);
+              end
+            end
+          end
+
+          assign vertical_tree[o][ROW] = (filter_tap(2'd2, 3'(k)) < 0) ? ~term : term;
+        end
+      end
+    end
+
+    assign vertical_tree[o][VERTICAL_ROWS - 1] = vertical_constant();
+
+    // Compression levels
+    for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
+      localparam int COUNT = tree_rows(level);
+      localparam int FROM  = tree_offset(level);
+      localparam int TO    = tree_offset(level + 1);
+
+      for (genvar group = 0; group < COUNT / 3; group++) begin : g_group
+        assign {vertical_tree[o][TO + 2 * group + 1], vertical_tree[o][TO + 2 * group]} =
+            compress(vertical_tree[o][FROM + 3 * group], vertical_tree[o][FROM + 3 * group + 1],
+                     vertical_tree[o][FROM + 3 * group + 2]);
+      end
+
+      for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
+        assign vertical_tree[o][TO + 2 * (COUNT / 3) + rest] = vertical_tree[o][FROM + 3 * (COUNT / 3) + rest];
+      end
+    end
+
+    assign vertical_first_next[o]  = vertical_tree[o][TREE_SIZE - 3][VERTICAL_BITS-1:1];
+    assign vertical_second_next[o] = vertical_tree[o][TREE_SIZE - 2][VERTICAL_BITS-1:1];
+    assign vertical_third_next[o]  = vertical_tree[o][TREE_SIZE - 1][VERTICAL_BITS-1:3];
+  end
+
+  always_ff @(posedge gclk) begin
+    vertical_first  <= vertical_first_next;
+    vertical_second <= vertical_second_next;
+    vertical_third  <= vertical_third_next;
+  end
 
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        for (int j = 0; j < 4; j++) begin
-          vertical_term[o][k][j] = '0;
-          for (int p = 0; p < 4; p++) begin
-            if ((ctx.qy[1:0] == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              vertical_term[o][k][j] = 22'($signed(entry[o + k])) <<< SHIFT[p][k][j];
-            end
-          end
-        end
-      end
-      for (int m = 0; m < 4; m++) begin
-        vertical_pair_next[o][m] = '0;
-        for (int k = 2 * m; k < 2 * m + 2; k++) begin
-          for (int j = 0; j < 4; j++) begin
-            if (filter_tap(2'd2, 3'(k)) < 0) begin
-              vertical_pair_next[o][m] = vertical_pair_next[o][m] - 24'(vertical_term[o][k][j]);
-            end else begin
-              vertical_pair_next[o][m] = vertical_pair_next[o][m] + 24'(vertical_term[o][k][j]);
-            end
-          end
-        end
-      end
-      vertical_sum[o] = 26'(vertical_pair[o][0]) + 26'(vertical_pair[o][1]) + 26'(vertical_pair[o][2])
-                      + 26'(vertical_pair[o][3]) + 26'sd512;
-      prediction_next[o] = round_clip(vertical_sum[o]);
+      vertical_sum[o]    = vertical_first[o] + vertical_second[o] + {vertical_third[o], 2'b00};
+      prediction_next[o] = round_clip(26'($signed({vertical_sum[o], 1'b0})));
     end
   end
 
@@ -407,7 +535,6 @@ module lic_template_left
   end
 
   always_ff @(posedge gclk) begin
-    vertical_pair <= vertical_pair_next;
     filter_y      <= y_pairs[step[3:0]];
     prediction    <= prediction_next;
     predict_y     <= filter_y;

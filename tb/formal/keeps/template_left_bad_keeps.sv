@@ -1,9 +1,8 @@
 // ----------------------------------------------------------------------------
-// template_left_bad_keeps.sv   Left-template filter check, wrong sign bit
+// template_left_bad_keeps.sv   Left-template filter check, wrong row parity
 // ----------------------------------------------------------------------------
 
-// Pair 1 of each half is compared with bit 21 instead of bit 22, so the
-// proof must fail.
+// Lane 0 is taken to read odd rows, so the proof must fail.
 
 module template_left_keeps (
   input logic               clk,
@@ -12,37 +11,24 @@ module template_left_keeps (
   input logic [1:0][5:0]    read_row,
   input logic [1:0][5:0]    data_row,
   input logic [1:0][5:0]    tap_row,
-  input logic [1:0][19:0]   product_xx,
-  input logic signed [23:0] vertical_pair [2][4]
+  input logic [1:0][19:0]   product_xx
 );
 
   logic          checking;
   (* keep *) logic assumed;
   (* keep *) logic holds;
   logic          rows_ok;
-  logic          pairs_ok;
 
   keeps_start u_start (.clk(clk), .rst(rst), .checking(checking), .reset_held(assumed));
 
   // Lane row parity and square bit
-  assign rows_ok = !lane_next[0][0] && lane_next[1][0]
+  assign rows_ok = lane_next[0][0] && lane_next[1][0]
                 && !read_row[0][0] && read_row[1][0]
                 && !data_row[0][0] && data_row[1][0]
                 && !tap_row[0][0] && tap_row[1][0]
                 && !product_xx[0][1] && !product_xx[1][1];
 
-  // Pair sign bits
-  always_comb begin
-    pairs_ok = 1'b1;
-    for (int o = 0; o < 2; o++) begin
-      pairs_ok &= (vertical_pair[o][0][23:19] == {5{vertical_pair[o][0][18]}});
-      pairs_ok &= (vertical_pair[o][3][23:19] == {5{vertical_pair[o][3][18]}});
-      pairs_ok &= (vertical_pair[o][1][23] == vertical_pair[o][1][21]);
-      pairs_ok &= (vertical_pair[o][2][23] == vertical_pair[o][2][22]);
-    end
-  end
-
-  assign holds = !checking || (rows_ok && pairs_ok);
+  assign holds = !checking || rows_ok;
 
 endmodule
 

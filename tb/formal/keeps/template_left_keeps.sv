@@ -9,15 +9,13 @@ module template_left_keeps (
   input logic [1:0][5:0]    read_row,
   input logic [1:0][5:0]    data_row,
   input logic [1:0][5:0]    tap_row,
-  input logic [1:0][19:0]   product_xx,
-  input logic signed [23:0] vertical_pair [2][4]
+  input logic [1:0][19:0]   product_xx
 );
 
   logic          checking;
   (* keep *) logic assumed;
   (* keep *) logic holds;
   logic          rows_ok;
-  logic          pairs_ok;
 
   keeps_start u_start (.clk(clk), .rst(rst), .checking(checking), .reset_held(assumed));
 
@@ -28,18 +26,7 @@ module template_left_keeps (
                 && !tap_row[0][0] && tap_row[1][0]
                 && !product_xx[0][1] && !product_xx[1][1];
 
-  // Pair sign bits
-  always_comb begin
-    pairs_ok = 1'b1;
-    for (int o = 0; o < 2; o++) begin
-      pairs_ok &= (vertical_pair[o][0][23:19] == {5{vertical_pair[o][0][18]}});
-      pairs_ok &= (vertical_pair[o][3][23:19] == {5{vertical_pair[o][3][18]}});
-      pairs_ok &= (vertical_pair[o][1][23] == vertical_pair[o][1][22]);
-      pairs_ok &= (vertical_pair[o][2][23] == vertical_pair[o][2][22]);
-    end
-  end
-
-  assign holds = !checking || (rows_ok && pairs_ok);
+  assign holds = !checking || rows_ok;
 
 endmodule
 
