@@ -54,6 +54,7 @@ module lic_template_left
   // ==========================================================================
 
   cand_ctx_t  ctx;
+  logic [3:0] phase_x;
   logic [3:0] phase_y;
   logic       upper;
   logic [5:0] last_row;
@@ -76,11 +77,12 @@ module lic_template_left
     end
   end
 
-  // The vertical phase is kept one-hot, so that each filter term is an
-  // AND-OR of its shifted entries.
+  // The phases are kept one-hot, so that each filter term is an AND-OR of
+  // its shifted samples.
   always_ff @(posedge gclk) begin
     if (tl_start) begin
       ctx     <= tl_ctx;
+      phase_x <= 4'b0001 << tl_ctx.qx[1:0];
       phase_y <= 4'b0001 << tl_ctx.qy[1:0];
     end
   end
@@ -256,8 +258,8 @@ module lic_template_left
         for (int j = 0; j < 4; j++) begin
           lane_term[l][k][j] = '0;
           for (int p = 0; p < 4; p++) begin
-            if ((ctx.qx[1:0] == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              lane_term[l][k][j] = 16'(tap_sample[l][k]) << SHIFT[p][k][j];
+            if (SHIFT[p][k][j] != 4'hf) begin
+              lane_term[l][k][j] |= {16{phase_x[p]}} & (16'(tap_sample[l][k]) << SHIFT[p][k][j]);
             end
           end
           if (filter_tap(2'd2, 3'(k)) < 0) begin
