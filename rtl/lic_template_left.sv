@@ -505,7 +505,8 @@ module lic_template_left
   logic [19:0]       predict_y;
   logic [1:0][9:0]   prediction;
   logic [1:0][19:0]  product_xx;
-  logic [1:0][19:0]  product_xy;
+  logic [1:0][14:0]  product_xy_low;
+  logic [1:0][14:0]  product_xy_high;
   logic [10:0]       pair_x;
   logic [10:0]       pair_y;
   logic [14:0]       sum_x;
@@ -540,9 +541,13 @@ module lic_template_left
     filter_y      <= y_pairs[step[3:0]];
     prediction    <= prediction_next;
     predict_y     <= filter_y;
+
+    // A cross product is kept as two partial products by five bits of Y each,
+    // and the sums add them. The whole product missed the slow corner.
     for (int o = 0; o < 2; o++) begin
-      product_xx[o] <= prediction[o] * prediction[o];
-      product_xy[o] <= prediction[o] * predict_y[10 * o +: 10];
+      product_xx[o]      <= prediction[o] * prediction[o];
+      product_xy_low[o]  <= prediction[o] * predict_y[10 * o +: 5];
+      product_xy_high[o] <= prediction[o] * predict_y[10 * o + 5 +: 5];
     end
     pair_x <= 11'(prediction[0]) + 11'(prediction[1]);
     pair_y <= 11'(predict_y[9:0]) + 11'(predict_y[19:10]);
@@ -551,7 +556,8 @@ module lic_template_left
   assign total_x  = sum_x + 15'(pair_x);
   assign total_y  = sum_y + 15'(pair_y);
   assign total_xx = sum_xx + 25'(product_xx[0]) + 25'(product_xx[1]);
-  assign total_xy = sum_xy + 25'(product_xy[0]) + 25'(product_xy[1]);
+  assign total_xy = sum_xy + 25'(product_xy_low[0]) + 25'(product_xy_low[1])
+                  + (25'(product_xy_high[0]) << 5) + (25'(product_xy_high[1]) << 5);
 
   always_ff @(posedge gclk) begin
     if (tl_start) begin
