@@ -148,7 +148,8 @@ module lic_template_acc
   logic                         product_valid;
   logic                         product_last;
   logic [19:0]                  product_xx [LANES];
-  logic [19:0]                  product_xy [LANES];
+  logic [14:0]                  product_xy_low [LANES];
+  logic [14:0]                  product_xy_high [LANES];
   logic [12:0]                  lane_sum;
   logic                         product_clk;
   logic                         reduce_valid;
@@ -202,10 +203,14 @@ module lic_template_acc
     end
   end
 
+  // A cross product is kept as two partial products by five bits of the
+  // template each, and the reduction adds them. The whole product missed the
+  // slow corner.
   always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      product_xx[lane] <= vf_sample[10*lane +: 10] * vf_sample[10*lane +: 10];
-      product_xy[lane] <= vf_sample[10*lane +: 10] * template_y[10*lane +: 10];
+      product_xx[lane]      <= vf_sample[10*lane +: 10] * vf_sample[10*lane +: 10];
+      product_xy_low[lane]  <= vf_sample[10*lane +: 10] * template_y[10*lane +: 5];
+      product_xy_high[lane] <= vf_sample[10*lane +: 10] * template_y[10*lane + 5 +: 5];
     end
     lane_sum     <= lane_total;
     product_last <= (vf_group == row_last_group(vf_ctx.wcode));
@@ -235,7 +240,7 @@ module lic_template_acc
     total_xy = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       total_xx = total_xx + 23'(product_xx[lane]);
-      total_xy = total_xy + 23'(product_xy[lane]);
+      total_xy = total_xy + 23'(product_xy_low[lane]) + (23'(product_xy_high[lane]) << 5);
     end
     reduce_xx   <= total_xx;
     reduce_xy   <= total_xy;
