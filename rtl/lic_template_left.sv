@@ -167,7 +167,10 @@ module lic_template_left
   // Lane requests
   // ==========================================================================
 
-  logic [LANES-1:0][5:0] lane_next;
+  // A lane's rows all have the lane number as their parity, so its row
+  // registers hold bits 5:1 only.
+  logic [LANES-1:0][5:1] lane_next;
+  logic [LANES-1:0][5:0] lane_row;
   logic [LANES-1:0]      lane_req;
   logic [LANES-1:0]      lane_grant;
   logic [LANES-1:0][5:0] lane_window_row;
@@ -175,8 +178,9 @@ module lic_template_left
   // A lane may run ahead only as far as the buffer can hold its rows
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_req[l]        = active && (lane_next[l] <= last_row) && ({1'b0, lane_next[l]} < base_next + 7'd16);
-      lane_window_row[l] = lane_next[l] + (upper ? 6'd1 : 6'd2);
+      lane_row[l]        = {lane_next[l], 1'(l)};
+      lane_req[l]        = active && (lane_row[l] <= last_row) && ({1'b0, lane_row[l]} < base_next + 7'd16);
+      lane_window_row[l] = lane_row[l] + (upper ? 6'd1 : 6'd2);
     end
     for (int b = 0; b < 2; b++) begin
       tl_rd_req[b]  = lane_req[b ^ int'(upper)];
@@ -191,12 +195,11 @@ module lic_template_left
 
   always_ff @(posedge clk) begin
     if (rst || tl_start) begin
-      lane_next[0] <= 6'd0;
-      lane_next[1] <= 6'd1;
+      lane_next <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (lane_grant[l]) begin
-          lane_next[l] <= lane_next[l] + 6'd2;
+          lane_next[l] <= lane_next[l] + 5'd1;
         end
       end
     end
@@ -218,9 +221,9 @@ module lic_template_left
   logic [LANES-1:0]                read_valid;
   logic [LANES-1:0]                data_valid;
   logic [LANES-1:0]                tap_valid;
-  logic [LANES-1:0][5:0]           read_row;
-  logic [LANES-1:0][5:0]           data_row;
-  logic [LANES-1:0][5:0]           tap_row;
+  logic [LANES-1:0][5:1]           read_row;
+  logic [LANES-1:0][5:1]           data_row;
+  logic [LANES-1:0][5:1]           tap_row;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample_next;
   logic        [15:0]              lane_term    [LANES][TAPS][4];
@@ -289,7 +292,7 @@ module lic_template_left
   always_comb begin
     kept_valid = step_fire ? {2'b00, entry_valid[ENTRIES-1:2]} : entry_valid;
     for (int l = 0; l < LANES; l++) begin
-      write_position[l] = {1'b0, tap_row[l]} - base_next;
+      write_position[l] = {1'b0, tap_row[l], 1'(l)} - base_next;
     end
   end
 
@@ -504,7 +507,8 @@ module lic_template_left
   logic [19:0]       filter_y;
   logic [19:0]       predict_y;
   logic [1:0][9:0]   prediction;
-  logic [1:0][19:0]  product_xx;
+  logic [1:0][19:0]  square;
+  logic [1:0][18:0]  product_xx;
   logic [1:0][14:0]  product_xy_low;
   logic [1:0][14:0]  product_xy_high;
   logic [10:0]       pair_x;
@@ -519,6 +523,13 @@ module lic_template_left
   logic [24:0]       total_xy;
 
   assign finish = product_valid && product_last;
+
+  // A square is 0 or 1 modulo 4, so its bit 1 is not stored
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      square[o] = prediction[o] * prediction[o];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,7 +556,7 @@ module lic_template_left
     // A cross product is kept as two partial products by five bits of Y each,
     // and the sums add them. The whole product missed the slow corner.
     for (int o = 0; o < 2; o++) begin
-      product_xx[o]      <= prediction[o] * prediction[o];
+      product_xx[o]      <= {square[o][19:2], square[o][0]};
       product_xy_low[o]  <= prediction[o] * predict_y[10 * o +: 5];
       product_xy_high[o] <= prediction[o] * predict_y[10 * o + 5 +: 5];
     end
@@ -555,7 +566,8 @@ module lic_template_left
 
   assign total_x  = sum_x + 15'(pair_x);
   assign total_y  = sum_y + 15'(pair_y);
-  assign total_xx = sum_xx + 25'(product_xx[0]) + 25'(product_xx[1]);
+  assign total_xx = sum_xx + 25'({product_xx[0][18:1], 1'b0, product_xx[0][0]})
+                  + 25'({product_xx[1][18:1], 1'b0, product_xx[1][0]});
   assign total_xy = sum_xy + 25'(product_xy_low[0]) + 25'(product_xy_low[1])
                   + (25'(product_xy_high[0]) << 5) + (25'(product_xy_high[1]) << 5);
 
