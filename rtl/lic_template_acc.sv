@@ -147,10 +147,11 @@ module lic_template_acc
   logic                         top_valid;
   logic                         product_valid;
   logic                         product_last;
-  logic [19:0]                  product_xx [LANES];
+  logic [19:0]                  square [LANES];
+  logic [18:0]                  product_xx [LANES];
   logic [14:0]                  product_xy_low [LANES];
   logic [14:0]                  product_xy_high [LANES];
-  logic [12:0]                  lane_sum;
+  logic [11:0]                  lane_sum;
   logic                         product_clk;
   logic                         reduce_valid;
   logic [GROUP_INDEX_BITS-1:0]  top_group;
@@ -179,12 +180,15 @@ module lic_template_acc
     template_y <= next_word[next_group[0]];
   end
 
-  logic [12:0] lane_total;
+  // Four samples add up to at most 4,092, and a square is 0 or 1 modulo 4,
+  // so the lane sum is 12 bits and bit 1 of a square is not stored.
+  logic [11:0] lane_total;
 
   always_comb begin
     lane_total = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_total = lane_total + 13'(vf_sample[10*lane +: 10]);
+      lane_total = lane_total + 12'(vf_sample[10*lane +: 10]);
+      square[lane] = vf_sample[10*lane +: 10] * vf_sample[10*lane +: 10];
     end
   end
 
@@ -208,7 +212,7 @@ module lic_template_acc
   // slow corner.
   always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      product_xx[lane]      <= vf_sample[10*lane +: 10] * vf_sample[10*lane +: 10];
+      product_xx[lane]      <= {square[lane][19:2], square[lane][0]};
       product_xy_low[lane]  <= vf_sample[10*lane +: 10] * template_y[10*lane +: 5];
       product_xy_high[lane] <= vf_sample[10*lane +: 10] * template_y[10*lane + 5 +: 5];
     end
@@ -220,9 +224,10 @@ module lic_template_acc
   // Reduction
   // ==========================================================================
 
-  logic [22:0] reduce_xx;
-  logic [22:0] reduce_xy;
-  logic [12:0] reduce_sx;
+  // Four products add up to at most 4,186,116, within 22 bits
+  logic [21:0] reduce_xx;
+  logic [21:0] reduce_xy;
+  logic [11:0] reduce_sx;
   logic        reduce_last;
 
   always_ff @(posedge clk) begin
@@ -234,13 +239,13 @@ module lic_template_acc
   end
 
   always_ff @(posedge product_clk) begin
-    logic [22:0] total_xx;
-    logic [22:0] total_xy;
+    logic [21:0] total_xx;
+    logic [21:0] total_xy;
     total_xx = '0;
     total_xy = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      total_xx = total_xx + 23'(product_xx[lane]);
-      total_xy = total_xy + 23'(product_xy_low[lane]) + (23'(product_xy_high[lane]) << 5);
+      total_xx = total_xx + 22'({product_xx[lane][18:1], 1'b0, product_xx[lane][0]});
+      total_xy = total_xy + 22'(product_xy_low[lane]) + (22'(product_xy_high[lane]) << 5);
     end
     reduce_xx   <= total_xx;
     reduce_xy   <= total_xy;
