@@ -278,14 +278,16 @@ groups are consecutive at every width.
 
 The left template of a candidate is computed by the template unit from word 0
 of window rows fy + 2 to fy + H + 8, which holds columns -5 to 6. The unit has
-two horizontal lanes, one for each bank, and a buffer of 16 column
-intermediates. It reads only in cycles in which the main path leaves a bank
+two horizontal lanes, one for each bank, and a buffer of 18 column
+intermediates. A lane's filter result is registered and reaches the buffer
+five cycles after the lane's read is granted, and the 18 entries keep both
+lanes reading at that latency. It reads only in cycles in which the main path leaves a bank
 free. The main path keeps at most one bank busy in a cycle, so the unit reads
 at least one row each R cycles while a candidate runs, and two rows a cycle
 while the main path is idle. It works one candidate ahead: it starts candidate
 c+1 when the main path starts candidate c, and the main path starts a
 candidate only once its left-template sums are complete. At the start of each
-stage it runs alone, on both banks, for 28 cycles at H = 32. The change from
+stage it runs alone, on both banks, for 29 cycles at H = 32. The change from
 the half-sample to the quarter-sample stage waits for the last half-sample
 cost, about 46 cycles after the last read at W = 32, because the last group of
 a row leaves the horizontal filter seven cycles after the row's last word is
@@ -342,8 +344,8 @@ its second half.
 3.5 Throughput
 --------------
 
-A 32x32 job takes 16 x 320 cycles of reads plus about 74 cycles for the stage
-change, about 324.6 cycles for each candidate. The testbench's workload run
+A 32x32 job takes 16 x 320 cycles of reads plus about 75 cycles for the stage
+change, about 324.7 cycles for each candidate. The testbench's workload run
 measures from the first job's fills to the last result, which adds the first
 fill, the template unit's first run and the last result, about 240 cycles
 over its 128 candidates, so about 327 cycles are expected there. The

@@ -33,7 +33,7 @@ module lic_template_left
 
   localparam int LANES   = 2;
   localparam int TAPS    = 8;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 18;
 
   // ==========================================================================
   // Clock gate
@@ -179,7 +179,7 @@ module lic_template_left
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_row[l]        = {lane_next[l], 1'(l)};
-      lane_req[l]        = active && (lane_row[l] <= last_row) && ({1'b0, lane_row[l]} < base_next + 7'd16);
+      lane_req[l]        = active && (lane_row[l] <= last_row) && ({1'b0, lane_row[l]} < base_next + 7'(ENTRIES));
       lane_window_row[l] = lane_row[l] + (upper ? 6'd1 : 6'd2);
     end
     for (int b = 0; b < 2; b++) begin
@@ -215,30 +215,37 @@ module lic_template_left
   // Lane horizontal filter
   // ==========================================================================
 
-  // The filter and its sum share one stage, so a row reaches the buffer
-  // four cycles after its grant. With a longer loop the 16 entries would
-  // throttle the lanes while both banks are free.
+  // The lane result is registered before it is written into the buffer,
+  // because the filter, its sum and the buffer write together missed the slow
+  // corner. A row then reaches the buffer five cycles after its grant, and the
+  // buffer holds 18 entries so that this loop does not throttle the lanes
+  // while both banks are free.
   logic [LANES-1:0]                read_valid;
   logic [LANES-1:0]                data_valid;
   logic [LANES-1:0]                tap_valid;
+  logic [LANES-1:0]                result_valid;
   logic [LANES-1:0][5:1]           read_row;
   logic [LANES-1:0][5:1]           data_row;
   logic [LANES-1:0][5:1]           tap_row;
+  logic [LANES-1:0][5:1]           result_row;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample_next;
   logic        [15:0]              lane_term    [LANES][TAPS][4];
   logic signed [20:0]              lane_sum     [LANES];
   logic [LANES-1:0][15:0]          lane_result;
+  logic [LANES-1:0][15:0]          lane_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= '0;
-      data_valid <= '0;
-      tap_valid  <= '0;
+      read_valid   <= '0;
+      data_valid   <= '0;
+      tap_valid    <= '0;
+      result_valid <= '0;
     end else begin
-      read_valid <= lane_grant;
-      data_valid <= read_valid;
-      tap_valid  <= data_valid;
+      read_valid   <= lane_grant;
+      data_valid   <= read_valid;
+      tap_valid    <= data_valid;
+      result_valid <= tap_valid;
     end
     read_row <= lane_next;
     data_row <= read_row;
@@ -279,6 +286,8 @@ module lic_template_left
   always_ff @(posedge gclk) begin
     tap_sample <= tap_sample_next;
     tap_row    <= data_row;
+    lane_value <= lane_result;
+    result_row <= tap_row;
   end
 
   // ==========================================================================
@@ -292,7 +301,7 @@ module lic_template_left
   always_comb begin
     kept_valid = step_fire ? {2'b00, entry_valid[ENTRIES-1:2]} : entry_valid;
     for (int l = 0; l < LANES; l++) begin
-      write_position[l] = {1'b0, tap_row[l], 1'(l)} - base_next;
+      write_position[l] = {1'b0, result_row[l], 1'(l)} - base_next;
     end
   end
 
@@ -302,8 +311,8 @@ module lic_template_left
     end else begin
       entry_valid <= kept_valid;
       for (int l = 0; l < LANES; l++) begin
-        if (tap_valid[l]) begin
-          entry_valid[write_position[l][3:0]] <= 1'b1;
+        if (result_valid[l]) begin
+          entry_valid[write_position[l][4:0]] <= 1'b1;
         end
       end
     end
@@ -316,8 +325,8 @@ module lic_template_left
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (tap_valid[l]) begin
-        entry[write_position[l][3:0]] <= lane_result[l];
+      if (result_valid[l]) begin
+        entry[write_position[l][4:0]] <= lane_value[l];
       end
     end
   end
@@ -609,9 +618,9 @@ module lic_template_left
     if (!rst_early && !rst) begin
       assert (!(tl_start && active));
       for (int l = 0; l < LANES; l++) begin
-        if (tap_valid[l]) begin
+        if (result_valid[l]) begin
           assert (write_position[l] < 7'(ENTRIES));
-          assert (!kept_valid[write_position[l][3:0]]);
+          assert (!kept_valid[write_position[l][4:0]]);
         end
       end
     end
