@@ -33,7 +33,7 @@ module lic_template_left
 
   localparam int LANES   = 2;
   localparam int TAPS    = 8;
-  localparam int ENTRIES = 16;
+  localparam int ENTRIES = 18;
 
   // ==========================================================================
   // Clock gate
@@ -54,6 +54,8 @@ module lic_template_left
   // ==========================================================================
 
   cand_ctx_t  ctx;
+  logic [3:0] phase_x;
+  logic [3:0] phase_y;
   logic       upper;
   logic [5:0] last_row;
   logic [4:0] steps;
@@ -75,9 +77,13 @@ module lic_template_left
     end
   end
 
+  // The phases are kept one-hot, so that each filter term is an AND-OR of
+  // its shifted samples.
   always_ff @(posedge gclk) begin
     if (tl_start) begin
-      ctx <= tl_ctx;
+      ctx     <= tl_ctx;
+      phase_x <= 4'b0001 << tl_ctx.qx[1:0];
+      phase_y <= 4'b0001 << tl_ctx.qy[1:0];
     end
   end
 
@@ -161,7 +167,10 @@ module lic_template_left
   // Lane requests
   // ==========================================================================
 
-  logic [LANES-1:0][5:0] lane_next;
+  // A lane's rows all have the lane number as their parity, so its row
+  // registers hold bits 5:1 only.
+  logic [LANES-1:0][5:1] lane_next;
+  logic [LANES-1:0][5:0] lane_row;
   logic [LANES-1:0]      lane_req;
   logic [LANES-1:0]      lane_grant;
   logic [LANES-1:0][5:0] lane_window_row;
@@ -169,8 +178,9 @@ module lic_template_left
   // A lane may run ahead only as far as the buffer can hold its rows
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_req[l]        = active && (lane_next[l] <= last_row) && ({1'b0, lane_next[l]} < base_next + 7'd16);
-      lane_window_row[l] = lane_next[l] + (upper ? 6'd1 : 6'd2);
+      lane_row[l]        = {lane_next[l], 1'(l)};
+      lane_req[l]        = active && (lane_row[l] <= last_row) && ({1'b0, lane_row[l]} < base_next + 7'(ENTRIES));
+      lane_window_row[l] = lane_row[l] + (upper ? 6'd1 : 6'd2);
     end
     for (int b = 0; b < 2; b++) begin
       tl_rd_req[b]  = lane_req[b ^ int'(upper)];
@@ -185,12 +195,11 @@ module lic_template_left
 
   always_ff @(posedge clk) begin
     if (rst || tl_start) begin
-      lane_next[0] <= 6'd0;
-      lane_next[1] <= 6'd1;
+      lane_next <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (lane_grant[l]) begin
-          lane_next[l] <= lane_next[l] + 6'd2;
+          lane_next[l] <= lane_next[l] + 5'd1;
         end
       end
     end
@@ -206,30 +215,37 @@ module lic_template_left
   // Lane horizontal filter
   // ==========================================================================
 
-  // The filter and its sum share one stage, so a row reaches the buffer
-  // four cycles after its grant. With a longer loop the 16 entries would
-  // throttle the lanes while both banks are free.
+  // The lane result is registered before it is written into the buffer,
+  // because the filter, its sum and the buffer write together missed the slow
+  // corner. A row then reaches the buffer five cycles after its grant, and the
+  // buffer holds 18 entries so that this loop does not throttle the lanes
+  // while both banks are free.
   logic [LANES-1:0]                read_valid;
   logic [LANES-1:0]                data_valid;
   logic [LANES-1:0]                tap_valid;
-  logic [LANES-1:0][5:0]           read_row;
-  logic [LANES-1:0][5:0]           data_row;
-  logic [LANES-1:0][5:0]           tap_row;
+  logic [LANES-1:0]                result_valid;
+  logic [LANES-1:0][5:1]           read_row;
+  logic [LANES-1:0][5:1]           data_row;
+  logic [LANES-1:0][5:1]           tap_row;
+  logic [LANES-1:0][5:1]           result_row;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample;
   logic [LANES-1:0][TAPS-1:0][9:0] tap_sample_next;
   logic        [15:0]              lane_term    [LANES][TAPS][4];
   logic signed [20:0]              lane_sum     [LANES];
   logic [LANES-1:0][15:0]          lane_result;
+  logic [LANES-1:0][15:0]          lane_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid <= '0;
-      data_valid <= '0;
-      tap_valid  <= '0;
+      read_valid   <= '0;
+      data_valid   <= '0;
+      tap_valid    <= '0;
+      result_valid <= '0;
     end else begin
-      read_valid <= lane_grant;
-      data_valid <= read_valid;
-      tap_valid  <= data_valid;
+      read_valid   <= lane_grant;
+      data_valid   <= read_valid;
+      tap_valid    <= data_valid;
+      result_valid <= tap_valid;
     end
     read_row <= lane_next;
     data_row <= read_row;
@@ -252,8 +268,8 @@ module lic_template_left
         for (int j = 0; j < 4; j++) begin
           lane_term[l][k][j] = '0;
           for (int p = 0; p < 4; p++) begin
-            if ((ctx.qx[1:0] == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              lane_term[l][k][j] = 16'(tap_sample[l][k]) << SHIFT[p][k][j];
+            if (SHIFT[p][k][j] != 4'hf) begin
+              lane_term[l][k][j] |= {16{phase_x[p]}} & (16'(tap_sample[l][k]) << SHIFT[p][k][j]);
             end
           end
           if (filter_tap(2'd2, 3'(k)) < 0) begin
@@ -270,6 +286,8 @@ module lic_template_left
   always_ff @(posedge gclk) begin
     tap_sample <= tap_sample_next;
     tap_row    <= data_row;
+    lane_value <= lane_result;
+    result_row <= tap_row;
   end
 
   // ==========================================================================
@@ -283,7 +301,7 @@ module lic_template_left
   always_comb begin
     kept_valid = step_fire ? {2'b00, entry_valid[ENTRIES-1:2]} : entry_valid;
     for (int l = 0; l < LANES; l++) begin
-      write_position[l] = {1'b0, tap_row[l]} - base_next;
+      write_position[l] = {1'b0, result_row[l], 1'(l)} - base_next;
     end
   end
 
@@ -293,8 +311,8 @@ module lic_template_left
     end else begin
       entry_valid <= kept_valid;
       for (int l = 0; l < LANES; l++) begin
-        if (tap_valid[l]) begin
-          entry_valid[write_position[l][3:0]] <= 1'b1;
+        if (result_valid[l]) begin
+          entry_valid[write_position[l][4:0]] <= 1'b1;
         end
       end
     end
@@ -307,8 +325,8 @@ module lic_template_left
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (tap_valid[l]) begin
-        entry[write_position[l][3:0]] <= lane_result[l];
+      if (result_valid[l]) begin
+        entry[write_position[l][4:0]] <= lane_value[l];
       end
     end
   end
@@ -325,39 +343,163 @@ module lic_template_left
   // Vertical filter, two outputs a step
   // ==========================================================================
 
-  logic signed [21:0]      vertical_term      [2][TAPS][4];
-  logic signed [23:0]      vertical_pair      [2][4];
-  logic signed [23:0]      vertical_pair_next [2][4];
-  logic signed [25:0]      vertical_sum       [2];
-  logic        [1:0][9:0]  prediction_next;
+  // The filter stage compresses the taps' terms to three rows and the
+  // prediction stage adds them, because a full carry in the filter stage
+  // missed the slow corner before repair, as did a compression to two rows.
+  // The taps add up to at most 112 in magnitude, so a sum of 16-bit entries
+  // with the rounding constant fits 23 bits. A negative tap's term is
+  // inverted and its one added in the constant row with the rounding. The
+  // second and third rows are carry rows, whose bit 0 and bits 2:0 are always
+  // zero, so these are not stored, nor bit 0 of the first row, which then
+  // carries into no other bit.
+  localparam int VERTICAL_BITS = 23;
+
+  function automatic logic term_used(input int k, input int j);
+    for (int p = 0; p < 4; p++) begin
+      if (SHIFT[p][k][j] != 4'hf) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Row of a term among the used ones, in tap order
+  function automatic int term_row(input int k, input int j);
+    int row;
+    row = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (((tap < k) || ((tap == k) && (slot < j))) && term_used(tap, slot)) begin
+          row++;
+        end
+      end
+    end
+    return row;
+  endfunction
+
+  localparam int VERTICAL_ROWS = term_row(TAPS, 0) + 1;
+
+  function automatic logic [VERTICAL_BITS-1:0] vertical_constant();
+    logic [VERTICAL_BITS-1:0] value;
+    value = VERTICAL_BITS'(512);
+    for (int k = 0; k < TAPS; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (term_used(k, j) && (filter_tap(2'd2, 3'(k)) < 0)) begin
+          value = value + 1'b1;
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // Rows at each level of three-to-two compression, which are stored one
+  // level after another
+  function automatic int tree_rows(input int level);
+    int count;
+    count = VERTICAL_ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_offset(input int level);
+    int offset;
+    offset = 0;
+    for (int l = 0; l < level; l++) begin
+      offset += tree_rows(l);
+    end
+    return offset;
+  endfunction
+
+  // Every count above three comes down to exactly three
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (tree_rows(level) > 3) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int TREE_LEVELS = tree_levels();
+  localparam int TREE_SIZE   = tree_offset(TREE_LEVELS) + 3;
+
+  function automatic logic [1:0][VERTICAL_BITS-1:0] compress(input logic [VERTICAL_BITS-1:0] a,
+                                                             input logic [VERTICAL_BITS-1:0] b,
+                                                             input logic [VERTICAL_BITS-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Split for the simulator, which would otherwise take the levels for a loop
+  logic [VERTICAL_BITS-1:0]           vertical_tree [2][TREE_SIZE] /* verilator split_var */;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_first_next;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_second_next;
+  logic [1:0][VERTICAL_BITS-1:3]      vertical_third_next;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_first;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_second;
+  logic [1:0][VERTICAL_BITS-1:3]      vertical_third;
+  logic [1:0][VERTICAL_BITS-1:1]      vertical_sum;
+  logic [1:0][9:0]                    prediction_next;
+
+  for (genvar o = 0; o < 2; o++) begin : g_output
+
+    // Terms of the used taps, then the constant row
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      for (genvar j = 0; j < 4; j++) begin : g_term
+        if (term_used(k, j)) begin : g_used
+          localparam int ROW = term_row(k, j);
+
+          logic [VERTICAL_BITS-1:0] term;
+
+          always_comb begin
+            term = '0;
+            for (int p = 0; p < 4; p++) begin
+              if (SHIFT[p][k][j] != 4'hf) begin
+                term |= {VERTICAL_BITS{phase_y[p]}} & (VERTICAL_BITS'($signed(entry[o + k])) << SHIFT[p][k][j]);
+              end
+            end
+          end
+
+          assign vertical_tree[o][ROW] = (filter_tap(2'd2, 3'(k)) < 0) ? ~term : term;
+        end
+      end
+    end
+
+    assign vertical_tree[o][VERTICAL_ROWS - 1] = vertical_constant();
+
+    // Compression levels
+    for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_level
+      localparam int COUNT = tree_rows(level);
+      localparam int FROM  = tree_offset(level);
+      localparam int TO    = tree_offset(level + 1);
+
+      for (genvar group = 0; group < COUNT / 3; group++) begin : g_group
+        assign {vertical_tree[o][TO + 2 * group + 1], vertical_tree[o][TO + 2 * group]} =
+            compress(vertical_tree[o][FROM + 3 * group], vertical_tree[o][FROM + 3 * group + 1],
+                     vertical_tree[o][FROM + 3 * group + 2]);
+      end
+
+      for (genvar rest = 0; rest < COUNT % 3; rest++) begin : g_rest
+        assign vertical_tree[o][TO + 2 * (COUNT / 3) + rest] = vertical_tree[o][FROM + 3 * (COUNT / 3) + rest];
+      end
+    end
+
+    assign vertical_first_next[o]  = vertical_tree[o][TREE_SIZE - 3][VERTICAL_BITS-1:1];
+    assign vertical_second_next[o] = vertical_tree[o][TREE_SIZE - 2][VERTICAL_BITS-1:1];
+    assign vertical_third_next[o]  = vertical_tree[o][TREE_SIZE - 1][VERTICAL_BITS-1:3];
+  end
+
+  always_ff @(posedge gclk) begin
+    vertical_first  <= vertical_first_next;
+    vertical_second <= vertical_second_next;
+    vertical_third  <= vertical_third_next;
+  end
 
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        for (int j = 0; j < 4; j++) begin
-          vertical_term[o][k][j] = '0;
-          for (int p = 0; p < 4; p++) begin
-            if ((ctx.qy[1:0] == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              vertical_term[o][k][j] = 22'($signed(entry[o + k])) <<< SHIFT[p][k][j];
-            end
-          end
-        end
-      end
-      for (int m = 0; m < 4; m++) begin
-        vertical_pair_next[o][m] = '0;
-        for (int k = 2 * m; k < 2 * m + 2; k++) begin
-          for (int j = 0; j < 4; j++) begin
-            if (filter_tap(2'd2, 3'(k)) < 0) begin
-              vertical_pair_next[o][m] = vertical_pair_next[o][m] - 24'(vertical_term[o][k][j]);
-            end else begin
-              vertical_pair_next[o][m] = vertical_pair_next[o][m] + 24'(vertical_term[o][k][j]);
-            end
-          end
-        end
-      end
-      vertical_sum[o] = 26'(vertical_pair[o][0]) + 26'(vertical_pair[o][1]) + 26'(vertical_pair[o][2])
-                      + 26'(vertical_pair[o][3]) + 26'sd512;
-      prediction_next[o] = round_clip(vertical_sum[o]);
+      vertical_sum[o]    = vertical_first[o] + vertical_second[o] + {vertical_third[o], 2'b00};
+      prediction_next[o] = round_clip(26'($signed({vertical_sum[o], 1'b0})));
     end
   end
 
@@ -374,8 +516,10 @@ module lic_template_left
   logic [19:0]       filter_y;
   logic [19:0]       predict_y;
   logic [1:0][9:0]   prediction;
-  logic [1:0][19:0]  product_xx;
-  logic [1:0][19:0]  product_xy;
+  logic [1:0][19:0]  square;
+  logic [1:0][18:0]  product_xx;
+  logic [1:0][14:0]  product_xy_low;
+  logic [1:0][14:0]  product_xy_high;
   logic [10:0]       pair_x;
   logic [10:0]       pair_y;
   logic [14:0]       sum_x;
@@ -388,6 +532,13 @@ module lic_template_left
   logic [24:0]       total_xy;
 
   assign finish = product_valid && product_last;
+
+  // A square is 0 or 1 modulo 4, so its bit 1 is not stored
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      square[o] = prediction[o] * prediction[o];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -407,13 +558,16 @@ module lic_template_left
   end
 
   always_ff @(posedge gclk) begin
-    vertical_pair <= vertical_pair_next;
     filter_y      <= y_pairs[step[3:0]];
     prediction    <= prediction_next;
     predict_y     <= filter_y;
+
+    // A cross product is kept as two partial products by five bits of Y each,
+    // and the sums add them. The whole product missed the slow corner.
     for (int o = 0; o < 2; o++) begin
-      product_xx[o] <= prediction[o] * prediction[o];
-      product_xy[o] <= prediction[o] * predict_y[10 * o +: 10];
+      product_xx[o]      <= {square[o][19:2], square[o][0]};
+      product_xy_low[o]  <= prediction[o] * predict_y[10 * o +: 5];
+      product_xy_high[o] <= prediction[o] * predict_y[10 * o + 5 +: 5];
     end
     pair_x <= 11'(prediction[0]) + 11'(prediction[1]);
     pair_y <= 11'(predict_y[9:0]) + 11'(predict_y[19:10]);
@@ -421,8 +575,10 @@ module lic_template_left
 
   assign total_x  = sum_x + 15'(pair_x);
   assign total_y  = sum_y + 15'(pair_y);
-  assign total_xx = sum_xx + 25'(product_xx[0]) + 25'(product_xx[1]);
-  assign total_xy = sum_xy + 25'(product_xy[0]) + 25'(product_xy[1]);
+  assign total_xx = sum_xx + 25'({product_xx[0][18:1], 1'b0, product_xx[0][0]})
+                  + 25'({product_xx[1][18:1], 1'b0, product_xx[1][0]});
+  assign total_xy = sum_xy + 25'(product_xy_low[0]) + 25'(product_xy_low[1])
+                  + (25'(product_xy_high[0]) << 5) + (25'(product_xy_high[1]) << 5);
 
   always_ff @(posedge gclk) begin
     if (tl_start) begin
@@ -462,9 +618,9 @@ module lic_template_left
     if (!rst_early && !rst) begin
       assert (!(tl_start && active));
       for (int l = 0; l < LANES; l++) begin
-        if (tap_valid[l]) begin
+        if (result_valid[l]) begin
           assert (write_position[l] < 7'(ENTRIES));
-          assert (!kept_valid[write_position[l][3:0]]);
+          assert (!kept_valid[write_position[l][4:0]]);
         end
       end
     end
