@@ -287,7 +287,7 @@ c+1 when the main path starts candidate c, and the main path starts a
 candidate only once its left-template sums are complete. At the start of each
 stage it runs alone, on both banks, for 28 cycles at H = 32. The change from
 the half-sample to the quarter-sample stage waits for the last half-sample
-cost, about 46 cycles after the last read at W = 32, because the last group of
+cost, about 47 cycles after the last read at W = 32, because the last group of
 a row leaves the horizontal filter seven cycles after the row's last word is
 read.
 
@@ -319,16 +319,22 @@ two half rows: group 2b and group 2b + 1 of a CU row, for block column b,
 in consecutive cycles. The SATD reads the current SRAM word of the block row
 once, for the first half row, and keeps it for the second. For output row r
 (CU row y = r - 1) the address is 4(r - 1) + b.
-For each half row it takes the four differences and their 4-point Hadamard
-transform. The coefficients of the first half wait one cycle in a register,
-and with the second half the last butterfly level forms the eight
-coefficients of the block row. The vertical accumulation over the eight rows
-of a block is unchanged from an 8-lane design: one bank of 64 partial
-coefficients for each open block column, advanced once for each block row.
-Block rows arrive at most every other cycle, so a finished block stays in
-its bank for the two cycles after its last row. Its absolute values are
-summed over the lower 32 coefficients in the first of these cycles and over
-the upper 32 in the second, which halves the adder tree.
+For each half row it takes the four differences with the first butterfly
+level in one cycle and the second level in the next, which gives the half
+row's 4-point Hadamard transform. The transform of the first half waits one
+cycle in a register, and with the second half the last butterfly level forms
+the eight coefficients of the block row in a third cycle. The vertical
+accumulation over the eight rows of a block is unchanged from an 8-lane
+design: one bank of 64 partial coefficients for each open block column,
+advanced once for each block row. Block rows arrive at most every other
+cycle, so a finished block stays in its bank for the two cycles after its
+last row. Its absolute values are summed over the lower 32 coefficients in
+the first of these cycles. At the end of that cycle the upper 32 are copied
+into the lower positions of the bank, and they are summed in the second
+cycle, which halves the adder tree with no select in front of it. Each half
+is then added up in two parts of 16 coefficients, and the parts join the
+candidate's running sum one cycle later. The SATD of a candidate is complete
+eight cycles after the compensation stage delivers its last half row.
 Each block's SATD8 is (sum of the absolute values of its 64 coefficients +
 2) >> 2, and the candidate's SATD is the sum of SATD8 over its blocks, as
 section 2.6 gives. Neither depends on the order in which a block's
@@ -342,8 +348,8 @@ its second half.
 3.5 Throughput
 --------------
 
-A 32x32 job takes 16 x 320 cycles of reads plus about 74 cycles for the stage
-change, about 324.6 cycles for each candidate. The testbench's workload run
+A 32x32 job takes 16 x 320 cycles of reads plus about 75 cycles for the stage
+change, about 324.7 cycles for each candidate. The testbench's workload run
 measures from the first job's fills to the last result, which adds the first
 fill, the template unit's first run and the last result, about 240 cycles
 over its 128 candidates, so about 327 cycles are expected there. The

@@ -23,7 +23,7 @@ module cost_pending
 
   // A candidate reaches the cost stage exactly this many cycles after the
   // last cycle of its main-path reads, at every size
-  localparam int LATENCY = 36;
+  localparam int LATENCY = 37;
 
   // ==========================================================================
   // Start

@@ -12,17 +12,18 @@ module gate_term_check (
   input  logic read_request,
   input  logic data_valid,
   input  logic diff_valid,
+  input  logic half_valid,
   input  logic row_valid,
   input  logic block_valid,
   input  logic block_upper,
   input  logic quad_valid,
-  input  logic pair_valid
+  input  logic part_valid
 );
 
   (* keep *) logic holds;
 
-  assign holds = rst || !comp_valid || read_request || data_valid || diff_valid || row_valid
-              || block_valid || block_upper || quad_valid || pair_valid;
+  assign holds = rst || !comp_valid || read_request || data_valid || diff_valid || half_valid || row_valid
+              || block_valid || block_upper || quad_valid || part_valid;
 
 endmodule
 

@@ -11,11 +11,12 @@ module gate_term_check (
   input  logic read_request,
   input  logic data_valid,
   input  logic diff_valid,
+  input  logic half_valid,
   input  logic row_valid,
   input  logic block_valid,
   input  logic block_upper,
   input  logic quad_valid,
-  input  logic pair_valid
+  input  logic part_valid
 );
 
   (* keep *) logic holds;

@@ -5,10 +5,11 @@
 module satd_keeps (
   input logic               clk,
   input logic               rst,
-  input logic               diff_valid,
-  input logic               diff_half,
+  input logic               half_valid,
+  input logic               half_second,
   input logic               row_valid,
   input logic signed [11:0] diff_coef_q [4],
+  input logic signed [12:0] half_coef_q [4],
   input logic signed [12:0] first_coef [4],
   input logic signed [13:0] row_coef_q [8]
 );
@@ -19,6 +20,7 @@ module satd_keeps (
   (* keep *) logic assumed;
   (* keep *) logic holds;
   logic          diff_ok;
+  logic          half_ok;
   logic          first_ok;
   logic          row_ok;
 
@@ -27,12 +29,14 @@ module satd_keeps (
   // first_coef is checked from its first load after reset, and row_coef_q
   // only where it was built on such a load.
   always_ff @(posedge clk) begin
-    if (checking && diff_valid && !diff_half) first_loaded <= 1'b1;
+    if (checking && half_valid && !half_second) first_loaded <= 1'b1;
     row_from_loaded <= first_loaded;
   end
 
   // Shared bit 0 at each level
   assign diff_ok  = (diff_coef_q[1][0] == diff_coef_q[0][0]) && (diff_coef_q[3][0] == diff_coef_q[2][0]);
+  assign half_ok  = (half_coef_q[1][0] == half_coef_q[0][0]) && (half_coef_q[2][0] == half_coef_q[0][0])
+                 && (half_coef_q[3][0] == half_coef_q[0][0]);
   assign first_ok = (first_coef[1][0] == first_coef[0][0]) && (first_coef[2][0] == first_coef[0][0])
                  && (first_coef[3][0] == first_coef[0][0]);
 
@@ -43,7 +47,7 @@ module satd_keeps (
     end
   end
 
-  assign holds = !checking || (diff_ok && (!first_loaded || first_ok)
+  assign holds = !checking || (diff_ok && half_ok && (!first_loaded || first_ok)
                  && (!(row_valid && row_from_loaded) || row_ok));
 
 endmodule
