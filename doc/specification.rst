@@ -334,7 +334,9 @@ into the lower positions of the bank, and they are summed in the second
 cycle, which halves the adder tree with no select in front of it. Each half
 is then added up in two parts of 16 coefficients, and the parts join the
 candidate's running sum one cycle later. The SATD of a candidate is complete
-eight cycles after the compensation stage delivers its last half row.
+eight cycles after the compensation stage delivers its last half row. The
+rate term of section 2.6 is formed two rate bits a cycle in the six cycles
+that follow that half row, so it is ready before the SATD.
 Each block's SATD8 is (sum of the absolute values of its 64 coefficients +
 2) >> 2, and the candidate's SATD is the sum of SATD8 over its blocks, as
 section 2.6 gives. Neither depends on the order in which a block's

@@ -45,46 +45,39 @@ module lic_cost
   // Rate term
   // ==========================================================================
 
-  // Worked out from the last compensated sample, while the SATD finishes
-  logic        rate_valid;
-  logic        partial_valid;
+  // LAMBDA * RATE is formed two rate bits a cycle, from the top, in the six
+  // cycles after the last compensated sample, while the SATD finishes.
+  logic [2:0]  rate_steps;
   logic [11:0] rate_entry;
-  logic [15:0] rate_lambda;
-  cand_ctx_t   rate_ctx;
-  logic [21:0] partial_low;
-  logic [21:0] partial_high;
+  logic [27:0] rate_product;
   logic [19:0] rate_term;
-  cand_ctx_t   rate_term_ctx;
+  cand_ctx_t   rate_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rate_valid    <= 1'b0;
-      partial_valid <= 1'b0;
-    end else begin
-      rate_valid    <= comp_valid && comp_last;
-      partial_valid <= rate_valid;
+      rate_steps <= 3'd0;
+    end else if (comp_valid && comp_last) begin
+      rate_steps <= 3'd6;
+    end else if (rate_steps != 3'd0) begin
+      rate_steps <= rate_steps - 3'd1;
     end
   end
 
-  // 16 x 12 multiply, split over two stages
   always_ff @(posedge clk) begin
     if (comp_valid && comp_last) begin
-      rate_entry  <= rate_table[12*comp_ctx.cand +: 12];
-      rate_lambda <= slot_info[comp_ctx.slot].lambda;
-      rate_ctx    <= comp_ctx;
-    end
-    if (rate_valid) begin
-      partial_low   <= rate_lambda * rate_entry[5:0];
-      partial_high  <= rate_lambda * rate_entry[11:6];
-      rate_term_ctx <= rate_ctx;
-    end
-    if (partial_valid) begin
-      rate_term <= 20'(((28'(partial_high) << 6) + 28'(partial_low)) >> 8);
+      rate_entry   <= rate_table[12*comp_ctx.cand +: 12];
+      rate_product <= '0;
+      rate_ctx     <= comp_ctx;
+    end else if (rate_steps != 3'd0) begin
+      rate_entry   <= rate_entry << 2;
+      rate_product <= (rate_product << 2) + 28'(slot_info[rate_ctx.slot].lambda * rate_entry[11:10]);
     end
   end
 
+  assign rate_term = rate_product[27:8];
+
   rate_ready: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
-    !satd_valid || ((rate_term_ctx == satd_ctx) && !rate_valid && !partial_valid));
+    !satd_valid || ((rate_ctx == satd_ctx) && (rate_steps == 3'd0)));
 
   // ==========================================================================
   // Minimum search
