@@ -34,7 +34,7 @@ module lic_cost
   output logic                    best_valid,
   input  logic                    best_ready,
   output logic                    best_slot,
-  output logic [25:0]             best_cost,
+  output logic [24:0]             best_cost,
   output logic [6:0]              best_scale,
   output logic signed [9:0]       best_offset,
   output logic signed [2:0]       best_dx,
@@ -84,14 +84,14 @@ module lic_cost
   // ==========================================================================
 
   logic              cost_valid;
-  logic [25:0]       cost;
+  logic [24:0]       cost;
   logic              cost_slot;
   logic [3:0]        cost_cand;
   logic signed [2:0] cost_qx;
   logic signed [2:0] cost_qy;
   logic [6:0]        cost_scale;
   logic signed [9:0] cost_offset;
-  logic [25:0]       run_cost;
+  logic [24:0]       run_cost;
   logic [3:0]        run_cand;
   logic              run_slot;
   logic [6:0]        run_scale;
@@ -113,7 +113,7 @@ module lic_cost
 
   always_ff @(posedge clk) begin
     if (satd_valid) begin
-      cost        <= 26'(satd_sum) + 26'(rate_term);
+      cost        <= 25'(satd_sum) + 25'(rate_term);
       cost_slot   <= satd_ctx.slot;
       cost_cand   <= satd_ctx.cand;
       cost_qx     <= satd_ctx.qx;

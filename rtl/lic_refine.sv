@@ -678,7 +678,7 @@ module lic_refine (
   logic               best_valid;
   logic               best_ready;
   logic               best_slot;
-  logic [25:0]        best_cost;
+  logic [24:0]        best_cost;
   logic [6:0]         best_scale;
   logic signed [9:0]  best_offset;
   logic signed [2:0]  best_dx;

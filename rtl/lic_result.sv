@@ -15,7 +15,7 @@ module lic_result (
   input  logic                      best_valid,
   output logic                      best_ready,
   input  logic                      best_slot,
-  input  logic [25:0]               best_cost,
+  input  logic [24:0]               best_cost,
   input  logic [6:0]                best_scale,
   input  logic signed [9:0]         best_offset,
   input  logic signed [2:0]         best_dx,
@@ -71,15 +71,21 @@ module lic_result (
     end
   end
 
+  // The reserved bits 63:59 and COST bit 25 are always zero, so they are
+  // driven as constants and only the other 58 bits are registered.
+  logic [57:0] res_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_data <= '0;
+      res_word <= '0;
     end else if (load_best) begin
-      res_data <= {5'd0, head_tag, STATUS_DONE, best_dy, best_dx, best_scale, best_offset, best_cost};
+      res_word <= {head_tag, STATUS_DONE, best_dy, best_dx, best_scale, best_offset, best_cost};
     end else if (load_error) begin
-      res_data <= {5'd0, head_tag, head_status, 49'd0};
+      res_word <= {head_tag, head_status, 48'd0};
     end
   end
+
+  assign res_data = {5'd0, res_word[57:25], 1'b0, res_word[24:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

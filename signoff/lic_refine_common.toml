@@ -137,6 +137,11 @@ names  = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", 
           "pstrb[2]", "pstrb[3]", "pprot[1]", "pprot[2]", "penable"]
 reason = "no writable register field lies above bit 11; pprot[0] alone gates writes; an access starts on psel, so that a setup phase lost in the APB reset cannot hang the bus"
 
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[25]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "COST bit 25, which a SATD below 2^24 plus a rate term below 2^20 never sets, and the reserved bits 63 to 59, which the interface specification returns as zero"
+
 # ---- Coverage ---------------------------------------------------------------
 [[coverage.exclude]]
 module = "lic_cost"
