@@ -46,10 +46,12 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 29    33b0c53  Whole sign-off    +29.0       0          +9.6      0          0      10,958        FAIL, record only
 30    7170a9e  GDS, timing       +31.3       0          +9.6      0          n/a    10,944        timing checks PASS
 31    e9fd85b  ECO, x3 layouts   +9.4        0          +9.8      n/a        n/a    10,958        no bin undone, 71.25 uW
+32    b9f6de7  Placement, x4     -51.4       -51.4      n/a       n/a        n/a    not kept      SATD 2 failing placed
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
 as the sign-off command counts them. Router violations were 0 in every
 routed run. Placement before timing repair read -121.5 ps and -8,562 ps of
 TNS over 280 endpoints in runs 05 and 06, and +24.5 ps with TNS 0 after the
-placement-stage repair.
+placement-stage repair. Run 32 stops at placement, and its slacks are those
+after the placement-stage repair and legalization.
