@@ -113,14 +113,13 @@ module lic_interp_h
   // W/N cycles, so the next row's group 0 follows the last group.
   logic                        row_start;
   logic [GROUP_INDEX_BITS-1:0] command_group;
-  logic [GROUP_INDEX_BITS-1:0] command_last_group;
   logic [5:0]                  command_row;
   logic                        command_last_row;
   cand_ctx_t                   command_ctx;
   logic                        command_end;
 
   assign row_start   = rd_valid && (rd_index == 2'd1);
-  assign command_end = (command_group == command_last_group);
+  assign command_end = (command_group == row_last_group(command_ctx.wcode));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,11 +131,10 @@ module lic_interp_h
 
   always_ff @(posedge gclk) begin
     if (row_start) begin
-      command_group      <= '0;
-      command_last_group <= row_last_group(rd_ctx.wcode);
-      command_row        <= rd_row;
-      command_last_row   <= rd_last;
-      command_ctx        <= rd_ctx;
+      command_group    <= '0;
+      command_row      <= rd_row;
+      command_last_row <= rd_last;
+      command_ctx      <= rd_ctx;
     end else begin
       command_group <= command_group + 1'b1;
     end
@@ -225,7 +223,10 @@ module lic_interp_h
     end
   end
 
-  logic signed [18:0]          pair [LANES][4];
+  // The outer pairs (taps 0 and 1, 6 and 7) lie in -1,023 to 4,092 and the
+  // inner pairs in -11,253 to 65,472, so they are stored in 13 and 17 bits.
+  logic signed [12:0]          outer_pair [LANES][2];
+  logic signed [16:0]          inner_pair [LANES][2];
   logic [GROUP_INDEX_BITS-1:0] partial_group;
   logic [5:0]                  partial_row;
   logic                        partial_last;
@@ -240,7 +241,12 @@ module lic_interp_h
   end
 
   always_ff @(posedge gclk) begin
-    pair          <= pair_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      outer_pair[lane][0] <= 13'(pair_next[lane][0]);
+      inner_pair[lane][0] <= 17'(pair_next[lane][1]);
+      inner_pair[lane][1] <= 17'(pair_next[lane][2]);
+      outer_pair[lane][1] <= 13'(pair_next[lane][3]);
+    end
     partial_group <= window_group;
     partial_row   <= window_row;
     partial_last  <= window_last;
@@ -256,7 +262,8 @@ module lic_interp_h
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane] = 21'(pair[lane][0]) + 21'(pair[lane][1]) + 21'(pair[lane][2]) + 21'(pair[lane][3]);
+      sum[lane] = 21'(outer_pair[lane][0]) + 21'(inner_pair[lane][0]) + 21'(inner_pair[lane][1])
+                + 21'(outer_pair[lane][1]);
       intermediate[lane] = 16'(sum[lane] >>> 2);
     end
   end
