@@ -22,7 +22,9 @@ module lic_interp_h
   output logic [5:0]                         h_row,
   output logic [GROUP_INDEX_BITS-1:0]        h_group,
   output logic                               h_last,
-  output cand_ctx_t                          h_ctx
+  output cand_ctx_t                          h_ctx,
+  output logic                               lb_read,
+  output logic [GROUP_INDEX_BITS-1:0]        lb_group
 );
 
   localparam int LANES        = SAMPLES_PER_CYCLE;
@@ -275,6 +277,10 @@ module lic_interp_h
       h_valid <= partial_valid;
     end
   end
+
+  // The line buffer reads the group of the next cycle
+  assign lb_read  = partial_valid;
+  assign lb_group = partial_group;
 
   always_ff @(posedge gclk) begin
     h_sample <= intermediate;

@@ -27,17 +27,19 @@ module lic_interp_v
 
   localparam int LANES  = SAMPLES_PER_CYCLE;
   localparam int TAPS   = 8;
-  localparam int WIDTH  = 26;
-  localparam int SLOTS  = 18;
-  localparam int LEVELS = 6;
+  localparam int WIDTH  = 23;
+  localparam int TERMS  = 18;
+  localparam int SLOTS  = TERMS + 1;
+  localparam int LEVELS = 5;
 
   // Set bits of the largest coefficient magnitude of each tap over the
   // phases, and the rows left after each level of 3:2 compression
   localparam int SLOTS_PER_TAP [TAPS]       = '{1, 1, 3, 4, 4, 3, 1, 1};
-  localparam int LEVEL_ROWS    [LEVELS + 1] = '{18, 12, 8, 6, 4, 3, 2};
+  localparam int LEVEL_ROWS    [LEVELS + 1] = '{19, 13, 9, 6, 4, 3};
 
   // Every negative slot is added inverted, so each needs one more LSB, and
-  // the rounding constant joins them.
+  // the rounding constant joins them as the last row of the tree. With the
+  // constant the sums lie in -1,079,776 to 2,128,352, which 23 bits hold.
   localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(512 + 8);
 
   // ==========================================================================
@@ -75,18 +77,25 @@ module lic_interp_v
 
   // Output row j-7 needs intermediate rows j-7 to j, so rows 0 to 6 only fill
   // the line buffer.
-  logic                                            output_row;
-  logic        [1:0]                               phase;
+  logic                                                output_row;
+  logic        [3:0]                                   phase_select;
   logic        [TAPS-1:0][GROUP_INTERMEDIATE_BITS-1:0] column;
-  logic signed [WIDTH-1:0]                         raw;
-  logic        [WIDTH-1:0]                         level      [SLOTS];
-  logic        [WIDTH-1:0]                         next_level [SLOTS];
-  logic        [WIDTH-1:0]                         sum_next   [LANES];
-  logic        [WIDTH-1:0]                         carry_next [LANES];
+  logic signed [WIDTH-1:0]                             sample;
+  logic signed [WIDTH-1:0]                             raw;
+  logic        [WIDTH-1:0]                             level      [SLOTS];
+  logic        [WIDTH-1:0]                             next_level [SLOTS];
+  logic        [WIDTH-1:0]                             tree_next  [LANES][3];
 
   assign output_row = h_valid && (h_row >= 6'd7);
-  assign phase      = h_ctx.qy[1:0];
   assign column     = {h_sample, lb_rows};
+
+  // The phase is decoded into a register one cycle after the context
+  // arrives, which keeps the decode out of the adder tree. That is early
+  // enough, because the first seven rows of a candidate only fill the line
+  // buffer.
+  always_ff @(posedge gclk) begin
+    phase_select <= 4'b0001 << h_ctx.qy[1:0];
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -94,15 +103,17 @@ module lic_interp_v
       // Terms
       for (int k = 0; k < TAPS; k++) begin
         for (int j = 0; j < SLOTS_PER_TAP[k]; j++) begin
-          raw = '0;
+          sample = WIDTH'($signed(column[k][16 * lane +: 16]));
+          raw    = '0;
           for (int p = 0; p < 4; p++) begin
-            if ((phase == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              raw = WIDTH'($signed(column[k][16 * lane +: 16])) <<< SHIFT[p][k][j];
+            if (SHIFT[p][k][j] != 4'hf) begin
+              raw = raw | ({WIDTH{phase_select[p]}} & (sample <<< SHIFT[p][k][j]));
             end
           end
           level[slot_base(k) + j] = (filter_tap(2'd2, 3'(k)) < 0) ? ~raw : raw;
         end
       end
+      level[TERMS] = CORRECTION;
 
       // 3:2 compression
       for (int l = 0; l < LEVELS; l++) begin
@@ -118,15 +129,18 @@ module lic_interp_v
         level = next_level;
       end
 
-      sum_next[lane]   = level[0];
-      carry_next[lane] = level[1];
+      for (int r = 0; r < 3; r++) begin
+        tree_next[lane][r] = level[r];
+      end
     end
   end
 
-  // The last level compresses a sum and two carries, so the two low bits of
-  // the carry vector are always zero and are not stored.
+  // The tree stops one level short of two rows, which leaves a sum, its
+  // carry and a carry of the level before. Their low bits that are always
+  // zero (bit 0 and bits 2:0) are not stored.
   logic [WIDTH-1:0]            sum_vector   [LANES];
-  logic [WIDTH-3:0]            carry_vector [LANES];
+  logic [WIDTH-1:1]            carry_vector [LANES];
+  logic [WIDTH-1:3]            rest_vector  [LANES];
   logic [5:0]                  partial_row;
   logic [GROUP_INDEX_BITS-1:0] partial_group;
   logic                        partial_last;
@@ -142,8 +156,9 @@ module lic_interp_v
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_vector[lane]   <= sum_next[lane];
-      carry_vector[lane] <= carry_next[lane][WIDTH-1:2];
+      sum_vector[lane]   <= tree_next[lane][0];
+      carry_vector[lane] <= tree_next[lane][1][WIDTH-1:1];
+      rest_vector[lane]  <= tree_next[lane][2][WIDTH-1:3];
     end
     partial_row   <= h_row - 6'd7;
     partial_group <= h_group;
@@ -152,16 +167,24 @@ module lic_interp_v
   end
 
   // ==========================================================================
-  // Stage 2: add, round and clip
+  // Stage 2: add and clip
   // ==========================================================================
 
-  logic signed [WIDTH-1:0]      sum [LANES];
+  logic        [WIDTH-1:0]      sum     [LANES];
+  logic signed [WIDTH-11:0]     rounded [LANES];
   logic        [LANES-1:0][9:0] prediction;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane]        = sum_vector[lane] + {carry_vector[lane], 2'b00} + CORRECTION;
-      prediction[lane] = round_clip(sum[lane]);
+      sum[lane]     = sum_vector[lane] + {carry_vector[lane], 1'b0} + {rest_vector[lane], 3'b000};
+      rounded[lane] = sum[lane][WIDTH-1:10];
+      if (rounded[lane] < 0) begin
+        prediction[lane] = 10'd0;
+      end else if (rounded[lane] > (WIDTH - 10)'(1023)) begin
+        prediction[lane] = 10'd1023;
+      end else begin
+        prediction[lane] = rounded[lane][9:0];
+      end
     end
   end
 

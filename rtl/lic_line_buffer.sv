@@ -12,6 +12,8 @@ module lic_line_buffer
   input  logic                                    h_valid,
   input  logic [GROUP_INDEX_BITS-1:0]             h_group,
   input  logic [GROUP_INTERMEDIATE_BITS-1:0]      h_sample,
+  input  logic                                    lb_read,
+  input  logic [GROUP_INDEX_BITS-1:0]             lb_group,
 
   output logic [6:0][GROUP_INTERMEDIATE_BITS-1:0] lb_rows
 );
@@ -50,13 +52,26 @@ module lic_line_buffer
   end
 
   // ==========================================================================
-  // Rows of the current group
+  // Rows of the next group
   // ==========================================================================
 
+  // The chain of the group that the horizontal filter presents next is read
+  // one cycle ahead, which keeps the group select out of the vertical
+  // filter's adder tree. That chain is never the one shifting in the same
+  // cycle, because a row has at least two groups and they come in order.
+  logic read_gclk;
+
+  lic_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (lb_read | rst),
+    .test_enable (scan_en),
+    .gclk        (read_gclk)
+  );
+
   // Row 0 is the oldest (j-7) and row 6 the newest stored (j-1)
-  always_comb begin
+  always_ff @(posedge read_gclk) begin
     for (int d = 0; d < DEPTH; d++) begin
-      lb_rows[d] = chain[h_group][DEPTH - 1 - d];
+      lb_rows[d] <= chain[lb_group][DEPTH - 1 - d];
     end
   end
 

@@ -434,6 +434,8 @@ module lic_refine (
   logic [GROUP_INDEX_BITS-1:0]             h_group;
   logic                                    h_last;
   cand_ctx_t                               h_ctx;
+  logic                                    lb_read;
+  logic [GROUP_INDEX_BITS-1:0]             lb_group;
   logic [6:0][GROUP_INTERMEDIATE_BITS-1:0] lb_rows;
   logic                                    vf_valid;
   logic [GROUP_SAMPLE_BITS-1:0]            vf_sample;
@@ -458,7 +460,9 @@ module lic_refine (
     .h_row     (h_row),
     .h_group   (h_group),
     .h_last    (h_last),
-    .h_ctx     (h_ctx)
+    .h_ctx     (h_ctx),
+    .lb_read   (lb_read),
+    .lb_group  (lb_group)
   );
 
   lic_line_buffer u_line_buffer (
@@ -468,6 +472,8 @@ module lic_refine (
     .h_valid  (h_valid),
     .h_group  (h_group),
     .h_sample (h_sample),
+    .lb_read  (lb_read),
+    .lb_group (lb_group),
     .lb_rows  (lb_rows)
   );
 
