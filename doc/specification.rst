@@ -279,12 +279,13 @@ groups are consecutive at every width.
 The horizontal filter gives the line buffer the group that it will present in
 the next cycle, and the line buffer copies that group's seven rows into a read
 register one cycle ahead. The chain that shifts in a cycle is never the one
-read, because a row has at least two groups and they come in order. The
-vertical filter's first stage forms the terms of the eight rows and reduces
-them in five levels of 3:2 compression to three rows, and its second stage
-adds these, rounds and clips. The read ahead adds no cycle, so a group's
-prediction leaves the vertical filter two cycles after its intermediates
-leave the horizontal filter.
+read, because a row has at least two groups and they come in order. Each
+filter forms its terms and reduces them in five levels of 3:2 compression to
+three rows in one stage, and adds the three rows in the next. The horizontal
+filter has four stages (group command, sample window, tree, sum) and the
+vertical filter two (tree, then sum, rounding and clipping). The read ahead
+adds no cycle, so a group's prediction leaves the vertical filter two cycles
+after its intermediates leave the horizontal filter.
 
 The left template of a candidate is computed by the template unit from word 0
 of window rows fy + 2 to fy + H + 8, which holds columns -5 to 6. The unit has

@@ -165,6 +165,7 @@ module lic_interp_h
   end
 
   logic [SPAN-1:0][9:0]        window;
+  logic [3:0]                  window_phase;
   logic [GROUP_INDEX_BITS-1:0] window_group;
   logic [5:0]                  window_row;
   logic                        window_last;
@@ -180,6 +181,7 @@ module lic_interp_h
 
   always_ff @(posedge gclk) begin
     window       <= window_next;
+    window_phase <= 4'b0001 << command_ctx.qx[1:0];
     window_group <= command_group;
     window_row   <= command_row;
     window_last  <= command_last_row && command_end;
@@ -187,48 +189,87 @@ module lic_interp_h
   end
 
   // ==========================================================================
-  // Stage 3: tap products and pair sums
+  // Stage 3: terms and carry-save sum
   // ==========================================================================
 
   localparam shift_table_t SHIFT = FILTER_SHIFTS;
 
-  logic        [1:0]  phase;
-  logic        [15:0] term      [LANES][TAPS][4];
-  logic signed [18:0] pair_next [LANES][4];
+  localparam int WIDTH  = 18;
+  localparam int TERMS  = 18;
+  localparam int SLOTS  = TERMS + 1;
+  localparam int LEVELS = 5;
 
-  assign phase = window_ctx.qx[1:0];
+  // Set bits of the largest coefficient magnitude of each tap over the
+  // phases, and the rows left after each level of 3:2 compression
+  localparam int SLOTS_PER_TAP [TAPS]       = '{1, 1, 3, 4, 4, 3, 1, 1};
+  localparam int LEVEL_ROWS    [LEVELS + 1] = '{19, 13, 9, 6, 4, 3};
+
+  // Sums lie in -24,552 to 90,024, which 18 bits hold. A negative slot adds
+  // the 16-bit inverse of its term, its negative plus 3 * 2^16 - 1. Over the
+  // eight negative slots the 3 * 2^16 add up to a multiple of 2^18, so the
+  // last row of the tree only adds the eight ones.
+  localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(8);
+
+  function automatic int slot_base(input int k);
+    int base;
+    base = 0;
+    for (int i = 0; i < k; i++) begin
+      base += SLOTS_PER_TAP[i];
+    end
+    return base;
+  endfunction
+
+  logic [15:0]      term;
+  logic [WIDTH-1:0] level      [SLOTS];
+  logic [WIDTH-1:0] next_level [SLOTS];
+  logic [WIDTH-1:0] tree_next  [LANES][3];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+
+      // Terms
       for (int k = 0; k < TAPS; k++) begin
-        for (int j = 0; j < 4; j++) begin
-          term[lane][k][j] = '0;
+        for (int j = 0; j < SLOTS_PER_TAP[k]; j++) begin
+          term = '0;
           for (int p = 0; p < 4; p++) begin
-            if ((phase == 2'(p)) && (SHIFT[p][k][j] != 4'hf)) begin
-              term[lane][k][j] = 16'(window[lane + k]) << SHIFT[p][k][j];
+            if (SHIFT[p][k][j] != 4'hf) begin
+              term = term | ({16{window_phase[p]}} & (16'(window[lane + k]) << SHIFT[p][k][j]));
             end
           end
+          if (filter_tap(2'd2, 3'(k)) < 0) begin
+            term = ~term;
+          end
+          level[slot_base(k) + j] = WIDTH'(term);
         end
       end
-      for (int m = 0; m < 4; m++) begin
-        pair_next[lane][m] = '0;
-        for (int k = 2 * m; k < 2 * m + 2; k++) begin
-          for (int j = 0; j < 4; j++) begin
-            if (filter_tap(2'd2, 3'(k)) < 0) begin
-              pair_next[lane][m] = pair_next[lane][m] - 19'(term[lane][k][j]);
-            end else begin
-              pair_next[lane][m] = pair_next[lane][m] + 19'(term[lane][k][j]);
-            end
-          end
+      level[TERMS] = CORRECTION;
+
+      // 3:2 compression
+      for (int l = 0; l < LEVELS; l++) begin
+        next_level = '{default: '0};
+        for (int i = 0; i < LEVEL_ROWS[l] / 3; i++) begin
+          next_level[2 * i]     = level[3 * i] ^ level[3 * i + 1] ^ level[3 * i + 2];
+          next_level[2 * i + 1] = ((level[3 * i] & level[3 * i + 1]) | (level[3 * i] & level[3 * i + 2])
+                                 | (level[3 * i + 1] & level[3 * i + 2])) << 1;
         end
+        for (int i = 3 * (LEVEL_ROWS[l] / 3); i < LEVEL_ROWS[l]; i++) begin
+          next_level[i - LEVEL_ROWS[l] / 3] = level[i];
+        end
+        level = next_level;
+      end
+
+      for (int r = 0; r < 3; r++) begin
+        tree_next[lane][r] = level[r];
       end
     end
   end
 
-  // The outer pairs (taps 0 and 1, 6 and 7) lie in -1,023 to 4,092 and the
-  // inner pairs in -11,253 to 65,472, so they are stored in 13 and 17 bits.
-  logic signed [12:0]          outer_pair [LANES][2];
-  logic signed [16:0]          inner_pair [LANES][2];
+  // The tree stops one level short of two rows, which leaves a sum, its
+  // carry and a carry of the level before. Their low bits that are always
+  // zero (bit 0 and bits 2:0) are not stored.
+  logic [WIDTH-1:0]            sum_vector   [LANES];
+  logic [WIDTH-1:1]            carry_vector [LANES];
+  logic [WIDTH-1:3]            rest_vector  [LANES];
   logic [GROUP_INDEX_BITS-1:0] partial_group;
   logic [5:0]                  partial_row;
   logic                        partial_last;
@@ -244,10 +285,9 @@ module lic_interp_h
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      outer_pair[lane][0] <= 13'(pair_next[lane][0]);
-      inner_pair[lane][0] <= 17'(pair_next[lane][1]);
-      inner_pair[lane][1] <= 17'(pair_next[lane][2]);
-      outer_pair[lane][1] <= 13'(pair_next[lane][3]);
+      sum_vector[lane]   <= tree_next[lane][0];
+      carry_vector[lane] <= tree_next[lane][1][WIDTH-1:1];
+      rest_vector[lane]  <= tree_next[lane][2][WIDTH-1:3];
     end
     partial_group <= window_group;
     partial_row   <= window_row;
@@ -259,14 +299,13 @@ module lic_interp_h
   // Stage 4: sum and scale
   // ==========================================================================
 
-  logic signed [20:0]            sum [LANES];
-  logic        [LANES-1:0][15:0] intermediate;
+  logic [WIDTH-1:0]       sum [LANES];
+  logic [LANES-1:0][15:0] intermediate;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane] = 21'(outer_pair[lane][0]) + 21'(inner_pair[lane][0]) + 21'(inner_pair[lane][1])
-                + 21'(outer_pair[lane][1]);
-      intermediate[lane] = 16'(sum[lane] >>> 2);
+      sum[lane]          = sum_vector[lane] + {carry_vector[lane], 1'b0} + {rest_vector[lane], 3'b000};
+      intermediate[lane] = sum[lane][WIDTH-1:2];
     end
   end
 
