@@ -33,6 +33,17 @@ env $(like free/ free) SYNTH_POLICY=free SYNTH_DIR="$free_dir" SYNTH_NETLIST="$f
     "$free_dir/synth_registers.tsv" "$SYNTH_DIR/register_keeps.sdc"
 
 # ---- Final pass -------------------------------------------------------------
-env $(like "" final) SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" "$synthesis" "$here/synth.tcl"
-"$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" \
-    "$SYNTH_DIR/synth_registers.tsv"
+# The list changes what the free policy joins, so the final pass can join a
+# register that the free pass kept. Such registers join the list, and the
+# final pass runs once more.
+final_pass() {
+    env $(like "" final) SYNTH_POLICY=free SYNTH_KEEP_SDC="$SYNTH_DIR/register_keeps.sdc" "$synthesis" "$here/synth.tcl"
+}
+
+final_pass
+if ! "$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" "$SYNTH_DIR/synth_registers.tsv"; then
+    "$python" "$here/register_keeps.py" list "$keep_dir/synth_registers.tsv" "$free_dir/synth_registers.tsv" \
+        "$SYNTH_DIR/synth_registers.tsv" "$SYNTH_DIR/register_keeps.sdc"
+    final_pass
+    "$python" "$here/register_keeps.py" check "$keep_dir/synth_registers.tsv" "$SYNTH_DIR/synth_registers.tsv"
+fi
