@@ -92,85 +92,100 @@ module lic_derive
   // ==========================================================================
 
   // NT * S = (S * NT/8) << 3, and NT/8 is 2, 3, 4, 5, 6 or 8, so two
-  // shifted terms are enough.
-  function automatic logic [29:0] times_eighth(input logic [25:0] value, input logic [3:0] eighth);
-    logic [29:0] first;
-    logic [29:0] second;
-    first  = eighth[0] ? 30'(value) : ((eighth[1] && eighth[2]) ? 30'(value) << 1 : 30'd0);
-    second = (eighth[1] && !eighth[2]) ? 30'(value) << 1
-           : (eighth[2] ? 30'(value) << 2 : (eighth[3] ? 30'(value) << 3 : 30'd0));
+  // shifted terms are enough and the product stays below 2^29.
+  function automatic logic [28:0] times_eighth(input logic [25:0] value, input logic [3:0] eighth);
+    logic [28:0] first;
+    logic [28:0] second;
+    first  = eighth[0] ? 29'(value) : ((eighth[1] && eighth[2]) ? 29'(value) << 1 : 29'd0);
+    second = (eighth[1] && !eighth[2]) ? 29'(value) << 1
+           : (eighth[2] ? 29'(value) << 2 : (eighth[3] ? 29'(value) << 3 : 29'd0));
     return first + second;
   endfunction
 
-  logic [29:0] nt_sxy;
-  logic [29:0] nt_sxx;
+  // Bits 1:0 of SX times its low byte are those of SX squared, 0 and SX[0],
+  // so they are taken from held_sx instead of being stored.
+  logic [23:0] square_low;
+  logic [28:0] nt_sxy;
+  logic [28:0] nt_sxx;
   logic [23:0] sx_sy_low;
   logic [23:0] sx_sy_high;
-  logic [23:0] sx_sx_low;
+  logic [23:2] sx_sx_low;
   logic [23:0] sx_sx_high;
+
+  assign square_low = sum_x * sum_x[7:0];
 
   always_ff @(posedge gclk) begin
     nt_sxy     <= times_eighth(sum_xy, sum_nt[6:3]);
     nt_sxx     <= times_eighth(sum_xx, sum_nt[6:3]);
     sx_sy_low  <= sum_x * sum_y[7:0];
     sx_sy_high <= sum_x * sum_y[15:8];
-    sx_sx_low  <= sum_x * sum_x[7:0];
+    sx_sx_low  <= square_low[23:2];
     sx_sx_high <= sum_x * sum_x[15:8];
   end
+
+  // DEN is never negative by the Cauchy-Schwarz inequality and stays below
+  // 2^32, so it is formed modulo 2^32
+  den_positive: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
+    !sum_valid || ({times_eighth(sum_xx, sum_nt[6:3]), 3'b000} >= 32'(sum_x) * 32'(sum_x)));
 
   // ==========================================================================
   // Numerator and denominator
   // ==========================================================================
 
-  logic signed [33:0] num;
-  logic [32:0]        den;
+  // DEN is 0 or 3 modulo 4, with both low bits equal to SX[0], so only bits
+  // 31:2 are stored
+  logic signed [32:0] num;
+  logic [31:2]        den;
+  logic [31:0]        den_difference;
+
+  assign den_difference = {nt_sxx, 3'b000} - ({sx_sx_high, 8'h00} + {8'h00, sx_sx_low, 1'b0, held_sx[0]});
 
   always_ff @(posedge gclk) begin
-    num <= signed'({1'b0, nt_sxy, 3'b000}) - signed'(34'({sx_sy_high, 8'h00}) + 34'(sx_sy_low));
-    den <= 33'({nt_sxx, 3'b000}) - (33'({sx_sx_high, 8'h00}) + 33'(sx_sx_low));
+    num <= signed'({1'b0, nt_sxy, 3'b000}) - signed'(33'({sx_sy_high, 8'h00}) + 33'(sx_sy_low));
+    den <= den_difference[31:2];
   end
-
-  // DEN is never negative by the Cauchy-Schwarz inequality
-  den_positive: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0) !valid_pipe[1] || !den[32]);
 
   // ==========================================================================
   // Normalization
   // ==========================================================================
 
-  logic [5:0] den_length;
+  logic [31:0] den_value;
+  logic [5:0]  den_length;
+
+  assign den_value = {den, held_sx[0], held_sx[0]};
 
   always_comb begin
     den_length = '0;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (den[bit_index]) begin
+      if (den_value[bit_index]) begin
         den_length = 6'(bit_index + 1);
       end
     end
   end
 
-  logic signed [33:0] num_3;
-  logic [31:0]        den_3;
+  logic signed [32:0] num_3;
+  logic [31:2]        den_3;
   logic [4:0]         shift_3;
   logic               den_zero_3;
 
   always_ff @(posedge gclk) begin
     num_3      <= num;
-    den_3      <= den[31:0];
+    den_3      <= den;
     shift_3    <= (den_length > 6'd6) ? 5'(den_length - 6'd6) : 5'd0;
     den_zero_3 <= (den_length == 6'd0) | licoff;
   end
 
   logic [5:0]         den_shifted;
-  logic signed [33:0] num_shifted;
+  logic signed [32:0] num_shifted;
   logic signed [8:0]  num_clipped;
 
-  assign den_shifted = 6'(den_3 >> shift_3);
+  assign den_shifted = 6'({den_3, held_sx[0], held_sx[0]} >> shift_3);
   assign num_shifted = num_3 >>> shift_3;
 
   always_comb begin
-    if (num_shifted > 34'sd255) begin
+    if (num_shifted > 33'sd255) begin
       num_clipped = 9'sd255;
-    end else if (num_shifted < -34'sd256) begin
+    end else if (num_shifted < -33'sd256) begin
       num_clipped = -9'sd256;
     end else begin
       num_clipped = num_shifted[8:0];
@@ -201,7 +216,7 @@ module lic_derive
     den_zero_5 <= den_zero_4;
   end
 
-  logic signed [24:0] scale_product_6;
+  logic signed [23:0] scale_product_6;
   logic               den_zero_6;
 
   always_ff @(posedge gclk) begin
@@ -212,7 +227,7 @@ module lic_derive
   logic signed [16:0] scale_rounded;
   logic [6:0]         scale_clipped;
 
-  assign scale_rounded = 17'((scale_product_6 + 25'sd128) >>> 8);
+  assign scale_rounded = 17'((scale_product_6 + 24'sd128) >>> 8);
 
   always_comb begin
     if (den_zero_6) begin
@@ -255,8 +270,8 @@ module lic_derive
   end
 
   // 18 x 14 multiply, split over two stages
-  logic signed [25:0] offset_low_10;
-  logic signed [25:0] offset_high_10;
+  logic signed [24:0] offset_low_10;
+  logic signed [24:0] offset_high_10;
   logic [6:0]         scale_10;
 
   always_ff @(posedge gclk) begin

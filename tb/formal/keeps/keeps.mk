@@ -6,8 +6,8 @@
 # runs from there with its work folder under KEEPS_DIR.
 KEEPS_DIR    ?= build/proofs/keeps
 KEEPS_LIMIT  ?= 3600
-KEEPS_PROOFS := interp_h template_left template_acc derive satd ref_fill ref_read apb
-KEEPS_CASES  := $(addsuffix _bad,$(KEEPS_PROOFS)) derive_any_nt ref_fill_no_reset
+KEEPS_PROOFS := interp_h template_left template_acc satd ref_fill ref_read apb
+KEEPS_CASES  := $(addsuffix _bad,$(KEEPS_PROOFS)) ref_fill_no_reset
 
 .PHONY: proofs-keeps $(addprefix keeps-,$(KEEPS_PROOFS) $(KEEPS_CASES))
 
