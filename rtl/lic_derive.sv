@@ -27,7 +27,7 @@ module lic_derive
   output cand_ctx_t          param_ctx
 );
 
-  localparam int STAGES = 11;
+  localparam int STAGES = DERIVE_STAGES;
 
   // ==========================================================================
   // Reciprocal table
@@ -102,31 +102,42 @@ module lic_derive
     return first + second;
   endfunction
 
-  // Bits 1:0 of SX times its low byte are those of SX squared, 0 and SX[0],
-  // so they are taken from held_sx instead of being stored.
-  logic [23:0] square_low;
-  logic [28:0] nt_sxy;
-  logic [28:0] nt_sxx;
-  logic [23:0] sx_sy_low;
-  logic [23:0] sx_sy_high;
-  logic [23:2] sx_sx_low;
-  logic [23:0] sx_sx_high;
-
-  assign square_low = sum_x * sum_x[7:0];
-
-  always_ff @(posedge gclk) begin
-    nt_sxy     <= times_eighth(sum_xy, sum_nt[6:3]);
-    nt_sxx     <= times_eighth(sum_xx, sum_nt[6:3]);
-    sx_sy_low  <= sum_x * sum_y[7:0];
-    sx_sy_high <= sum_x * sum_y[15:8];
-    sx_sx_low  <= square_low[23:2];
-    sx_sx_high <= sum_x * sum_x[15:8];
-  end
-
   // DEN is never negative by the Cauchy-Schwarz inequality and stays below
   // 2^32, so it is formed modulo 2^32
   den_positive: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
     !sum_valid || ({times_eighth(sum_xx, sum_nt[6:3]), 3'b000} >= 32'(sum_x) * 32'(sum_x)));
+
+  // The products take SX and SY from held_sx and held_sy, a cycle after the
+  // sums arrive, so that the multipliers start from local registers and not
+  // from the template unit's sum registers.
+  logic [28:0] nt_sxy_1;
+  logic [28:0] nt_sxx_1;
+
+  always_ff @(posedge gclk) begin
+    nt_sxy_1 <= times_eighth(sum_xy, sum_nt[6:3]);
+    nt_sxx_1 <= times_eighth(sum_xx, sum_nt[6:3]);
+  end
+
+  // Bits 1:0 of SX times its low byte are those of SX squared, 0 and SX[0],
+  // so they are taken from held_sx instead of being stored.
+  logic [23:0] square_low;
+  logic [28:0] nt_sxy_2;
+  logic [28:0] nt_sxx_2;
+  logic [23:0] sx_sy_low_2;
+  logic [23:0] sx_sy_high_2;
+  logic [23:2] sx_sx_low_2;
+  logic [23:0] sx_sx_high_2;
+
+  assign square_low = held_sx * held_sx[7:0];
+
+  always_ff @(posedge gclk) begin
+    nt_sxy_2     <= nt_sxy_1;
+    nt_sxx_2     <= nt_sxx_1;
+    sx_sy_low_2  <= held_sx * held_sy[7:0];
+    sx_sy_high_2 <= held_sx * held_sy[15:8];
+    sx_sx_low_2  <= square_low[23:2];
+    sx_sx_high_2 <= held_sx * held_sx[15:8];
+  end
 
   // ==========================================================================
   // Numerator and denominator
@@ -134,14 +145,14 @@ module lic_derive
 
   // DEN is 0 or 3 modulo 4, with both low bits equal to SX[0], so only bits
   // 31:2 are stored
+  logic [31:0]        den_difference;
   logic signed [32:0] num;
   logic [31:2]        den;
-  logic [31:0]        den_difference;
 
-  assign den_difference = {nt_sxx, 3'b000} - ({sx_sx_high, 8'h00} + {8'h00, sx_sx_low, 1'b0, held_sx[0]});
+  assign den_difference = {nt_sxx_2, 3'b000} - ({sx_sx_high_2, 8'h00} + {8'h00, sx_sx_low_2, 1'b0, held_sx[0]});
 
   always_ff @(posedge gclk) begin
-    num <= signed'({1'b0, nt_sxy, 3'b000}) - signed'(33'({sx_sy_high, 8'h00}) + 33'(sx_sy_low));
+    num <= signed'({1'b0, nt_sxy_2, 3'b000}) - signed'(33'({sx_sy_high_2, 8'h00}) + 33'(sx_sy_low_2));
     den <= den_difference[31:2];
   end
 
@@ -163,24 +174,24 @@ module lic_derive
     end
   end
 
-  logic signed [32:0] num_3;
-  logic [31:2]        den_3;
-  logic [4:0]         shift_3;
-  logic               den_zero_3;
+  logic signed [32:0] num_4;
+  logic [31:2]        den_4;
+  logic [4:0]         shift_4;
+  logic               den_zero_4;
 
   always_ff @(posedge gclk) begin
-    num_3      <= num;
-    den_3      <= den;
-    shift_3    <= (den_length > 6'd6) ? 5'(den_length - 6'd6) : 5'd0;
-    den_zero_3 <= (den_length == 6'd0) | licoff;
+    num_4      <= num;
+    den_4      <= den;
+    shift_4    <= (den_length > 6'd6) ? 5'(den_length - 6'd6) : 5'd0;
+    den_zero_4 <= (den_length == 6'd0) | licoff;
   end
 
   logic [5:0]         den_shifted;
   logic signed [32:0] num_shifted;
   logic signed [8:0]  num_clipped;
 
-  assign den_shifted = 6'({den_3, held_sx[0], held_sx[0]} >> shift_3);
-  assign num_shifted = num_3 >>> shift_3;
+  assign den_shifted = 6'({den_4, held_sx[0], held_sx[0]} >> shift_4);
+  assign num_shifted = num_4 >>> shift_4;
 
   always_comb begin
     if (num_shifted > 33'sd255) begin
@@ -192,98 +203,113 @@ module lic_derive
     end
   end
 
-  logic [5:0]        den_index_4;
-  logic signed [8:0] n_4;
-  logic              den_zero_4;
+  logic [5:0]        den_index_5;
+  logic signed [8:0] n_5;
+  logic              den_zero_5;
 
   always_ff @(posedge gclk) begin
-    den_index_4 <= den_shifted;
-    n_4         <= num_clipped;
-    den_zero_4  <= den_zero_3;
+    den_index_5 <= den_shifted;
+    n_5         <= num_clipped;
+    den_zero_5  <= den_zero_4;
   end
 
   // ==========================================================================
   // Scale
   // ==========================================================================
 
-  logic [14:0]       recip_5;
-  logic signed [8:0] n_5;
-  logic              den_zero_5;
+  logic [14:0]       recip_6;
+  logic signed [8:0] n_6;
+  logic              den_zero_6;
 
   always_ff @(posedge gclk) begin
-    recip_5    <= recip_rom[den_index_4];
-    n_5        <= n_4;
-    den_zero_5 <= den_zero_4;
+    recip_6    <= recip_rom[den_index_5];
+    n_6        <= n_5;
+    den_zero_6 <= den_zero_5;
   end
 
-  logic signed [23:0] scale_product_6;
-  logic               den_zero_6;
+  // Every RECIP[d] exceeds 128, so a negative n always gives scale 0 and the
+  // multiply needs only n[7:0], which is n when n is not negative
+  logic [22:0] scale_product_7;
+  logic        n_negative_7;
+  logic        den_zero_7;
 
   always_ff @(posedge gclk) begin
-    scale_product_6 <= n_5 * signed'({1'b0, recip_5});
-    den_zero_6      <= den_zero_5;
+    scale_product_7 <= n_6[7:0] * recip_6;
+    n_negative_7    <= n_6[8];
+    den_zero_7      <= den_zero_6;
   end
 
-  logic signed [16:0] scale_rounded;
-  logic [6:0]         scale_clipped;
+  logic [22:0] scale_rounded;
+  logic [6:0]  scale_clipped;
 
-  assign scale_rounded = 17'((scale_product_6 + 24'sd128) >>> 8);
+  assign scale_rounded = scale_product_7 + 23'd128;
 
   always_comb begin
-    if (den_zero_6) begin
+    if (den_zero_7) begin
       scale_clipped = 7'd64;
-    end else if (scale_rounded < 17'sd0) begin
+    end else if (n_negative_7) begin
       scale_clipped = 7'd0;
-    end else if (scale_rounded > 17'sd127) begin
+    end else if (scale_rounded[22:15] != 8'd0) begin
       scale_clipped = 7'd127;
     end else begin
-      scale_clipped = scale_rounded[6:0];
+      scale_clipped = scale_rounded[14:8];
     end
   end
 
-  logic [6:0] scale_7;
+  logic [6:0] scale_8;
 
   always_ff @(posedge gclk) begin
-    scale_7 <= scale_clipped;
+    scale_8 <= scale_clipped;
   end
 
   // ==========================================================================
   // Offset
   // ==========================================================================
 
-  logic [16:0] scaled_sx_8;
-  logic [6:0]  scale_8;
+  // a * SX from the upper three and the lower four bits of a
+  logic [18:0] scaled_sx_high_9;
+  logic [19:0] scaled_sx_low_9;
+  logic [6:0]  scale_9;
 
   always_ff @(posedge gclk) begin
-    scaled_sx_8 <= 17'((23'(scale_7) * 23'(held_sx)) >> 6);
-    scale_8     <= scale_7;
+    scaled_sx_high_9 <= scale_8[6:4] * held_sx;
+    scaled_sx_low_9  <= scale_8[3:0] * held_sx;
+    scale_9          <= scale_8;
   end
 
-  logic signed [17:0] deviation_9;
-  logic [13:0]        recip_9;
-  logic [6:0]         scale_9;
+  logic [16:0] scaled_sx_10;
+  logic [6:0]  scale_10;
 
   always_ff @(posedge gclk) begin
-    deviation_9 <= signed'({2'b00, held_sy}) - signed'({1'b0, scaled_sx_8});
-    recip_9     <= recip_rom[licoff ? 6'd0 : {2'b00, nt_eighth}][13:0];
-    scale_9     <= scale_8;
+    scaled_sx_10 <= 17'(({scaled_sx_high_9, 4'h0} + 23'(scaled_sx_low_9)) >> 6);
+    scale_10     <= scale_9;
+  end
+
+  logic signed [17:0] deviation_11;
+  logic [13:0]        recip_11;
+  logic [6:0]         scale_11;
+
+  always_ff @(posedge gclk) begin
+    deviation_11 <= signed'({2'b00, held_sy}) - signed'({1'b0, scaled_sx_10});
+    recip_11     <= recip_rom[licoff ? 6'd0 : {2'b00, nt_eighth}][13:0];
+    scale_11     <= scale_10;
   end
 
   // 18 x 14 multiply, split over two stages
-  logic signed [24:0] offset_low_10;
-  logic signed [24:0] offset_high_10;
-  logic [6:0]         scale_10;
+  logic signed [24:0] offset_low_12;
+  logic signed [24:0] offset_high_12;
+  logic [6:0]         scale_12;
 
   always_ff @(posedge gclk) begin
-    offset_low_10  <= deviation_9 * signed'({1'b0, recip_9[6:0]});
-    offset_high_10 <= deviation_9 * signed'({1'b0, recip_9[13:7]});
-    scale_10       <= scale_9;
+    offset_low_12  <= deviation_11 * signed'({1'b0, recip_11[6:0]});
+    offset_high_12 <= deviation_11 * signed'({1'b0, recip_11[13:7]});
+    scale_12       <= scale_11;
   end
 
   logic signed [33:0] offset_sum;
   logic signed [16:0] offset_rounded;
 
-  assign offset_sum     = (34'(offset_high_10) <<< 7) + 34'(offset_low_10) + 34'sd65536;
+  assign offset_sum     = (34'(offset_high_12) <<< 7) + 34'(offset_low_12) + 34'sd65536;
   assign offset_rounded = 17'(offset_sum >>> 17);
 
   always_ff @(posedge gclk) begin
@@ -294,7 +320,7 @@ module lic_derive
     end else begin
       param_offset <= offset_rounded[9:0];
     end
-    param_scale <= scale_10;
+    param_scale <= scale_12;
   end
 
 endmodule

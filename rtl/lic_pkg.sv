@@ -19,6 +19,7 @@ package lic_pkg;
   localparam int RATE_BITS               = 12;
   localparam int ACC_DEPTH               = 3;
   localparam int DERIVE_BUDGET           = 14;
+  localparam int DERIVE_STAGES           = 13;
   localparam int DELAY_DEPTH             = DERIVE_BUDGET + ACC_DEPTH;
 
   localparam logic [7:0] VERSION         = 8'd2;

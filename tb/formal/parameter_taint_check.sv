@@ -25,7 +25,7 @@ module parameter_taint_check
   input  logic      reduce_valid
 );
 
-  localparam int STAGES = 11;
+  localparam int STAGES = DERIVE_STAGES;
 
   // ==========================================================================
   // Mutant registers
