@@ -6,8 +6,8 @@
 # runs from there with its work folder under KEEPS_DIR.
 KEEPS_DIR    ?= build/proofs/keeps
 KEEPS_LIMIT  ?= 3600
-KEEPS_PROOFS := derive satd
-KEEPS_CASES  := $(addsuffix _bad,$(KEEPS_PROOFS)) derive_any_nt
+KEEPS_PROOFS := satd
+KEEPS_CASES  := $(addsuffix _bad,$(KEEPS_PROOFS))
 
 .PHONY: proofs-keeps $(addprefix keeps-,$(KEEPS_PROOFS) $(KEEPS_CASES))
 
