@@ -504,9 +504,11 @@ keep-out, and APB, scan, reset and clock pins on the south edge. ``clk`` and
 M4 (west and east) and M5 (north and south).
 
 The four instances share one slot in the SoC, so from release 2.0 every pin
-keeps the place along its edge that release 1.2 gave it, measured from the
-die's south-west corner. The floorplan reads these places from a table
-written from the release 1.2 floorplan, and stops on a port without one.
+keeps its edge, its order and its place along the edge from release 1.2,
+measured from the die's south-west corner and scaled by the ratio of the die
+sides, since the die follows the netlist. The floorplan reads these places
+from a table written from the release 1.2 floorplan, and stops on a port
+without one.
 The hand-off LEF is compared with release 1.2's pins and outline.
 
 6.4 Power grid

@@ -172,13 +172,16 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---- Pins -------------------------------------------------------------------
-# The four instances share one slot in the SoC, so every pin keeps the place
-# along its edge that it had in release 1.2, and with it the edge and order.
-# The clocks enter at the south centre, where the trunk starts.
+# The four instances share one slot in the SoC, so every pin keeps its edge,
+# its order and its place along the edge from release 1.2. The places scale
+# with the die, which follows the netlist, so that no pin falls off a smaller
+# die. The clocks enter at the south centre, where the trunk starts.
 source [file join [file dirname [info script]] pin_places.tcl]
+set pin_scale [expr {$die_side / $pin_places_side}]
 set placed {}
 dict for {edge pins} $pin_places {
-    foreach {name offset} $pins {
+    foreach {name place} $pins {
+        set offset [expr {$place * $pin_scale}]
         switch $edge {
             west  { set layer $pin_layer_hor; set location [list 0 $offset] }
             east  { set layer $pin_layer_hor; set location [list $die_side $offset] }

@@ -36,7 +36,8 @@ def main():
     print(f"# Written by flow/pin_places.py from the floorplan of {source}.")
     print("# Each pin's distance along its edge from the die's south-west corner, in um.")
     print("# West and east pins are ordered from south to north, south and north pins")
-    print("# from west to east.")
+    print("# from west to east, on a die of the side given.")
+    print(f"set pin_places_side {(die[2] - die[0]) / units:.3f}")
     print("set pin_places {")
     for edge in EDGES:
         print(f"    {edge} {{")

@@ -5,7 +5,8 @@
 # Written by flow/pin_places.py from the floorplan of release 1.2 (commit d0e5c1c).
 # Each pin's distance along its edge from the die's south-west corner, in um.
 # West and east pins are ordered from south to north, south and north pins
-# from west to east.
+# from west to east, on a die of the side given.
+set pin_places_side 187.920
 set pin_places {
     west {
         ref_data[9]        60.396
