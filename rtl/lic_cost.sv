@@ -49,6 +49,7 @@ module lic_cost
   // cycles after the last compensated sample, while the SATD finishes.
   logic [2:0]  rate_steps;
   logic [11:0] rate_entry;
+  logic [15:0] rate_lambda;
   logic [27:0] rate_product;
   logic [19:0] rate_term;
   cand_ctx_t   rate_ctx;
@@ -66,11 +67,12 @@ module lic_cost
   always_ff @(posedge clk) begin
     if (comp_valid && comp_last) begin
       rate_entry   <= rate_table[12*comp_ctx.cand +: 12];
+      rate_lambda  <= slot_info[comp_ctx.slot].lambda;
       rate_product <= '0;
       rate_ctx     <= comp_ctx;
     end else if (rate_steps != 3'd0) begin
       rate_entry   <= rate_entry << 2;
-      rate_product <= (rate_product << 2) + 28'(slot_info[rate_ctx.slot].lambda * rate_entry[11:10]);
+      rate_product <= (rate_product << 2) + 28'(rate_lambda * rate_entry[11:10]);
     end
   end
 
