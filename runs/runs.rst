@@ -41,10 +41,12 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 25    3841f3c  Whole sign-off    +31.4       0          +9.6      0          0      10,689        SIGNOFF PASS x 3
 26    5d9f339  Release runs      +31.1       0          +9.6      0          0      10,688        SIGNOFF PASS x 6
 27    2ab0f8f  Proof, coverage   n/a         n/a        n/a       n/a        n/a    n/a           unreachable, excluded
+32    370d645  Placement, x5     +18.1       0          n/a       n/a        n/a    not kept      SATD 2 failing placed
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
 as the sign-off command counts them. Router violations were 0 in every
 routed run. Placement before timing repair read -121.5 ps and -8,562 ps of
 TNS over 280 endpoints in runs 05 and 06, and +24.5 ps with TNS 0 after the
-placement-stage repair.
+placement-stage repair. Run 32 stops at placement, and its slacks are those
+after the placement-stage repair and legalization.
