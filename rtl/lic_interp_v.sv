@@ -136,11 +136,12 @@ module lic_interp_v
   end
 
   // The tree stops one level short of two rows, which leaves a sum, its
-  // carry and a carry of the level before. Their low bits that are always
-  // zero (bit 0 and bits 2:0) are not stored.
-  logic [WIDTH-1:0]            sum_vector   [LANES];
-  logic [WIDTH-1:1]            carry_vector [LANES];
-  logic [WIDTH-1:3]            rest_vector  [LANES];
+  // carry and a carry of the level before. Bit 0 of the carry and bits 2:0
+  // of the last row are always zero, and bit 0 of the sum reaches no output
+  // bit, so none of them is stored.
+  logic [WIDTH-2:0]            sum_vector   [LANES];
+  logic [WIDTH-2:0]            carry_vector [LANES];
+  logic [WIDTH-4:0]            rest_vector  [LANES];
   logic [5:0]                  partial_row;
   logic [GROUP_INDEX_BITS-1:0] partial_group;
   logic                        partial_last;
@@ -156,7 +157,7 @@ module lic_interp_v
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum_vector[lane]   <= tree_next[lane][0];
+      sum_vector[lane]   <= tree_next[lane][0][WIDTH-1:1];
       carry_vector[lane] <= tree_next[lane][1][WIDTH-1:1];
       rest_vector[lane]  <= tree_next[lane][2][WIDTH-1:3];
     end
@@ -176,7 +177,7 @@ module lic_interp_v
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane]     = sum_vector[lane] + {carry_vector[lane], 1'b0} + {rest_vector[lane], 3'b000};
+      sum[lane]     = {sum_vector[lane], 1'b0} + {carry_vector[lane], 1'b0} + {rest_vector[lane], 3'b000};
       rounded[lane] = sum[lane][WIDTH-1:10];
       if (rounded[lane] < 0) begin
         prediction[lane] = 10'd0;
