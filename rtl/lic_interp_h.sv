@@ -165,7 +165,6 @@ module lic_interp_h
   end
 
   logic [SPAN-1:0][9:0]        window;
-  logic [3:0]                  window_phase;
   logic [GROUP_INDEX_BITS-1:0] window_group;
   logic [5:0]                  window_row;
   logic                        window_last;
@@ -181,7 +180,6 @@ module lic_interp_h
 
   always_ff @(posedge gclk) begin
     window       <= window_next;
-    window_phase <= 4'b0001 << command_ctx.qx[1:0];
     window_group <= command_group;
     window_row   <= command_row;
     window_last  <= command_last_row && command_end;
@@ -219,10 +217,16 @@ module lic_interp_h
     return base;
   endfunction
 
+  logic [3:0]       phase_select;
   logic [15:0]      term;
   logic [WIDTH-1:0] level      [SLOTS];
   logic [WIDTH-1:0] next_level [SLOTS];
   logic [WIDTH-1:0] tree_next  [LANES][3];
+
+  // The phase is decoded from the window's context. A one-hot copy stored
+  // beside that context kept the equivalence proof of the placed netlist
+  // from pairing the registers.
+  assign phase_select = 4'b0001 << window_ctx.qx[1:0];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -233,7 +237,7 @@ module lic_interp_h
           term = '0;
           for (int p = 0; p < 4; p++) begin
             if (SHIFT[p][k][j] != 4'hf) begin
-              term = term | ({16{window_phase[p]}} & (16'(window[lane + k]) << SHIFT[p][k][j]));
+              term = term | ({16{phase_select[p]}} & (16'(window[lane + k]) << SHIFT[p][k][j]));
             end
           end
           if (filter_tap(2'd2, 3'(k)) < 0) begin
@@ -266,11 +270,11 @@ module lic_interp_h
 
   // The tree stops one level short of two rows, which leaves a sum, its
   // carry and a carry of the level before. Bit 0 of the carry and bits 2:0
-  // of the last row are always zero, and bit 0 of the sum reaches no output
-  // bit, so none of them is stored.
+  // and 17 of the last row are always zero, and bit 0 of the sum reaches no
+  // output bit, so none of them is stored.
   logic [WIDTH-2:0]            sum_vector   [LANES];
   logic [WIDTH-2:0]            carry_vector [LANES];
-  logic [WIDTH-4:0]            rest_vector  [LANES];
+  logic [WIDTH-5:0]            rest_vector  [LANES];
   logic [GROUP_INDEX_BITS-1:0] partial_group;
   logic [5:0]                  partial_row;
   logic                        partial_last;
@@ -288,7 +292,7 @@ module lic_interp_h
     for (int lane = 0; lane < LANES; lane++) begin
       sum_vector[lane]   <= tree_next[lane][0][WIDTH-1:1];
       carry_vector[lane] <= tree_next[lane][1][WIDTH-1:1];
-      rest_vector[lane]  <= tree_next[lane][2][WIDTH-1:3];
+      rest_vector[lane]  <= tree_next[lane][2][WIDTH-2:3];
     end
     partial_group <= window_group;
     partial_row   <= window_row;
@@ -305,7 +309,8 @@ module lic_interp_h
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      sum[lane]          = {sum_vector[lane], 1'b0} + {carry_vector[lane], 1'b0} + {rest_vector[lane], 3'b000};
+      sum[lane]          = {sum_vector[lane], 1'b0} + {carry_vector[lane], 1'b0}
+                         + {1'b0, rest_vector[lane], 3'b000};
       intermediate[lane] = sum[lane][WIDTH-1:2];
     end
   end
