@@ -15,7 +15,6 @@ module lic_apply
   input  logic [5:0]                   delayed_row,
   input  logic                         delayed_half,
   input  logic                         delayed_last,
-  input  logic                         delayed_first,
   input  cand_ctx_t                    delayed_ctx,
 
   // Scale and offset
@@ -38,57 +37,41 @@ module lic_apply
   localparam int LANES = SAMPLES_PER_CYCLE;
 
   // ==========================================================================
-  // Parameter selection
+  // Parameters
   // ==========================================================================
 
-  // The derivation may finish while the previous candidate's samples still
-  // pass, so its result waits here until the first CU sample arrives. The
-  // delay line flags that sample, to keep the row compare off the multiplier
-  // select.
+  // Consecutive candidates leave the vertical filter eight rows apart at
+  // least, while the line buffer refills, so the previous candidate's last
+  // CU sample has passed before the next scale and offset arrive, and the
+  // derivation's budget brings them before the first CU sample. They are
+  // loaded straight into the registers that the multiply reads.
   logic              cu_sample;
-  logic              first_sample;
-  logic              next_valid;
-  logic [6:0]        next_scale;
-  logic signed [9:0] next_offset;
-  cand_ctx_t         next_ctx;
   logic [6:0]        active_scale;
   logic signed [9:0] active_offset;
-  logic [6:0]        use_scale;
-  logic signed [9:0] use_offset;
+  cand_ctx_t         active_ctx;
+  logic              active_valid;
 
-  assign cu_sample    = delayed_valid && (delayed_row != 6'd0);
-  assign first_sample = delayed_valid && delayed_first;
+  assign cu_sample = delayed_valid && (delayed_row != 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_valid <= 1'b0;
+      active_valid <= 1'b0;
     end else if (param_valid) begin
-      next_valid <= 1'b1;
-    end else if (first_sample) begin
-      next_valid <= 1'b0;
+      active_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (param_valid) begin
-      next_scale  <= param_scale;
-      next_offset <= param_offset;
-      next_ctx    <= param_ctx;
-    end
-    if (first_sample) begin
-      active_scale  <= next_scale;
-      active_offset <= next_offset;
+      active_scale  <= param_scale;
+      active_offset <= param_offset;
+      active_ctx    <= param_ctx;
     end
   end
 
-  assign use_scale  = first_sample ? next_scale : active_scale;
-  assign use_offset = first_sample ? next_offset : active_offset;
-
-  // First CU sample of a candidate uses its own parameters
+  // Every CU sample is compensated with its own candidate's parameters
   own_parameters: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
-    !first_sample || (next_valid && (next_ctx == delayed_ctx)));
-  parameters_used: assert property (@(posedge clk) disable iff ((rst_early | rst) !== 1'b0)
-    !param_valid || (!next_valid && !first_sample));
+    !cu_sample || (active_valid && (active_ctx == delayed_ctx)));
 
   // ==========================================================================
   // Scale
@@ -113,14 +96,14 @@ module lic_apply
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      scaled[lane] <= use_scale * delayed_sample[10*lane +: 10];
+      scaled[lane] <= active_scale * delayed_sample[10*lane +: 10];
     end
     scaled_row    <= 5'(delayed_row - 6'd1);
     scaled_half   <= delayed_half;
     scaled_last   <= delayed_last;
     scaled_ctx    <= delayed_ctx;
-    scaled_scale  <= use_scale;
-    scaled_offset <= use_offset;
+    scaled_scale  <= active_scale;
+    scaled_offset <= active_offset;
   end
 
   // ==========================================================================

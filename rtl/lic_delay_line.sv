@@ -22,7 +22,6 @@ module lic_delay_line
   output logic [5:0]                   delayed_row,
   output logic [GROUP_INDEX_BITS-1:0]  delayed_group,
   output logic                         delayed_last,
-  output logic                         delayed_first,
   output cand_ctx_t                    delayed_ctx
 );
 
@@ -31,7 +30,6 @@ module lic_delay_line
     logic [5:0]                   row;
     logic [GROUP_INDEX_BITS-1:0]  group;
     logic                         last;
-    logic                         first;
     cand_ctx_t                    ctx;
   } entry_t;
 
@@ -47,8 +45,7 @@ module lic_delay_line
   end
 
   always_ff @(posedge clk) begin
-    entry_pipe[0] <= '{sample: vf_sample, row: vf_row, group: vf_group, last: vf_last,
-                       first: (vf_row == 6'd1) && (vf_group == '0), ctx: vf_ctx};
+    entry_pipe[0] <= '{sample: vf_sample, row: vf_row, group: vf_group, last: vf_last, ctx: vf_ctx};
     for (int stage = 1; stage < DELAY_DEPTH; stage++) begin
       entry_pipe[stage] <= entry_pipe[stage-1];
     end
@@ -59,7 +56,6 @@ module lic_delay_line
   assign delayed_row    = entry_pipe[DELAY_DEPTH-1].row;
   assign delayed_group  = entry_pipe[DELAY_DEPTH-1].group;
   assign delayed_last   = entry_pipe[DELAY_DEPTH-1].last;
-  assign delayed_first  = entry_pipe[DELAY_DEPTH-1].first;
   assign delayed_ctx    = entry_pipe[DELAY_DEPTH-1].ctx;
 
 endmodule

@@ -589,7 +589,6 @@ module lic_refine (
   logic [5:0]                   delayed_row;
   logic [GROUP_INDEX_BITS-1:0]  delayed_group;
   logic                         delayed_last;
-  logic                         delayed_first;
   cand_ctx_t                    delayed_ctx;
   logic                         comp_valid;
   logic [GROUP_SAMPLE_BITS-1:0] comp_sample;
@@ -619,7 +618,6 @@ module lic_refine (
     .delayed_row    (delayed_row),
     .delayed_group  (delayed_group),
     .delayed_last   (delayed_last),
-    .delayed_first  (delayed_first),
     .delayed_ctx    (delayed_ctx)
   );
 
@@ -632,7 +630,6 @@ module lic_refine (
     .delayed_row    (delayed_row),
     .delayed_half   (delayed_group[0]),
     .delayed_last   (delayed_last),
-    .delayed_first  (delayed_first),
     .delayed_ctx    (delayed_ctx),
     .param_valid    (param_valid),
     .param_scale    (param_scale),
