@@ -103,8 +103,8 @@ SX and SY need 16 bits, and SXX and SXY 26 bits.
 The reciprocal table has 64 entries, RECIP[0] = 0 and
 RECIP[d] = floor((16384 + floor(d/2)) / d) for d = 1 to 63.
 
-  NUM = NT * SXY - SX * SY           (signed, 34 bits)
-  DEN = NT * SXX - SX * SX           (never negative, 33 bits)
+  NUM = NT * SXY - SX * SY           (signed, 33 bits)
+  DEN = NT * SXX - SX * SX           (never negative, below 2^32)
 
 If DEN is 0, the scale is a = 64. Otherwise, with L the bit length of DEN
 (the index of its highest set bit plus one):
@@ -298,13 +298,19 @@ during the job's candidates.
 
 The top template leaves the vertical filter as W/4 groups of output row 0.
 The template sums are complete A = 3 cycles after its last group. The
-derivation delivers scale and offset at most 14 cycles after that. CU samples
-therefore wait in a delay line of 14 + A = 17 cycles of four samples, counted
-from the vertical filter's output. The first CU group (row 1, group 0) leaves
-the vertical filter R - W/4 + 1 = 1 cycle after the last top-template group at
-every width, so it reaches the compensation stage 18 cycles after that group,
-one cycle after scale and offset are ready. The budget of 14 cycles is counted
-in cycles and does not depend on R.
+derivation has a budget of 14 cycles from there and takes 13 of them. CU
+samples therefore wait in a delay line of 14 + A = 17 cycles of four samples,
+counted from the vertical filter's output. The first CU group (row 1, group
+0) leaves the vertical filter R - W/4 + 1 = 1 cycle after the last
+top-template group at every width, so it reaches the compensation stage 18
+cycles after that group, two cycles after scale and offset are ready. The
+budget of 14 cycles is counted in cycles and does not depend on R.
+
+The compensation stage loads scale and offset as they arrive, with no second
+register. The last CU group of the previous candidate leaves the vertical
+filter 8R cycles before the last top-template group, because the line buffer
+refills from seven rows of the new window in between, so it has passed the
+compensation stage before the new values are loaded.
 
 The template unit of the next job starts while the main path evaluates the
 last candidate of the previous job, from the next job's own buffer half.
