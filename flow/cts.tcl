@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # ---- Clock trees ------------------------------------------------------------
 # The clock pins sit at the south centre, so each trunk starts there.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -apply_ndr half
+    -max_skew $clock_build_skew -apply_ndr half
 repair_clock_nets
 
 # ---- Spare flip-flops on the leaves -----------------------------------------

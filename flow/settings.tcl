@@ -92,6 +92,9 @@ set scan_chain_max   1000
 set clock_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  30
+# Routing adds up to about 20 ps to the skew that the tree builder leaves, so
+# the builder aims at half the limit.
+set clock_build_skew 15
 
 # A spare flip-flop joins its clock leaf directly within this distance of a
 # pin of the leaf, a little over the median leaf radius of 6.4 um.
