@@ -142,6 +142,13 @@ what   = "constant_output"
 names  = ["res_data[25]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
 reason = "COST bit 25, which a SATD below 2^24 plus a rate term below 2^20 never sets, and the reserved bits 63 to 59, which the interface specification returns as zero"
 
+[[allow]]
+what   = "constant_output"
+names  = ["prdata[12]", "prdata[13]", "prdata[14]", "prdata[15]", "prdata[16]", "prdata[17]", "prdata[18]",
+          "prdata[19]", "prdata[20]", "prdata[21]", "prdata[22]", "prdata[23]", "prdata[24]", "prdata[25]",
+          "prdata[26]", "prdata[27]", "prdata[28]", "prdata[29]", "prdata[30]", "prdata[31]"]
+reason = "no register field lies above bit 11, so the APB read data drives bits 31 to 12 low"
+
 # ---- Coverage ---------------------------------------------------------------
 [[coverage.exclude]]
 module = "lic_cost"
