@@ -413,6 +413,43 @@ lic_satd, lic_template_acc,          lic_cur_fill                          read 
 lic_template_left
 ==================================== ===================================== =========================================================
 
+3.7 Stage accounting at 0.800 ns
+--------------------------------
+
+Release 2.0 shortens the long paths of the 0.888 ns design in the RTL. What
+a change of depth costs depends on the unit. A stage in either filter
+delays the top template and the CU rows alike, so it lengthens only the
+stage change and the cycles a candidate. The left-template unit works one
+candidate ahead, so a stage there costs about one cycle a job. The
+derivation may use up to 14 cycles. Only a stage in the template sums (A)
+lengthens the delay line of 14 + A cycles. The following table gives the
+changes of release 2.0 and their cost.
+
+================= ================================================ ===================================
+Unit              Change                                           Cost
+================= ================================================ ===================================
+lic_interp_h      Pair sums as a carry-save tree, finished in the  none, four stages as before
+                  next stage
+lic_interp_v      Line buffer read a cycle ahead, tree finished    none, two stages as before
+                  in the next stage
+lic_template_left Vertical taps compressed to three rows, lane     one stage, 29 cycles alone at the
+                  results registered before the row buffer         start of a stage at H = 32 (was 28)
+lic_template_acc  Cross products kept as two partial products      none, A stays 3
+lic_derive        Products and a * SX pipelined                    13 of its 14 cycles (was 11)
+lic_apply         Scale and offset loaded straight into the        none
+                  multiply registers
+lic_satd          Second butterfly level registered, block halves  one stage, SATD 8 cycles after the
+                  summed in parts of 16                            last half row (was 7)
+lic_cost          Rate term formed two bits a cycle                none, ready before the SATD
+lic_ref_fill      Fill port registered, beats counted a cycle      none for candidates, see section 3.2
+                  after they are taken
+================= ================================================ ===================================
+
+The delay line therefore stays at 17 cycles, the stage change waits about
+47 cycles after the last read at W = 32 (46 in release 1.2), and the
+workload run measures 324.81 cycles a candidate (324.66 in release 1.2)
+against the goal of 336.
+
 4 Clocks, resets and modes
 ==========================
 
@@ -662,9 +699,11 @@ utilization, the keep-out, pin sides, macro orientation and routing layers.
 The RTL of release 1.1 was frozen at commit 4323003, whose one change from
 the freeze of release 1.0 (commit d8c7448) is the clock gate of each SRAM,
 made for the SRAMs' clock-pin power (run 15), and release 1.2 kept it.
-Release 2.0 opens it for LICOFF (commit 0698202) and for the pipeline stages
-that the shorter period needs. An RTL change needs a reason from a report, a
-review or a failing test, given in its commit message.
+Release 2.0 opened it for LICOFF (commit 0698202) and for the pipeline stages
+that the shorter period needs (section 3.7), and froze it again at commit
+86b0d9d, once placement met setup at SS after its repair with the new RTL
+(+16.2 ps, run 33). An RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.
 
 9 Leakage ECO
 =============
