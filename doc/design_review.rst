@@ -153,14 +153,14 @@ M9    Pre-stitched spare flip-flops lengthen the core  low      The integration 
 
 The plan of release 2.0 (the core clock at 1.25 GHz in the same slot, with
 LICOFF in the RTL) was reviewed the same way, on the changed specification.
-Its findings are given in the following table. A cover marked pending has no
-2.0 run yet.
+Its findings are given in the following table.
 
 ===== ================================================ ======== ================================================ ===============================================
 No.   Failing case                                     Severity Fix                                              Cover
 ===== ================================================ ======== ================================================ ===============================================
 S1    The lock would still hold the 1.1 bench and      high     The bench and model of the LICOFF release take   Sign-off lock check and the bench in CI, from
-      model. The locked bench checks CONFIG version 1           the lock. The bench make file and the formal     the first 2.0 commit (0698202) on
+      model. The locked bench checks CONFIG version 1           the lock. The bench make file and the formal     the first 2.0 commit (0698202) on; 12 runs
+                                                                                                                 pass in run 33
       and fills descriptor bits 63:52 at random, so             checks follow the RTL
       with LICOFF in the RTL every run fails its
       CONFIG read and about half the jobs return
@@ -168,31 +168,34 @@ S1    The lock would still hold the 1.1 bench and      high     The bench and mo
       bench make file still ran at 0.888 ns, and a
       formal check hard-coded the derivation's 11
       stages
-S2    Reference-fill port paths have no register       medium   The framing and counters are placed in the       Sign-off setup at SS on the ref_* inputs,
-      boundary to split. At 0.800 ns two fill-counter           column gap next to the west pins, or the port is pending a 2.0 sign-off run. Bench runs framing
-      endpoints fail (-19.0 and -5.3 ps). From the              registered with ready falling a beat earlier and and backpressure
-      west pins the path has 960 - (440 + 246) =                a one-beat skid entry
+S2    Reference-fill port paths have no register       medium   The port is registered. Ready still reads LAST   Sign-off setup at SS on the ref_* inputs (run
+      boundary to split. At 0.800 ns two fill-counter           at the pins and falls in the next cycle, and the 33, passed), bench runs framing and
+      endpoints fail (-19.0 and -5.3 ps). From the              beat register empties every cycle, so no skid    backpressure, the formal check ref-port and its
+      west pins the path has 960 - (440 + 246) =                entry is needed (specification, section 3.2). A  wrong version ref-port-bad
+                                                                placement region next to the pins gained 5 ps
+                                                                before repair and lost 13 ps after routing
       274 ps inside the block and uses 293 ps, across
       the SRAM columns. Registering the inputs makes
       LAST seen a cycle late, so ready stays high one
       beat too long and a back-to-back fill's first
       beat is taken as a surplus beat
 S3    The stage-accounting rule was wrong. A stage in  medium   The rule is stated unit by unit, and the         Bench run workload (at most 336 cycles a
-      lic_interp_h or lic_interp_v delays the top               specification re-derives its latencies from it   candidate) and the bit-exact runs, on the RTL
-      template and the CU rows alike, yet the rule                                                               with the 2.0 stages, pending
+      lic_interp_h or lic_interp_v delays the top               specification re-derives its latencies from it   candidate) and the bit-exact runs: 324.81
+      template and the CU rows alike, yet the rule              (section 3.7)                                    cycles (run 33)
       added a delay-line stage for it.
       lic_template_left works one candidate ahead
       (about one cycle a job), and lic_derive uses 11
       of its 14 cycles. Only lic_template_acc stages
       (A) lengthen the delay line
 S4    A placement gate of -40 ps lets layouts through  medium   The exit gate for RTL work is -40 ps placed.     The run table's placed and routed WNS for each
-      that cannot close after routing. In release 1.2           Detailed routing starts only at placed setup     2.0 run, pending (no 2.0 layout run yet)
+      that cannot close after routing. In release 1.2           Detailed routing starts only at placed setup     2.0 run (runs 28, 30, 33); the global route
+                                                                                                                 stage stops on a setup miss at SS (run 30)
       routing gained about 8 ps over placement, so a            slack of at least 0 with no TNS at SS
       layout placed at -40 ps routes to about -32 ps
 S5    The kept spare pool repeats the 1.2 skew miss.   low      Each spare flip-flop takes its clock from the    The project's clock-tree check at SS, TT and FF
-      Spare flip-flops on the ungated tree raised skew          nearest ungated leaf of the built tree, balanced in both modes, on the 2.0 layout, pending
-      from 23.0 to 30.5 ps at SS, against the tree's            like a functional register
-      target of 30 ps
+      Spare flip-flops on the ungated tree raised skew          nearest ungated leaf of the built tree, balanced in both modes, which fails over 30 ps: 27.9 ps
+      from 23.0 to 30.5 ps at SS, against the tree's            like a functional register. The tree builder     at SS (run 33)
+      target of 30 ps                                           aims at 15 ps, since routing adds up to 24 ps
 ===== ================================================ ======== ================================================ ===============================================
 
 The review also worked through the following and found them sound: the
