@@ -70,5 +70,18 @@ foreach inst [$block getInsts] {
     incr spares
 }
 
+# Registers stored complemented carry _inverted in their instance names from
+# the floorplan on, for the sign-off rtl check. The copy takes the names of
+# synthesis back, so that the proof pairs every register by name. With the
+# renamed ones left to be paired by function, the proof of one build found
+# no pairing within its budget, although the netlists differed in names alone.
+set restored 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_inverted((\\\[[0-9]+\\\])*\$.*)$} [$inst getName] -> stem tail]} {
+        $inst rename $stem$tail
+        incr restored
+    }
+}
+
 write_verilog $folder/${stage}_functional.v
-puts "netlist: $stage written, $removed scan outputs and $spares tied spare cells left out of the functional copy"
+puts "netlist: $stage written, $removed scan outputs and $spares tied spare cells left out of the functional copy, $restored register names restored"
