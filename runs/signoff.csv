@@ -1,36 +1,36 @@
 name,figure,value
-lic_refine,bench_candidate_cycles,324.66
+lic_refine,bench_candidate_cycles,324.81
 lic_refine,bench_samples_per_cycle,4
-lic_refine,candidate_sample_cycles,1298.64
-lic_refine,cell_area_um2,10688.4
-lic_refine,core_area_um2,33709
-lic_refine,die_area_um2,35313.9
-lic_refine,excepted_endpoints,2104
+lic_refine,candidate_sample_cycles,1299.24
+lic_refine,cell_area_um2,10684.3
+lic_refine,core_area_um2,33412.2
+lic_refine,die_area_um2,35010.2
+lic_refine,excepted_endpoints,2058
 lic_refine,exceptions,16
-lic_refine,hold_slack_ns,0.009574
-lic_refine,max_delays_ns,0.888
-lic_refine,period_ns,0.888
-lic_refine,power_mw,47.4472
-lic_refine,setup_slack_ns,0.031085
-lic_refine,synth_cells,54406
-lic_refine,timed_endpoints,62264
-lic_refine,wire_length_um,394152
-lic_refine_eco,bench_candidate_cycles,324.66
+lic_refine,hold_slack_ns,0.009854
+lic_refine,max_delays_ns,0.8
+lic_refine,period_ns,0.8
+lic_refine,power_mw,52.6342
+lic_refine,setup_slack_ns,0.029927
+lic_refine,synth_cells,52157
+lic_refine,timed_endpoints,64192
+lic_refine,wire_length_um,378441
+lic_refine_eco,bench_candidate_cycles,324.81
 lic_refine_eco,bench_samples_per_cycle,4
-lic_refine_eco,candidate_sample_cycles,1298.64
-lic_refine_eco,cell_area_um2,10688.4
-lic_refine_eco,core_area_um2,33709
-lic_refine_eco,die_area_um2,35313.9
-lic_refine_eco,excepted_endpoints,2104
+lic_refine_eco,candidate_sample_cycles,1299.24
+lic_refine_eco,cell_area_um2,10684.3
+lic_refine_eco,core_area_um2,33412.2
+lic_refine_eco,die_area_um2,35010.2
+lic_refine_eco,excepted_endpoints,2058
 lic_refine_eco,exceptions,16
-lic_refine_eco,hold_slack_ns,0.010257
-lic_refine_eco,max_delays_ns,0.888
-lic_refine_eco,period_ns,0.888
-lic_refine_eco,power_mw,46.6981
-lic_refine_eco,setup_slack_ns,0.01566
-lic_refine_eco,synth_cells,54406
-lic_refine_eco,timed_endpoints,62264
-lic_refine_eco,wire_length_um,394152
+lic_refine_eco,hold_slack_ns,0.010095
+lic_refine_eco,max_delays_ns,0.8
+lic_refine_eco,period_ns,0.8
+lic_refine_eco,power_mw,51.8849
+lic_refine_eco,setup_slack_ns,0.011268
+lic_refine_eco,synth_cells,52157
+lic_refine_eco,timed_endpoints,64192
+lic_refine_eco,wire_length_um,378441
 lic_refine_metal,bench_candidate_cycles,324.66
 lic_refine_metal,bench_samples_per_cycle,4
 lic_refine_metal,candidate_sample_cycles,1298.64
