@@ -40,8 +40,9 @@ Pins, edges, port budgets  Section 3                       unchanged
 
 Figures in this document that are measured on a layout (outline, clock
 insertion and skew, power, IR drop, chain lengths and the spare pool as
-placed) are release 1.2's until the 2.0 layout is signed off, and each is
-marked as such. Release 1.2 is 187.92 um square. Releases 1.0 (189.00 um
+placed) are release 2.0's, from its signed-off layout (run 33). Release 2.0
+is 187.11 um square and release 1.2 187.92 um square. The pins keep their
+edges and order, and their places along each edge scale with the die. Releases 1.0 (189.00 um
 square) and 1.1 (187.38 um square) have the same pins, edges and protocols,
 with CONFIG version 1 and bit 52 ignored.
 
@@ -71,10 +72,12 @@ lic_refine_shift.sdc      Constraints                  shift
 ========================= ============================ =====================
 
 ``make views-compare`` and ``make eco-views-compare`` compare the models
-with the routed block's own timing at its ports. In release 1.2 input setup
-and hold, clock-to-output and clock insertion delay agreed within 5 ps at SS
-and FF for each variant, and the setup slack of each reset input within
-0.01 ps (runs 12, 16 and 26).
+with the routed block's own timing at its ports. In release 2.0 input setup
+and hold, clock-to-output and clock insertion delay agree within 5 ps at SS
+and FF for both designs (run 33), as they did in releases 1.0 to 1.2 (runs
+12, 16 and 26), where the setup slack of each reset input agreed within
+0.01 ps. ``make lef-compare`` holds both LEFs to the pins, edges and order
+of release 1.2 and reports the outline's change.
 
 The block bounds ``rst_n`` and ``presetn`` with a maximum delay of one core
 period, 0.800 ns, that ignores clock latency, and has no hold check on them.
@@ -117,22 +120,24 @@ Inputs are characterized with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 
 Both clock pins are at the south centre. The registers, the spare
 flip-flops and the SRAM clock pins of ``clk`` are balanced on one tree, each
-SRAM behind a clock gate of its own. In release 1.2 every SRAM arrived within
-1.5 ps before and 3.3 ps after the flip-flops' mean at every corner, inside
-the flip-flops' range. Insertion delay and skew at the registers are given in
-the following table (late rising edge). They are release 1.2's, measured on
-its routed closed design with extracted wires, and stand until the 2.0 tree
-is measured. The ECOs of release 1.2 changed them by at most 0.2 ps.
+SRAM behind a clock gate of its own. Every SRAM arrives within 1.2 ps before
+and 1.4 ps after the flip-flops' mean at every corner, inside the
+flip-flops' range. Insertion delay and skew at the registers are given in
+the following table (late rising edge), measured on the routed closed design
+of release 2.0 with extracted wires (run 33). The leakage ECO changes no
+clock cell and moves these figures by at most 0.2 ps (28.1 ps of skew at
+SS). Release 1.2's tree had 245.9 ps of insertion and 30.5 ps of skew
+at SS.
 
 ====== ======= ==================== =============== ===========
 Clock  Corner  Insertion, mean (ps) Range (ps)      Skew (ps)
 ====== ======= ==================== =============== ===========
-clk    SS      245.9                230.7 to 261.2  30.5
-clk    TT      181.3                168.4 to 194.9  26.5
-clk    FF      145.6                133.4 to 158.1  24.6
-pclk   SS      73.2                 72.8 to 73.7    1.0
-pclk   TT      53.2                 52.7 to 53.8    1.2
-pclk   FF      41.7                 41.1 to 42.5    1.3
+clk    SS      270.7                262.2 to 290.1  27.9
+clk    TT      200.6                191.7 to 219.2  27.5
+clk    FF      161.5                152.3 to 179.9  27.6
+pclk   SS      77.1                 76.5 to 78.0    1.5
+pclk   TT      55.6                 55.1 to 56.2    1.1
+pclk   FF      43.5                 43.2 to 44.1    0.9
 ====== ======= ==================== =============== ===========
 
 The Liberty models give the same insertion delay on each clock pin. The SoC's
@@ -143,31 +148,48 @@ The port budgets of section 3 count from the mean arrival.
 =======
 
 The following table gives the power of the closed design and the leakage
-ECO of release 1.2, at 1.125 GHz. These are release 1.2's figures, and the
-figures of release 2.0 at 1.25 GHz come from its own sign-off. Workload power
-comes from the sign-off run's simulated workload at TT, and cell leakage from
-the sign-off power table on the same workload. The ECO script, which gives
-every pin a duty of 0.5, reads 3 to 5 uW less (52.8 uW after the ECO). The
-spare cells take 0.10 mW of the workload power, most of it on the spare
-flip-flops' clock pins, and 1.0 uW of the leakage. The SRAMs' figures come
-from their typical-only view.
+ECO of release 2.0 at 1.25 GHz, beside the shipping block of release 1.2 at
+1.125 GHz (run 33). Workload power comes from the sign-off run's simulated
+workload at TT, and cell leakage from the sign-off power table on the same
+workload. The ECO script, which gives every pin a duty of 0.5, reads about
+2 uW less (27.4 uW after the ECO). The spare cells take 0.11 mW of the
+workload power, most of it on the spare flip-flops' clock pins, and 1.0 uW of
+the leakage. The SRAMs' figures come from their typical-only view.
 
-=============================== ============== ==============
-Figure, release 1.2             Closed         Leakage ECO
-=============================== ============== ==============
-Power on the workload, TT       47.45 mW       46.70 mW
-Cell leakage, TT                118.4 uW       55.5 uW
-SRAM leakage, TT                773.4 uW       773.4 uW
-Cell leakage, SS (ECO script)   906.4 uW       423.8 uW
-=============================== ============== ==============
+=============================== ============== ============== ================
+Figure                          2.0 closed     2.0 ECO        1.2 ECO (0.888)
+=============================== ============== ============== ================
+Power on the workload, TT       52.63 mW       51.88 mW       46.70 mW
+Cell leakage, TT                81.2 uW        29.4 uW        55.5 uW
+SRAM leakage, TT                773.4 uW       773.4 uW       773.4 uW
+Cell leakage, SS (ECO script)   688.2 uW       272.2 uW       423.8 uW
+=============================== ============== ============== ================
 
-In release 1.2 the block's static IR drop was 1.41% on VSS and 1.14% on VDD
-(9.9 mV worst) of the 3% rail budget, and 1.40% after the ECO, with each SRAM
-taken at 3 mW. The drop is judged with the supply fed at the SoC's bump array:
-a bump every 50 um in x and y for each rail, the two rails 25 um apart in x,
-and each bump's 16 um pad feeding the M9 straps under it at its centre and
-edges. The block's straps run on M8 and M9, where the SoC grid joins them from
-above.
+The following table splits the closed design's workload power by group.
+Eighteen milliwatts of it are the sign-off's allowance of 3 mW for each SRAM,
+which no design change moves.
+
+=========================================== =========
+Group, release 2.0 closed design             mW
+=========================================== =========
+Register clock pins and internal             13.19
+Clock tree, clock gates included             7.09
+Register outputs                             1.74
+Combinational logic                          8.03
+Spare cells                                  0.11
+SRAMs, view                                  4.39
+SRAMs, allowance                             18.00
+Cell leakage                                 0.08
+Total                                        52.63
+=========================================== =========
+
+The block's static IR drop is 1.53% on VSS and 1.35% on VDD (10.7 mV worst)
+of the 3% rail budget, and 1.52% after the ECO, with each SRAM taken at 3 mW
+(1.41% in release 1.2). The drop is judged with the supply fed at the SoC's
+bump array: a bump every 50 um in x and y for each rail, the two rails 25 um
+apart in x, and each bump's 16 um pad feeding the M9 straps under it at its
+centre and edges. The block's straps run on M8 and M9, where the SoC grid
+joins them from above.
 
 6 Scan
 ======
@@ -176,15 +198,14 @@ The block has 20 scan chains, stitched in the order of the clock tree after
 the tree is built. The spare flip-flops are on the chains like any other. In
 shift mode ``scan_en`` and ``scan_mode`` are held high, both resets are held
 released, and both clocks run at 200 MHz. The chains are given in the
-following table, with the lengths of release 1.2, which the 2.0 netlist
-changes.
+following table.
 
 ======== ========= ============ ================ ==========================
 Chains   Clock     Length       Ports            Budgets in shift
 ======== ========= ============ ================ ==========================
-0 to 18  clk       789 or 790   scan_in[18:0],   400 ps in and out; other
+0 to 18  clk       817 or 818   scan_in[18:0],   400 ps in and out; other
                                 scan_out[18:0]   ports functional
-19       pclk      71           scan_in[19],     400 ps in and out
+19       pclk      51           scan_in[19],     400 ps in and out
                                 scan_out[19]
 ======== ========= ============ ================ ==========================
 
@@ -252,8 +273,10 @@ into the channels between the SRAMs where a grid point falls in a macro halo,
 and one more group each at the derivation, the register file and the result
 unit. In release 1.2 the grid was 9 x 9 at 20.40 um, every logic cell lay
 within 14.8 um of a group, and the pool held 74 groups and 1,010 cells, 1.66%
-of the closed design's placed cells. The 2.0 pool follows its own core. Its
-cells are fixed, their inputs tied to their group's own tie cells and their
+of the closed design's placed cells. In release 2.0 the grid is 9 x 9 at
+20.31 um, and the pool holds 73 groups and 997 cells, 1.67% of the placed
+cells (run 33), since the result unit's centre is blocked and its grid
+neighbour serves it. Its cells are fixed, their inputs tied to their group's own tie cells and their
 outputs open. The following table gives a group.
 
 ========================== ======= ============ =====================================
@@ -271,7 +294,9 @@ BUFx2, HB4xp67             1, 2    LVT, RVT     North and west edge groups only
 ========================== ======= ============ =====================================
 
 The spare flip-flops are clocked from the ungated ``clk``, except that of
-the group at the register file, which is on ``pclk``, and are stitched into
+the group at the register file, which is on ``pclk``. Each takes its clock
+from the nearest leaf of the built tree that no clock gate lies above,
+directly or through a leaf buffer of its own, and they are stitched into
 the scan chains, so a fix that uses one makes no clock or scan change. Their
 data inputs are tied low and their scan outputs drive the next flip-flop of
 their chain. The leakage ECO leaves every spare at its closure threshold, so
