@@ -718,10 +718,17 @@ leakage.
 
 The swap works in slack bins from 300 ps down to 15 ps, with the most slack
 first, and times the design again after each bin at SS and FF with the closed
-design's parasitics. A swapped cell that ends up on a path below the flow's
-setup margin of 10 ps, or below the routed hold margin, is put back. SLVT
-cells that cannot go to RVT are moved to LVT where slack allows. Fillers and
-decaps take the flavour of their neighbour, as at closure.
+design's parasitics. Where a path then falls below the flow's setup margin
+of 10 ps, or below the routed hold margin, swapped cells are put back path
+by path: the failing endpoints are taken worst first, and on each one's
+worst path the swapped cell that gives back the most delay for its leakage
+is restored until the path meets the margin, then cells beside the path and
+in its fan-in cone. A bin is never undone whole. In release 1.2 the swap
+undid whole bins where one endpoint stayed a fraction of a picosecond below
+the margin with no swapped cell of the bin on its path, moved by clock-pin
+loads and side inputs (run 31). SLVT cells that cannot go to RVT are moved
+to LVT where slack allows. Fillers and decaps take the flavour of their
+neighbour, as at closure.
 
 The ECO has its own sign-off configuration with the closed design's limits, a
 frozen table against the closed layout (placement, pins, outline, logic,
