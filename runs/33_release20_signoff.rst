@@ -91,7 +91,7 @@ Figure                          lic_refine            lic_refine_eco
 Placed cells, with spares       59,701                59,701
 Placed cells, without spares    58,704                58,704
 Synthesized cells               52,157                52,157
-Registers under dont_touch      17                    17
+Registers under dont_touch      16                    16
 Die                             187.11 um square      187.11 um square
 Workload power at TT, 1.25 GHz  52.634 mW             51.885 mW
 Cell leakage at TT, ECO script  75.99 uW (76.95 uW)   26.46 uW (27.42 uW)
@@ -104,7 +104,7 @@ Lines, branches covered         100%, 99.8%           100%, 99.8%
 Mutants caught                  28/30, 17/20          28/30, 17/20
 =============================== ===================== =====================
 
-The 17 registers under dont_touch are the SATD's transform parity bits and
+The 16 registers under dont_touch are the SATD's transform parity bits and
 its slot copy, which run 21 found to be no defects. The five mutants that
 survive are those of release 1.2.
 

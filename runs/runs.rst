@@ -48,6 +48,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 31    e9fd85b  ECO, x3 layouts   +9.4        0          +9.8      n/a        n/a    10,958        no bin undone, 71.25 uW
 32    370d645  Placement, x5     +18.1       0          n/a       n/a        n/a    not kept      SATD 2 failing placed
 33    86b0d9d  Whole sign-off x2 +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 2
+34    caba3bf  Release runs      +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 The DRC column counts markers of rules beyond those that stock blocks break,
