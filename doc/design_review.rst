@@ -32,9 +32,9 @@ whose S1 to S5 are numbered apart from S1 and S2 above.
 ===== ================================================ ======== ================================================ ===============================================
 No.   Failing case                                     Severity Fix                                              Cover
 ===== ================================================ ======== ================================================ ===============================================
-R1    A 14-cycle delay line counted from the vertical  high     The 14 cycles are counted from the accumulator   Assertion in lic_apply on the parameters in use
-      filter lets the first CU samples of a candidate           output, and the delay line is 14 + A = 17        at each candidate's first CU sample. Bench run
-      take the previous candidate's scale and offset            cycles from the vertical filter output           lic_params, bit-exact
+R1    A 14-cycle delay line counted from the vertical  high     The 14 cycles are counted from the accumulator   Assertion own_parameters in lic_apply: every CU
+      filter lets the first CU samples of a candidate           output, and the delay line is 14 + A = 17        sample uses its own candidate's parameters.
+      take the previous candidate's scale and offset            cycles from the vertical filter output           Bench run lic_params, bit-exact
 R2    A one-lane template unit finishes the left sums  high     Two lanes, one per bank, a 16-entry buffer, and  Bench run workload (candidate_cycles against the
       of a stage's first candidate late, or the job             one candidate ahead. The main path starts a      goal). Assertion in lic_sequencer that the left
       exceeds 168 cycles per candidate                          candidate only with its left sums complete       sums are complete at each main-path start
