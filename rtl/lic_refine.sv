@@ -290,8 +290,16 @@ module lic_refine (
   logic [3:0][127:0] ref_rd_data;
   logic [1:0][127:0] cur_rd_data;
 
+  // The derivative with 128-word reference banks is built with LIC_REF_R128
+  // defined. The bank instances keep their names in both configurations.
+`ifdef LIC_REF_R128
+  `define LIC_REF_BANK lic_sram_128x128
+`else
+  `define LIC_REF_BANK lic_sram_256x128
+`endif
+
   // Reference window half 0, even and odd rows
-  lic_sram_256x128 u_ref_sram_w0_b0 (
+  `LIC_REF_BANK u_ref_sram_w0_b0 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[0]),
@@ -301,7 +309,7 @@ module lic_refine (
     .rdata       (ref_rd_data[0])
   );
 
-  lic_sram_256x128 u_ref_sram_w0_b1 (
+  `LIC_REF_BANK u_ref_sram_w0_b1 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[1]),
@@ -312,7 +320,7 @@ module lic_refine (
   );
 
   // Reference window half 1, even and odd rows
-  lic_sram_256x128 u_ref_sram_w1_b0 (
+  `LIC_REF_BANK u_ref_sram_w1_b0 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[2]),
@@ -322,7 +330,7 @@ module lic_refine (
     .rdata       (ref_rd_data[2])
   );
 
-  lic_sram_256x128 u_ref_sram_w1_b1 (
+  `LIC_REF_BANK u_ref_sram_w1_b1 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[3]),
