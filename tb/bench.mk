@@ -6,17 +6,29 @@
 # Sources
 # ==========================================================================
 
-BENCH_DIR       ?= build/bench
+DESIGN          ?= lic_refine
 BENCH_PERIOD_NS ?= 0.800
 BENCH_RUNS      := workload sizes backpressure lic_params framing apb \
                    reset_core reset_apb reset_both random random_2 licoff
 BENCH_RESETS    := reset_core reset_apb reset_both
 BENCH_SEEDS     ?= 11 12 13
 
-RTL_FILES       := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES       := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv rtl/lic_sram_128x128.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES     := model/lic_model_pkg.sv tb/lic_tb_pkg.sv tb/lic_tb_runs_pkg.sv tb/lic_refine_tb.sv
-BENCH_CELLS     := tb/models/ICGx1_ASAP7_75t_L.sv $(BENCH_DIR)/fakeram_256x128.v
 KIT_SRAM        := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+BENCH_MACROS    :=
+BENCH_DEFINES   :=
+
+# Derivative, each reference bank a pair of 128x64 macros
+ifeq ($(DESIGN),lic_refine_r128)
+BENCH_DIR       ?= build/bench_r128
+RTL_FILES       += rtl/lic_sram_128x128.sv
+BENCH_MACROS    := tb/macros/fakeram7_128x64.v
+BENCH_DEFINES   := +define+LIC_REF_R128
+endif
+
+BENCH_DIR       ?= build/bench
+BENCH_CELLS     := tb/models/ICGx1_ASAP7_75t_L.sv $(BENCH_DIR)/fakeram_256x128.v $(BENCH_MACROS)
 
 VERILATOR_BENCH := verilator --binary --timing --assert -j 4 -Wno-fatal --top-module lic_refine_tb
 
@@ -35,12 +47,12 @@ $(BENCH_DIR)/fakeram_256x128.v: $(KIT_SRAM)
 # ==========================================================================
 
 $(BENCH_DIR)/two_state/lic_refine_tb: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CELLS)
-	$(VERILATOR_BENCH) -Mdir $(BENCH_DIR)/two_state -o lic_refine_tb \
+	$(VERILATOR_BENCH) $(BENCH_DEFINES) -Mdir $(BENCH_DIR)/two_state -o lic_refine_tb \
 	    $(RTL_FILES) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/two_state.build.log 2>&1 \
 	    || (tail -30 $(BENCH_DIR)/two_state.build.log; exit 1)
 
 $(BENCH_DIR)/random_start/lic_refine_tb: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CELLS)
-	$(VERILATOR_BENCH) --x-initial unique --x-assign unique -Mdir $(BENCH_DIR)/random_start -o lic_refine_tb \
+	$(VERILATOR_BENCH) $(BENCH_DEFINES) --x-initial unique --x-assign unique -Mdir $(BENCH_DIR)/random_start -o lic_refine_tb \
 	    $(RTL_FILES) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/random_start.build.log 2>&1 \
 	    || (tail -30 $(BENCH_DIR)/random_start.build.log; exit 1)
 
