@@ -37,6 +37,10 @@ The unit is implemented flat as one level, ``lic_refine``, on ASAP7 with six
 ``fakeram_256x128`` macros. Its size parameter is ``SAMPLES_PER_CYCLE`` (N),
 the number of prediction samples produced in a cycle, set to 4.
 
+Release 2.1 adds the derivative ``lic_refine_r128``, whose reference banks
+are pairs of smaller macros on a smaller die (section 11, Derivative
+lic_refine_r128). Everything else in this document applies to it unchanged.
+
 2 Function
 ==========
 
@@ -810,3 +814,107 @@ A set flag forces the derivation's DEN = 0 decision, which gives a = 64, and
 its offset reciprocal index to 0 in place of NT/8. RECIP[0] is 0, so
 b = (D * 0 + 65536) >> 17 = 0. Both forces act on register-to-register paths
 inside ``lic_derive``, away from the compensation multiplier.
+
+11 Derivative lic_refine_r128
+=============================
+
+A reference macro of release 2.0 holds a window half in 84 of its 256 words.
+The derivative ``lic_refine_r128`` serves a lower-cost encoder SoC, which
+also carries four instances at 1.25 GHz, and gives that area back. Each
+reference bank is built from two ``fakeram7_128x64`` macros (single port,
+128 words of 64 bits, 16.72 x 21.6 um, pins on one long edge on M4), placed
+side by side in the word. The macro has the same timing arcs and the same
+typical-only view as ``fakeram_256x128``. The function, ports, registers,
+clocks, modes, port budgets, N and the throughput goal are those of release
+2.0, and the interface specification applies to the derivative unchanged.
+
+There is one RTL tree with the top ``lic_refine``. The derivative's design
+file, ``designs/lic_refine_r128.json``, defines ``LIC_REF_R128``, which
+selects ``lic_sram_128x128`` as the module of the four reference bank
+instances and adds its file. The instance names stay those of release 2.0.
+Without the define the design elaborates to the hierarchy and names of
+release 2.0, so ``lic_refine`` and ``lic_refine_eco`` keep their layout.
+
+11.1 Memories
+-------------
+
+The memories of the derivative are given in the following table.
+
+=============================== =========================== ==========================================
+Instance                        Macros                      Contents
+=============================== =========================== ==========================================
+u_ref_sram_w0_b0, _w0_b1        two fakeram7_128x64 each    Reference window half 0, even and odd rows
+u_ref_sram_w1_b0, _w1_b1        two fakeram7_128x64 each    Reference window half 1, even and odd rows
+u_cur_sram_0, u_cur_sram_1      one fakeram_256x128 each    Current CU and templates, halves 0 and 1
+=============================== =========================== ==========================================
+
+In each reference bank ``u_ram_low`` holds bits 63:0 of the word and
+``u_ram_high`` bits 127:64. The two macros share address bits 6:0, the chip
+enable, the write enable and the bank's one clock gate, so a bank reads or
+writes a whole 128-bit word in one cycle as in release 2.0. The current
+memories stay ``fakeram_256x128``, because a current half holds 136 words.
+
+11.2 Reference addresses
+------------------------
+
+The address map of section 3.2 is unchanged. Window row r, beat k goes to
+bank r mod 2 at address 4 * floor(r/2) + k. A window half of 41 rows puts 21
+rows of four words in bank 0 and 20 in bank 1, so the highest address is 83
+(row 40, beat 3, in bank 0). After a missing LAST the fill port takes the
+rest of the job's beats and discards them without a write. Its row counter
+then stands at row 41, which would address words 80 to 83 of bank 1, and
+these are unused.
+
+The bank passes address bits 6:0 to both macros and leaves bit 7
+unconnected, so an address of 128 or more would reach word addr - 128 and
+overwrite or read a word of another row. Such an address cannot arise. The
+fill unit and the read scheduler drive bit 7 low, and the range of every
+reference address is shown by the proof of the reference address range
+(``make proofs``).
+
+11.3 Memory models
+------------------
+
+The kit gives ``fakeram7_128x64`` as a black box only, and its model of
+``fakeram_256x128`` ORs a write into the old word. The testbench, the
+four-state run and the sign-off's gate simulation therefore use models of
+both macros that behave as the following table gives at a rising clock
+edge. The 256x128 model is the kit's with the write corrected when the
+testbench is built, and the 128x64 model is the project's own
+(``tb/macros/fakeram7_128x64.v``), which the scan shift run also uses.
+
+=================================== ================================ ===============================
+Pins at the edge                    Memory                           Read data
+=================================== ================================ ===============================
+ce_in high, we_in high              Word at addr_in replaced by      Old word at addr_in
+                                    wd_in
+ce_in high, we_in low               Unchanged                        Word at addr_in
+ce_in low                           Unchanged                        Unknown
+ce_in high, we_in unknown           Every word unknown               Old word at addr_in
+ce_in high, addr_in unknown         Every word unknown               Unknown
+=================================== ================================ ===============================
+
+A model prints a warning when it makes every word unknown. In functional
+mode the bank's clock gate opens only with the chip enable, so a macro sees
+an edge with ``ce_in`` low only while ``scan_en`` is high. Otherwise its read
+data holds the last word read (section 3.2).
+
+11.4 Outline
+------------
+
+The die follows 53% starting utilization of the derivative's netlist with
+its spare pool, by the rule of section 6.1, and stays near-square within
+1.2:1. The macros take 5,698 um2 (two of 16.72 x 84 um and eight of
+16.72 x 21.6 um), against 8,427 um2 in release 2.0. With the release 2.0
+figure of about 8,870 um2 of cells and spares, the core is planned at about
+168 um and the die at about 172.4 um square (29,700 um2). The specification
+limits the die to 30,400 um2, which leaves about 4% of the cell area for the
+buffers and gates that the macro pairs add.
+
+11.5 Verification
+-----------------
+
+The testbench, its random-start reset runs and the four-state run are built
+for the derivative with ``DESIGN=lic_refine_r128``. Every run checks its
+results bit-exact against the model, which holds only if the window words of
+each evaluated job are read back intact from both macros of their bank.
