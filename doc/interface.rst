@@ -12,7 +12,8 @@ lic_refine interface
 The ports, formats and registers are those of both designs of release 2.0,
 the closed design ``lic_refine`` and its leakage ECO ``lic_refine_eco``,
 which changes only cell thresholds. The two are the same at every port and
-register.
+register. The derivative ``lic_refine_r128`` of release 2.1 differs from them
+only in its reference memories and is the same at every port and register.
 
 All data ports except the configuration port are synchronous to ``clk``. The
 configuration port is synchronous to ``pclk``. Every handshake is valid/ready:
@@ -117,6 +118,29 @@ Bits     Field      Meaning
 ======== ========== =========================================================
 
 Columns beyond W+8 in the last beat of a row are ignored.
+
+``ref_ready`` falls in the cycle after a beat with LAST is taken, and the port
+takes no beat until the job queue has moved on to the next job's buffer
+half. The gap is given in the following table, counted in ``clk`` cycles
+after the edge that takes the LAST beat. It holds for a LAST that ends a
+fill normally, early, or after the discarded beats of a missing LAST.
+
+=============================================== =============================================
+Next job at the LAST                            ``ref_ready`` after the LAST
+=============================================== =============================================
+Descriptor of a supported size queued in the    Low for exactly 3 cycles. The next beat can be
+other half                                      taken at the fourth edge
+Any other case                                  Low for at least 3 cycles, and until one cycle
+                                                after the next descriptor of a supported size
+                                                is accepted. The next beat can be taken at the
+                                                second edge after the descriptor's
+=============================================== =============================================
+
+A half holds its job until the job's result is accepted, so with both halves
+busy the gap ends at the earliest three edges after that result (one for the
+descriptor, two for the port). An unsupported descriptor takes no beats but
+holds its half like any other job. While ENABLE is clear no descriptor is
+accepted, and in a core reset ``ref_ready`` is low (section 5).
 
 2.3 Current-block fill beat
 ---------------------------
