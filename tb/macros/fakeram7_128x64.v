@@ -28,7 +28,7 @@ module fakeram7_128x64
    integer j;
 
    // A write replaces the word, and the read in the same cycle returns the
-   // old word. The kit's own models OR a write into the old word instead.
+   // old word. The kit's 256x128 model ORs a write into the old word instead.
    always @(posedge clk)
    begin
       if (ce_in)
