@@ -3,13 +3,13 @@
 # ----------------------------------------------------------------------------
 # tools/synth.sh runs it once a pass, with the settings in the environment.
 
-set top        $::env(DESIGN)
+set top        $::env(TOP)
 set out_dir    $::env(SYNTH_DIR)
 set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
 set lef_dir    $::env(PLATFORM_DIR)/lef
 
 # ---- Libraries --------------------------------------------------------------
-# The first file sets the time unit (ps), so the SRAM view, in ns, comes last.
+# The first file sets the time unit (ps), so the SRAM views, in ns, come last.
 set cell_libs {}
 foreach vt {L R SL} {
     set tag [dict get {L LVT R RVT SL SLVT} $vt]
@@ -21,13 +21,17 @@ foreach vt {L R SL} {
         $lib_dir/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
 read_liberty {*}$cell_libs
-read_liberty $lib_dir/fakeram_256x128.lib
+foreach macro $::env(MACRO_MASTERS) {
+    read_liberty $lib_dir/$macro.lib
+}
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $lef_dir/fakeram_256x128.lef
+foreach macro $::env(MACRO_MASTERS) {
+    read_lef $lef_dir/$macro.lef
+}
 
 # ---- Cell choice ------------------------------------------------------------
 # Flip-flops stay LVT and plain DFFHQN, which has a scan twin (SDFH) for the
@@ -69,7 +73,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # ---- Design -----------------------------------------------------------------
 set_thread_count $::env(THREADS)
-read_rtl -top $top -arrays bits {*}$::env(RTL_FILES)
+set defines [concat {*}[lmap name $::env(RTL_DEFINES) { list -define $name }]]
+read_rtl -top $top -arrays bits {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 if {[info exists ::env(SYNTH_KEEP_SDC)]} {
     read_sdc $::env(SYNTH_KEEP_SDC)
