@@ -2,7 +2,8 @@
 # Makefile   lic_refine from RTL to GDS and hand-off views
 # ----------------------------------------------------------------------------
 
-DESIGN       := lic_refine
+DESIGN       ?= lic_refine
+TOP          := lic_refine
 THREADS      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE   ?= python3
@@ -15,14 +16,39 @@ include tools/equivalence.mk
 include tools/sim.mk
 include tools/simulation.mk
 
+# ---- Designs ----------------------------------------------------------------
+# Both designs share the top module and the RTL tree. The derivative with
+# 128-word reference banks adds its bank wrapper and is built with its define.
+ifeq ($(DESIGN),lic_refine_r128)
+RTL_EXCLUDE   :=
+RTL_DEFINES   := LIC_REF_R128
+MACRO_MASTERS := fakeram_256x128 fakeram7_128x64
+DESIGN_FILE   := designs/lic_refine_r128.json
+POWER_SOURCES := signoff/lic_refine_r128_power_sources.toml
+LEF_REFERENCE := checks/release20_pins.txt
+SLOT_AREA     := 30400
+SCAN_MODELS   := --macro-model tb/macros/fakeram7_128x64.v
+else ifeq ($(DESIGN),lic_refine)
+RTL_EXCLUDE   := rtl/lic_sram_128x128.sv
+RTL_DEFINES   :=
+MACRO_MASTERS := fakeram_256x128
+DESIGN_FILE   := design.json
+POWER_SOURCES := signoff/power_sources.toml
+LEF_REFERENCE := checks/release12_pins.txt
+SLOT_AREA     := 35721
+SCAN_MODELS   :=
+else
+$(error DESIGN is lic_refine or lic_refine_r128, not $(DESIGN))
+endif
+
 # ---- Inputs -----------------------------------------------------------------
-RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv $(RTL_EXCLUDE),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC   := constraints/lic_refine_func.sdc
 SDC_SHIFT  := constraints/lic_refine_shift.sdc
 NETLIST    := $(BUILD)/synth/$(DESIGN).v
 FLOW_SETUP := flow/settings.tcl flow/setup.tcl tools/tools.mk
 
-export DESIGN THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST
+export DESIGN TOP THREADS PLATFORM_DIR SDC_FUNC SDC_SHIFT NETLIST RTL_DEFINES MACRO_MASTERS
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
@@ -49,7 +75,7 @@ $(ROUTER_CMD) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 
 endef
 
 # ---- Synthesis --------------------------------------------------------------
-$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/synth.sh tools/register_keeps.py tools/tools.mk FORCE
+$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/synth.sh tools/register_keeps.py tools/tools.mk $(DESIGN_FILE) FORCE
 	$(stamp)
 
 $(NETLIST): $(STAMPS)/synth
@@ -73,7 +99,6 @@ $(BUILD)/2_2_power.odb: $(STAMPS)/2_2_power | $(BUILD)/2_1_floorplan.odb
 # Both sign-off configurations read the bump feed points from the committed
 # copy. Where it no longer matches the die, it is rewritten and make stops, so
 # that the new copy is committed with the change that moved the die.
-POWER_SOURCES := signoff/power_sources.toml
 power-sources: $(BUILD)/2_2_power.odb
 	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || { cp $(BUILD)/power_sources.toml $(POWER_SOURCES); \
 	    echo "power-sources: $(POWER_SOURCES) did not match the die and was rewritten; commit it"; exit 1; }
@@ -354,14 +379,14 @@ eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
-	    --work $(CHECKS)/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+	    --work $(CHECKS)/scan_shift --simulator '$(SCAN_SHIFT_SIM)' $(SCAN_MODELS)
 
 # ASAP7 has one set of extraction rules, so the slow corner's SPEF serves
 # every corner.
 define clock_tree_check
 	@mkdir -p $(1)/checks
 	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	    BUILD_DIR=$(1) CORNERS=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    BUILD_DIR=$(1) CORNERS=$$corner CHECK_MODE=$$mode CHECK_SDC=constraints/$(TOP)_$$mode.sdc \
 	    CHECK_SPEF=$(1)/views/$(DESIGN)_ss.spef CHECK_REPORT=$(1)/checks/clock_tree_$${mode}_$$corner.txt \
 	    $(ROUTER_CMD) checks/clock_tree.tcl > $(1)/logs/clock_tree_$${mode}_$$corner.log 2>&1; status=$$?; \
 	    grep -h '^clock_tree:' $(1)/logs/clock_tree_$${mode}_$$corner.log; \
@@ -393,7 +418,7 @@ power-breakdown: $(BUILD)/6_1_fill.odb
 # read the closed design's stitch log.
 eco-scan-shift: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(ECO_BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
-	    --work $(ECO_BUILD)/checks/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+	    --work $(ECO_BUILD)/checks/scan_shift --simulator '$(SCAN_SHIFT_SIM)' $(SCAN_MODELS)
 
 eco-clock-tree: $(ECO_BUILD)/views/$(DESIGN).lef
 	$(call clock_tree_check,$(ECO_BUILD))
@@ -406,13 +431,13 @@ eco-power-breakdown: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_eco $(ECO_BUILD)/final.v \
 	    --out $(ECO_BUILD)/checks/power_breakdown.txt
 
-# The hand-off LEFs of both designs against the pins and outline of release
-# 1.2: every pin on the same edge in the same order, the outline in the slot.
-LEF_REFERENCE := checks/release12_pins.txt
+# The hand-off LEFs of both designs against the pins of release 1.2 (release
+# 2.0 for the derivative): every pin on the same edge in the same order, and
+# the outline within the design's slot.
 .PHONY: lef-compare lef-compare-bad
 lef-compare: $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
-	$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE)
-	$(PYTHON_EXE) checks/lef_compare --lef $(ECO_BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE)
+	$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE) --slot-area $(SLOT_AREA)
+	$(PYTHON_EXE) checks/lef_compare --lef $(ECO_BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE) --slot-area $(SLOT_AREA)
 
 # ---- Refusals of the own checks ---------------------------------------------
 # Each check must refuse its known-bad input with status 1, a failed target.
@@ -486,8 +511,15 @@ register-keeps-bad:
 # The whole run takes over 20 minutes and about 36 GB at this size, so it
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_DESIGNS := lic_refine lic_refine_r128
 
-signoff: power-sources gds views eco-gds eco-views
+.PHONY: signoff-design
+signoff:
+	@status=0; for design in $(SIGNOFF_DESIGNS); do \
+	    $(MAKE) --no-print-directory DESIGN=$$design signoff-design || status=1; \
+	done; exit $$status
+
+signoff-design: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status

@@ -51,9 +51,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set sram_master [[lindex $macros 0] getMaster]
+set sram_master [[ord::get_db] findMaster $macro_master]
 set sram_width  [expr {[$sram_master getWidth]  / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+set bank_master [[ord::get_db] findMaster $ref_master]
+set bank_width  [expr {[$bank_master getWidth]  / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set ref_column_height [expr {4 * $bank_height + 2 * $ref_pair_gap + $ref_row_gap}]
 
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout_in_core)}]
@@ -85,6 +89,9 @@ puts [format "floorplan: about %d spare groups of %.2f um2, %.1f um2 with the ed
 # read-data edges. A smaller netlist cannot shrink the die below that, and
 # then misses the utilization target.
 set least_side [expr {2 * $sram_height + 2 * $macro_halo + $ref_row_gap}]
+if {$ref_master ne $macro_master} {
+    set least_side [expr {max($sram_height, $ref_column_height) + 2 * $macro_halo}]
+}
 if {$core_side < $least_side} {
     puts [format "floorplan: core of %.2f um is below the macro stack, widened to %.2f um" $core_side $least_side]
     set core_side $least_side
@@ -117,10 +124,11 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 # ---- Macros -----------------------------------------------------------------
 # The fakeram pins lie on its west edge, read data at the bottom, so MY faces
 # them east and R180 faces them east with read data on top.
-proc find_macro {pattern} {
+proc find_macro {pattern {master ""}} {
+    if {$master eq ""} { set master $::macro_master }
     set found {}
     foreach inst $::macros {
-        if {[[$inst getMaster] getName] eq $::macro_master && [string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
             lappend found [$inst getName]
         }
     }
@@ -128,18 +136,50 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
-# The reference window has a column per bank and a row per window half, with
-# read data toward the array's horizontal centre line.
-set west_x  $core_lx
-set east_x  [expr {$core_lx + $sram_width + $ref_column_gap}]
-set low_y   $core_ly
 # place_macro snaps pins onto the M4 tracks, which can lift a macro by up to
 # one track, so the upper row starts a track lower.
 set high_y  [expr {$core_uy - $sram_height - 0.048}]
-place_macro -macro_name [find_macro *ref_sram_w0_b0*] -location [list $west_x $low_y]  -orientation R180
-place_macro -macro_name [find_macro *ref_sram_w0_b1*] -location [list $east_x $low_y]  -orientation R180
-place_macro -macro_name [find_macro *ref_sram_w1_b0*] -location [list $west_x $high_y] -orientation MY
-place_macro -macro_name [find_macro *ref_sram_w1_b1*] -location [list $east_x $high_y] -orientation MY
+source [file join [file dirname [info script]] pin_places.tcl]
+
+if {$ref_master eq $macro_master} {
+    # The reference window has a column per bank and a row per window half,
+    # with read data toward the array's horizontal centre line.
+    set west_x  $core_lx
+    set east_x  [expr {$core_lx + $sram_width + $ref_column_gap}]
+    set low_y   $core_ly
+    place_macro -macro_name [find_macro *ref_sram_w0_b0*] -location [list $west_x $low_y]  -orientation R180
+    place_macro -macro_name [find_macro *ref_sram_w0_b1*] -location [list $east_x $low_y]  -orientation R180
+    place_macro -macro_name [find_macro *ref_sram_w1_b0*] -location [list $west_x $high_y] -orientation MY
+    place_macro -macro_name [find_macro *ref_sram_w1_b1*] -location [list $east_x $high_y] -orientation MY
+} else {
+    # Each bank is a pair of half-word macros. A column per bank holds the
+    # two window halves, each pair with its control pins facing each other
+    # so that the shared address and enables stay short, and the whole
+    # array is centred on the reference pins. MY faces the pins east with
+    # the control pins on top, R180 with them at the bottom.
+    set west_pins [lmap {name place} [dict get $pin_places west] { set place }]
+    set pin_centre [expr {([tcl::mathfunc::min {*}$west_pins] + [tcl::mathfunc::max {*}$west_pins]) / 2 \
+        * $die_side / $pin_places_side}]
+    set array_ly [expr {$pin_centre - $ref_column_height / 2}]
+    set array_ly [expr {max($core_ly + $macro_halo, min($array_ly, $core_uy - $macro_halo - $ref_column_height))}]
+    set array_ly [expr {round($array_ly / 0.27) * 0.27}]
+    set west_x  $core_lx
+    set east_x  [expr {$core_lx + $bank_width + $ref_column_gap}]
+    set slots [list \
+        w0 u_ram_low  MY   0.0 \
+        w0 u_ram_high R180 [expr {$bank_height + $ref_pair_gap}] \
+        w1 u_ram_low  MY   [expr {2 * $bank_height + $ref_pair_gap + $ref_row_gap}] \
+        w1 u_ram_high R180 [expr {3 * $bank_height + 2 * $ref_pair_gap + $ref_row_gap}]]
+    foreach {half half_word orient offset} $slots {
+        set y [expr {$array_ly + $offset}]
+        place_macro -macro_name [find_macro *ref_sram_${half}_b0*${half_word}* $ref_master] \
+            -location [list $west_x $y] -orientation $orient
+        place_macro -macro_name [find_macro *ref_sram_${half}_b1*${half_word}* $ref_master] \
+            -location [list $east_x $y] -orientation $orient
+    }
+    puts [format "floorplan: reference array %.2f x %.2f um from y = %.2f um, pins centred at %.2f um" \
+        [expr {2 * $bank_width + $ref_column_gap}] $ref_column_height $array_ly $pin_centre]
+}
 
 # The current-block pair faces itself against the north edge, west of the
 # keep-out, with the fill logic between the two pin edges.
@@ -176,12 +216,37 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # its order and its place along the edge from release 1.2. The places scale
 # with the die, which follows the netlist, so that no pin falls off a smaller
 # die. The clocks enter at the south centre, where the trunk starts.
-source [file join [file dirname [info script]] pin_places.tcl]
 set pin_scale [expr {$die_side / $pin_places_side}]
+
+# On a die well below release 2.0's, scaled places on the north and east
+# edges would reach into the keep-out, which does not shrink. There the pins
+# are spread from their scaled first place up to the keep-out, less the
+# clearance that release 2.0 left on that edge.
+set spread {}
+if {$die_side < $release20_side - 1.0} {
+    set keepout_start [expr {$die_side - $keepout_size}]
+    foreach edge {north east} {
+        set places [lmap {name place} [dict get $pin_places $edge] { expr {$place * $release20_side / $pin_places_side} }]
+        set first [tcl::mathfunc::min {*}$places]
+        set last  [tcl::mathfunc::max {*}$places]
+        set clearance [expr {$release20_side - $keepout_size - $last}]
+        set new_first [expr {$first * $die_side / $release20_side}]
+        set new_last  [expr {$keepout_start - $clearance}]
+        dict set spread $edge [list $first $last $new_first $new_last]
+        puts [format "floorplan: %s pins spread over %.3f to %.3f um, %.3f um clear of the keep-out" \
+            $edge $new_first $new_last $clearance]
+    }
+}
+
 set placed {}
 dict for {edge pins} $pin_places {
     foreach {name place} $pins {
         set offset [expr {$place * $pin_scale}]
+        if {[dict exists $spread $edge]} {
+            lassign [dict get $spread $edge] first last new_first new_last
+            set release20_place [expr {$place * $release20_side / $pin_places_side}]
+            set offset [expr {$new_first + ($release20_place - $first) * ($new_last - $new_first) / ($last - $first)}]
+        }
         switch $edge {
             west  { set layer $pin_layer_hor; set location [list 0 $offset] }
             east  { set layer $pin_layer_hor; set location [list $die_side $offset] }

@@ -23,7 +23,7 @@ options.lefdef_config.lef_files = [
                  "asap7sc7p5t_28_L_1x_220121a.lef",
                  "asap7sc7p5t_28_R_1x_220121a.lef",
                  "asap7sc7p5t_28_SL_1x_220121a.lef",
-                 "fakeram_256x128.lef")]
+                 "fakeram_256x128.lef", "fakeram7_128x64.lef")]
 
 # ---- Routed block -----------------------------------------------------------
 layout = db.Layout()

@@ -25,7 +25,7 @@ config.lef_files = [
                  "asap7sc7p5t_28_L_1x_220121a.lef",
                  "asap7sc7p5t_28_R_1x_220121a.lef",
                  "asap7sc7p5t_28_SL_1x_220121a.lef",
-                 "fakeram_256x128.lef")]
+                 "fakeram_256x128.lef", "fakeram7_128x64.lef")]
 config.produce_cell_outlines = True
 config.special_routing_datatype = 100
 source = db.Layout()

@@ -21,8 +21,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_width -pitch $bump_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_width -pitch $bump_strap_pitch -offset 2.0
+
+# The derivative's reference array draws 24 mW on about 51 x 94 um, four
+# times release 2.0's current density there. M7 sets are added between those
+# of the grid over the array and half a pitch beyond, which halves their
+# pitch there, and M8 and M9, which carry supply alone, run at half release
+# 2.0's pitch over the whole die (settings), so that the current spreads from
+# more bump straps before it reaches the M6 crossings.
+if {$ref_master ne $macro_master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set array_lx 1e9
+    set array_ux 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $ref_master} continue
+        set array_lx [expr {min($array_lx, [[$inst getBBox] xMin] / double($dbu))}]
+        set array_ux [expr {max($array_ux, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+    set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+    set pitch 21.6
+    set start 12.8
+    set first [expr {$start + max(0, ceil(($array_lx - $core_lx - $pitch / 2 - $start) / $pitch)) * $pitch}]
+    set sets  [expr {int(floor(($array_ux - $core_lx + $pitch / 2 - $first) / $pitch)) + 1}]
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $pitch -offset $first -number_of_straps $sets
+    puts [format "power: %d added M7 sets from %.2f um over the reference array" $sets $first]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- SRAM grid --------------------------------------------------------------
 # M5 straps over each SRAM join its M4 rails to the core M6 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique [list $macro_master $ref_master]] -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -4,6 +4,7 @@
 
 # ---- Design -----------------------------------------------------------------
 set design     $::env(DESIGN)
+set top_module [expr {[info exists ::env(TOP)] ? $::env(TOP) : "lic_refine"}]
 set build      $::env(BUILD_DIR)
 set platform   $::env(PLATFORM_DIR)
 set sdc_func   $::env(SDC_FUNC)
@@ -16,8 +17,9 @@ set cell_lefs    [list \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_master fakeram_256x128
-set macro_lef    $platform/lef/$macro_master.lef
-set macro_lib    $platform/lib/NLDM/$macro_master.lib
+set ref_master   [expr {$design eq "lic_refine_r128" ? "fakeram7_128x64" : $macro_master}]
+set macro_lef    [lsort -unique [list $platform/lef/$macro_master.lef $platform/lef/$ref_master.lef]]
+set macro_lib    [lsort -unique [list $platform/lib/NLDM/$macro_master.lib $platform/lib/NLDM/$ref_master.lib]]
 set site         asap7sc7p5t
 set vt_tags      {LVT RVT SLVT}
 
@@ -36,20 +38,33 @@ set keepout_size    30.0
 set macro_halo      2.0
 set ref_column_gap  18.0
 set ref_row_gap     4.0
+set ref_pair_gap    2.0
 set cur_pair_gap    20.0
 set cur_keepout_gap 4.0
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    20
 
 # ---- Pins -------------------------------------------------------------------
+# The die of release 2.0, whose pin clearances to the keep-out a smaller die
+# keeps on the north and east edges.
 set pin_layer_hor   M4
 set pin_layer_ver   M5
+set release20_side  187.110
 
 # ---- Power grid -------------------------------------------------------------
 set power_net       VDD
 set ground_net      VSS
 set bump_pitch      50.0
 set bump_pad        16.0
+
+# M8 and M9 carry supply alone. The derivative halves their pitch for the
+# current density of its reference array (section 14.3 of the specification).
+set bump_strap_width 1.6
+set bump_strap_pitch 10.8
+if {$design eq "lic_refine_r128"} {
+    set bump_strap_width 1.2
+    set bump_strap_pitch 5.4
+}
 
 # ---- Placement --------------------------------------------------------------
 set place_density   0.60

@@ -19,7 +19,7 @@ foreach corner $corners {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty -corner $corner $macro_lib
+    foreach lib $macro_lib { read_liberty -corner $corner $lib }
 }
 
 # ---- Wire models ------------------------------------------------------------
@@ -47,9 +47,9 @@ proc read_constraints {} {
 proc read_synthesized_netlist {} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
-    read_lef $::macro_lef
+    foreach lef $::macro_lef { read_lef $lef }
     read_verilog $::env(NETLIST)
-    link_design $::design
+    link_design $::top_module
 }
 
 # ---- Stage database ---------------------------------------------------------
