@@ -8,7 +8,7 @@ EQ_DIR        := $(BUILD)/eqcheck
 EQ_BUDGET_S   ?= 1200
 
 # ---- Libraries --------------------------------------------------------------
-# The same views as synthesis, the SRAM's last.
+# The same views as synthesis, the SRAMs' last.
 EQ_LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 EQ_LIBS       := $(foreach vt,LVT RVT SLVT, \
     $(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -16,7 +16,7 @@ EQ_LIBS       := $(foreach vt,LVT RVT SLVT, \
     $(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(EQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-    $(EQ_LIB_DIR)/fakeram_256x128.lib
+    $(foreach macro,$(MACRO_MASTERS),$(EQ_LIB_DIR)/$(macro).lib)
 empty         :=
 comma         := ,
 EQ_LIB_LIST   := $(subst $(empty) ,$(comma) ,$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
@@ -38,7 +38,7 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 	cp $(EQ_DIR)/rtl/in/net.v $(EQ_DIR)/place/in/synth.v
 	NETLIST_STAGE=$(EQ_STAGE) NETLIST_DIR=$(EQ_DIR)/place/in $(call stage,flow/netlist.tcl,eqcheck_netlist)
 	mv $(EQ_DIR)/place/in/$(EQ_STAGE)_functional.v $(EQ_DIR)/place/in/net.v
-	$(SYNTHESIS) ref --top $(DESIGN) --names slang $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) --names slang $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(EQ_DIR)/rtl/in/ref_findings.txt -o $(EQ_DIR)/rtl/in/ref.v $(RTL) \
 	    > $(LOGS)/eqcheck_ref.log 2>&1 || { tail -20 $(LOGS)/eqcheck_ref.log; exit 1; }
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" \
