@@ -11,10 +11,6 @@ BUILD        := build/$(DESIGN)
 STAMPS       := $(BUILD)/stamps
 LOGS         := $(BUILD)/logs
 
-include tools/tools.mk
-include tools/equivalence.mk
-include tools/sim.mk
-include tools/simulation.mk
 
 # ---- Designs ----------------------------------------------------------------
 # Both designs share the top module and the RTL tree. The derivative with
@@ -40,6 +36,11 @@ SCAN_MODELS   :=
 else
 $(error DESIGN is lic_refine or lic_refine_r128, not $(DESIGN))
 endif
+
+include tools/tools.mk
+include tools/equivalence.mk
+include tools/sim.mk
+include tools/simulation.mk
 
 # ---- Inputs -----------------------------------------------------------------
 RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv $(RTL_EXCLUDE),$(sort $(wildcard rtl/*.sv)))
@@ -366,6 +367,18 @@ floorplan-check-bad:
 	    --settings flow/settings.tcl --stage place; status=$$?; \
 	if [ $$status -eq 1 ]; then echo "floorplan-check-bad: refused, as it must be"; \
 	else echo "floorplan-check-bad: status $$status, not 1"; exit 1; fi
+
+# A copy of the floorplan with one north pin moved 10 um into the keep-out's
+# range must be refused on that pin.
+.PHONY: floorplan-keepout-pin-bad
+floorplan-keepout-pin-bad: $(BUILD)/2_1_floorplan.odb
+	@mkdir -p $(CHECKS)
+	awk '/^DIEAREA/ { side = $$7 } /^ *- job_valid / { moving = 1 } \
+	    moving && /(PLACED|FIXED) \(/ { sub(/\( [0-9-]+ /, "( " side - 10000 " "); moving = 0 } { print }' \
+	    $(BUILD)/2_1_floorplan.def > $(CHECKS)/floorplan_keepout_pin_bad.def
+	$(call refuse,$(PYTHON_EXE) checks/floorplan_check --def $(CHECKS)/floorplan_keepout_pin_bad.def \
+	    --settings flow/settings.tcl --stage floorplan > $(LOGS)/floorplan_keepout_pin_bad.log)
+	@grep 'FAIL  keepout_pins' $(LOGS)/floorplan_keepout_pin_bad.log
 
 # ---- Own sign-off checks ----------------------------------------------------
 # What the sign-off command does not measure, on the final layout.
