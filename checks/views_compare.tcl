@@ -37,7 +37,7 @@ if {$side eq "block"} {
     puts $handle "module ${design}_view_top ([join $names {, }]);"
     dict for {name direction} $scalars { puts $handle "  $direction $name;" }
     dict for {name bus} $buses { puts $handle "  [lindex $bus 0] \[[expr {[lindex $bus 1] - 1}]:0\] $name;" }
-    puts $handle "  $design u_block ([join [lmap name $names { string cat . $name ( $name ) }] {, }]);"
+    puts $handle "  $top_module u_block ([join [lmap name $names { string cat . $name ( $name ) }] {, }]);"
     puts $handle "endmodule"
     close $handle
 } else {

@@ -16,7 +16,7 @@ set_wire_models
 if {[info exists ::env(VIEW_MODE)]} {
     read_spef $views/${design}_$corner.spef
     set ::clock_tree_built 1
-    read_sdc constraints/${design}_$::env(VIEW_MODE).sdc
+    read_sdc constraints/${top_module}_$::env(VIEW_MODE).sdc
     set_propagated_clock [all_clocks]
     write_sdc $views/${design}_$::env(VIEW_MODE).sdc
     exit
