@@ -316,6 +316,20 @@ eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
+# ---- Congestion map ---------------------------------------------------------
+# Worst ratio of global-route guide demand to tracks over M2 to M5, drawn at
+# 800 pixels, with a summary along the reference macros' pin edges.
+.PHONY: congestion-map
+$(STAMPS)/congestion_map: flow/congestion_map.tcl flow/congestion_map.py $(FLOW_SETUP) $(STAMPS)/5_1_global_route FORCE
+	$(stamp)
+$(BUILD)/5_1_congestion.png: $(STAMPS)/congestion_map | $(BUILD)/5_1_global_route.odb
+	CORNERS=tt $(call stage,flow/congestion_map.tcl,5_1_congestion_map)
+	$(PYTHON_EXE) flow/congestion_map.py $(BUILD)/5_1_guides.txt $(BUILD)/5_1_congestion_grid.txt $@ \
+	    > $(LOGS)/5_1_congestion.log 2>&1 || { tail -20 $(LOGS)/5_1_congestion.log; exit 1; }
+	@cat $(LOGS)/5_1_congestion.log
+
+congestion-map: $(BUILD)/5_1_congestion.png
+
 # ---- Picture ----------------------------------------------------------------
 # Macros, cells, wiring on M4 to M7, the port pins, the spare groups and the
 # keep-out of the shipping block (the leakage ECO's routed layout), drawn at
