@@ -905,13 +905,75 @@ data holds the last word read (section 3.2).
 The die follows 53% starting utilization of the derivative's netlist with
 its spare pool, by the rule of section 6.1, and stays near-square within
 1.2:1. The macros take 5,698 um2 (two of 16.72 x 84 um and eight of
-16.72 x 21.6 um), against 8,427 um2 in release 2.0. With the release 2.0
-figure of about 8,870 um2 of cells and spares, the core is planned at about
-168 um and the die at about 172.4 um square (29,700 um2). The specification
-limits the die to 30,400 um2, which leaves about 4% of the cell area for the
-buffers and gates that the macro pairs add.
+16.72 x 21.6 um), against 8,427 um2 in release 2.0. With 8,706 um2 of
+synthesized cells and the pool's estimate, the core is 167.67 um and the die
+171.99 um square (29,581 um2). The specification limits the die to
+30,400 um2, which leaves about 4% of the cell area for the buffers and gates
+that the macro pairs add.
 
-11.5 Verification
+11.5 Floorplan
+--------------
+
+The macros of the derivative are placed as the following table gives. The
+reference array is release 2.0's at half its height, two columns by bank,
+and is centred on the reference pins.
+
+=============================== ============================================== ===========
+Instance                        Place                                          Orientation
+=============================== ============================================== ===========
+u_ref_sram_w0_b0 (both macros)  West column, against the west core edge        see below
+u_ref_sram_w0_b1 (both macros)  East column, 18 um east of the west column     see below
+u_ref_sram_w1_b0 (both macros)  West column, above window half 0               see below
+u_ref_sram_w1_b1 (both macros)  East column, above window half 0               see below
+u_cur_sram_0, u_cur_sram_1      As in release 2.0 (section 6.2)                MY, R0
+=============================== ============================================== ===========
+
+From the south, each column holds window half 0's ``u_ram_low`` (MY) and
+``u_ram_high`` (R180), then window half 1's in the same order. A pair stands
+2 um apart with its control pins facing each other, so that the shared
+address, enables and gated clock reach both macros over a short distance,
+and the two pairs stand 4 um apart. A column is 94.4 um high and the array
+51.44 um wide. Its south edge lies at y = 42.66 um, so that its centre meets
+the centre of the reference pins (89.83 um). Every macro's pins face east,
+the west column's into the 18 um gap, which holds that column's read and
+write registers.
+
+The die is 0.92 times release 2.0's, while the keep-out stays 30 um. Scaled
+places on the north and east edges would therefore reach into the keep-out.
+On these two edges the pins keep their order and are spread from their
+scaled first place up to the keep-out, less the clearance that release 2.0
+left on that edge: north pins from 0.670 to 141.749 um (0.241 um clear) and
+east pins from 67.841 to 129.657 um (12.333 um clear). West and south pins
+are scaled with the die. The floorplan check fails on a pin within the
+keep-out's range, and the hand-off LEF is compared with release 2.0's edges
+and pin order.
+
+11.6 Power grid
+---------------
+
+Ten macros at 3 mW each draw 30 mW on a smaller die, and the reference array
+draws 24 mW on about 51 x 94 um, four times release 2.0's current per unit
+area. The grid of section 6.4 is therefore changed in two ways, with the
+bumps still at a 50 um pitch and each bump a 16 um pad:
+
+- M8 and M9 straps of 1.2 um every 5.4 um over the whole die, in place of
+  1.6 um every 10.8 um, which doubles the M9 straps under each pad and the
+  feed points (108 on VDD, 81 on VSS).
+- Three more M7 sets over the array, between the grid's own and half a pitch
+  beyond, which halves the M7 pitch there to 10.8 um.
+
+The M6 straps every 5.4 um cross every macro, and the M5 straps at 2.7 um
+join each macro's M4 rails to them, as in release 2.0. The static drop must
+stay within 3% on each rail with every macro taken at 3 mW.
+
+11.7 Clock tree
+---------------
+
+The clock tree is built as in section 7. Each reference bank's clock gate
+drives the clock pins of its two macros, which the tree balances with the
+flip-flops, and the skew target at SS stays 30 ps.
+
+11.8 Verification
 -----------------
 
 The testbench, its random-start reset runs and the four-state run are built
