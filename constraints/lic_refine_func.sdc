@@ -90,10 +90,10 @@ set_output_delay {*}$apb_clock  -min 0   [get_ports {scan_out[19]}]
 # ---- Derates ----------------------------------------------------------------
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
-# The SRAM has a typical view only, so its arcs take twice the cell derate
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x128]
-# Its setup and hold checks are made 10% more demanding in the same way. The
+# The SRAMs have a typical view only, so their arcs take twice the cell derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
+# Their setup and hold checks are made 10% more demanding in the same way. The
 # hold check takes the early factor, so both factors are above one here.
-set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late  1.10 [get_lib_cells */fakeram*]
