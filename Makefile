@@ -316,6 +316,16 @@ eco-views-compare: $(ECO_BUILD)/views/$(DESIGN).lef
 eco-vt-share: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/vt_share --def $(ECO_BUILD)/final.def --settings flow/settings.tcl --min-rvt 30
 
+# ---- IR trial ---------------------------------------------------------------
+# Static drop of the grid at the bump feed points on the legalized global
+# placement, at TT with the timer's default activity and 3 mW for each
+# macro. It compares grids before the macros are fixed, and is no sign-off
+# figure.
+.PHONY: ir-trial
+ir-trial: $(BUILD)/3_1_global_place.odb
+	CORNERS=tt $(call stage,flow/ir_trial.tcl,3_1_ir_trial)
+	@grep -E '^(Net|Percentage drop|Total power)' $(LOGS)/3_1_ir_trial.log
+
 # ---- Congestion map ---------------------------------------------------------
 # Worst ratio of global-route guide demand to tracks over M2 to M5, drawn at
 # 800 pixels, with a summary along the reference macros' pin edges.
