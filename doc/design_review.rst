@@ -27,7 +27,9 @@ Release 2.0 carries LICOFF in the RTL and retires lic_refine_metal with its
 patched RTL, bench and model. The covers of M1 to M9 that name them stand in
 release 1.2 (commit d0e5c1c), and in release 2.0 LICOFF is covered by the
 bench run licoff. The review of the release 2.0 plan is given in section 2,
-whose S1 to S5 are numbered apart from S1 and S2 above.
+whose S1 to S5 are numbered apart from S1 and S2 above. The review of the
+release 2.1 plan, the derivative with 128-word reference banks, is given in
+section 3.
 
 ===== ================================================ ======== ================================================ ===============================================
 No.   Failing case                                     Severity Fix                                              Cover
@@ -203,3 +205,44 @@ throughput margin (11.3 cycles a candidate, against about one cycle a job for
 each added stage), the static IR drop (about 1.6% at 1.25 GHz against 3%),
 the SRAM, crossing and reset paths at 0.800 ns, the Vt shares, hold after
 SLVT flip-flops, and the LICOFF flag without a reset.
+
+3 Release 2.1 findings
+======================
+
+The plan of release 2.1 (the derivative ``lic_refine_r128``, whose
+reference banks are pairs of 128x64 macros on a smaller die) was reviewed
+the same way. Its findings are given in the following table.
+
+===== ================================================ ======== ================================================ ===============================================
+No.   Failing case                                     Severity Fix                                              Cover
+===== ================================================ ======== ================================================ ===============================================
+D1    A 128x64 model with the kit's write would OR     medium   The project's model of fakeram7_128x64 is a      The locked bench on the derivative, whose runs
+      new data into old. A sample written 0x155 by              single-port memory whose write replaces the      read back every word that they write (12 of 12
+      job 0 and 0x2AA by job 2 reads back 0x3FF, and            word, with the read and enable-low behaviour of  pass; the same bench with an OR-writing copy of
+      in a four-state run every bit written 0 over an           the corrected 256x128 copy. The specification    the model fails all 12). The four-state run,
+      unknown word stays unknown                                states both macros' behaviour (section 11.3)     and the sign-off gate simulation with the model
+                                                                                                                 as macro model (run 38)
+D2    The reference array draws 24 mW on about 51 x    medium   M8 and M9 at half release 2.0's pitch over the   The static IR trial on the floorplan's grid
+      86 um, four times release 2.0's current                   die and M7 at half its pitch over the array,     before the array was fixed (run 37), and
+      density. With 2.0's strap and feed pitch each             with the bumps kept at 50 um and M6 crossings    sign-off ir of lic_refine_r128 and its ECO
+      strap crossing a column carries about 3.9                 over every macro (specification, section 11.6)   with 3 mW for each macro (runs 38 and 39)
+      times the current
+D3    Scaled pin places fall into the keep-out. The    medium   North and east pins are spread from their        The floorplan check's keepout_pins and
+      die shrinks about 0.92 times while the keep-out           scaled first place up to the keep-out, less      pin_sides on the derivative, and its refusal of
+      stays 30 um, so a north pin within 2.6 um of              release 2.0's clearance on that edge. West and   a copy with job_valid moved into the keep-out's
+      the keep-out in release 2.0 lands inside it,              south pins scale with the die (specification,    range (make floorplan-keepout-pin-bad, in CI);
+      below M6                                                  section 11.5)                                    sign-off routing; the LEF comparison with
+                                                                                                                 release 2.0's edges and order (run 38)
+D4    Proving function alone does not keep the 2.0     medium   A define around the bank instances picks the     The equivalence proof of the default
+      designs. A generate branch or an address-width            bank module, so the default build elaborates to  configuration against release 2.0's RTL, and
+      parameter in a shared bank wrapper renames the            release 2.0's hierarchy and names                the comparison of synthesized netlists and
+      default design's instances, so placement and                                                               layouts (run 35); SIGNOFF PASS of lic_refine
+      closure start again                                                                                        and lic_refine_eco with their record check
+                                                                                                                 (run 40)
+===== ================================================ ======== ================================================ ===============================================
+
+The review also worked through the following and found them sound: the macro
+area (5,698 um2) and the die estimate (about 172.4 um square, within the
+specification's 30,400 um2), the 7-bit address (highest address 83), the
+macro timing arcs, the same as the 256x128 macro's, and the pin count of
+the 128x64 macro (138 signal pins on 21.6 um).
