@@ -143,6 +143,13 @@ swap ends with the release's RVT share and slacks::
     slack: after  ss setup    10.0 ps  hold    31.6 ps
     slack: after  ff setup   181.1 ps  hold    10.2 ps
 
+After this run, commit 8df2e88 changed the SRAM derates of both
+constraint files to name every fakeram view by pattern, which the default
+design reads as before. Both designs were rebuilt from synthesis in the
+main build with four threads: the synthesized netlist and the final DEFs of
+``lic_refine`` and ``lic_refine_eco`` were again byte-identical to the clean
+release build, and the GDS differed only in the time stamps of its records.
+
 4 Not checked
 =============
 
