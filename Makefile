@@ -4,7 +4,6 @@
 
 DESIGN       ?= lic_refine
 TOP          := lic_refine
-THREADS      ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE   ?= python3
 BUILD        := build/$(DESIGN)
@@ -36,6 +35,12 @@ SCAN_MODELS   :=
 else
 $(error DESIGN is lic_refine or lic_refine_r128, not $(DESIGN))
 endif
+
+# The router repeats a layout exactly only at the thread count it was built
+# with, so each design is pinned to the count its sign-off figures come from.
+THREADS_lic_refine      := 4
+THREADS_lic_refine_r128 := 8
+THREADS                 ?= $(THREADS_$(DESIGN))
 
 include tools/tools.mk
 include tools/equivalence.mk
@@ -548,13 +553,13 @@ register-keeps-bad:
 # The whole run takes over 20 minutes and about 36 GB at this size, so it
 # stays out of CI. The own checks run even where the command fails.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_DESIGNS := lic_refine lic_refine_r128
 
 .PHONY: signoff-design
 signoff:
-	@status=0; for design in $(SIGNOFF_DESIGNS); do \
-	    $(MAKE) --no-print-directory DESIGN=$$design signoff-design || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory DESIGN=lic_refine THREADS=$(THREADS_lic_refine) signoff-design || status=1; \
+	$(MAKE) --no-print-directory DESIGN=lic_refine_r128 THREADS=$(THREADS_lic_refine_r128) signoff-design || status=1; \
+	exit $$status
 
 signoff-design: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
