@@ -20,6 +20,7 @@ RTL_DEFINES   := LIC_REF_R128
 MACRO_MASTERS := fakeram_256x128 fakeram7_128x64
 DESIGN_FILE   := designs/lic_refine_r128.json
 POWER_SOURCES := signoff/lic_refine_r128_power_sources.toml
+LIMITS        := signoff/lic_refine_r128.limits.toml
 LEF_REFERENCE := checks/release20_pins.txt
 SLOT_AREA     := 30400
 SCAN_MODELS   := --macro-model tb/macros/fakeram7_128x64.v
@@ -29,6 +30,7 @@ RTL_DEFINES   :=
 MACRO_MASTERS := fakeram_256x128
 DESIGN_FILE   := design.json
 POWER_SOURCES := signoff/power_sources.toml
+LIMITS        := signoff/lic_refine.limits.toml
 LEF_REFERENCE := checks/release12_pins.txt
 SLOT_AREA     := 35721
 SCAN_MODELS   :=
@@ -454,7 +456,8 @@ vt-share: $(BUILD)/6_1_fill.odb
 # from the sign-off run's power table and activity.
 power-breakdown: $(BUILD)/6_1_fill.odb
 	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN) $(BUILD)/final.v --out $(CHECKS)/power_breakdown.txt
+	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN) $(BUILD)/final.v --out $(CHECKS)/power_breakdown.txt \
+	    --limits $(LIMITS)
 
 # The ECO keeps every cell, wire and chain of the closed layout, so its checks
 # read the closed design's stitch log.
@@ -471,7 +474,7 @@ eco-route-check: $(ECO_BUILD)/6_1_fill.odb
 eco-power-breakdown: $(ECO_BUILD)/6_1_fill.odb
 	@mkdir -p $(ECO_BUILD)/checks
 	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_eco $(ECO_BUILD)/final.v \
-	    --out $(ECO_BUILD)/checks/power_breakdown.txt
+	    --out $(ECO_BUILD)/checks/power_breakdown.txt --limits $(LIMITS)
 
 # The hand-off LEFs of both designs against the pins of release 1.2 (release
 # 2.0 for the derivative): every pin on the same edge in the same order, and
