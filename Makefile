@@ -21,6 +21,7 @@ MACRO_MASTERS := fakeram_256x128 fakeram7_128x64
 DESIGN_FILE   := designs/lic_refine_r128.json
 POWER_SOURCES := signoff/lic_refine_r128_power_sources.toml
 LIMITS        := signoff/lic_refine_r128.limits.toml
+PICTURE       := doc/layout_r128.png
 LEF_REFERENCE := checks/release20_pins.txt
 SLOT_AREA     := 30400
 SCAN_MODELS   := --macro-model tb/macros/fakeram7_128x64.v
@@ -31,6 +32,7 @@ MACRO_MASTERS := fakeram_256x128
 DESIGN_FILE   := design.json
 POWER_SOURCES := signoff/power_sources.toml
 LIMITS        := signoff/lic_refine.limits.toml
+PICTURE       := doc/layout.png
 LEF_REFERENCE := checks/release12_pins.txt
 SLOT_AREA     := 35721
 SCAN_MODELS   :=
@@ -178,7 +180,7 @@ $(BUILD)/4_2_scan_restitch.odb: $(STAMPS)/4_2_scan_restitch | $(BUILD)/4_cts.odb
 cts: $(BUILD)/4_2_scan_restitch.odb $(BUILD)/4_cts_sram_clock.txt
 
 # ---- Routing ----------------------------------------------------------------
-$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
+$(STAMPS)/5_1_global_route: flow/global_route.tcl flow/spare_clock_refit.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
 	$(stamp)
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_2_scan_restitch.odb
 	$(call stage,flow/global_route.tcl,5_1_global_route)
@@ -354,10 +356,10 @@ congestion-map: $(BUILD)/5_1_congestion.png
 LAYOUT_DEF ?= $(ECO_BUILD)/final.def
 $(STAMPS)/picture: flow/picture.py $(LAYOUT_DEF) FORCE
 	$(stamp)
-doc/layout.png: $(STAMPS)/picture
+$(PICTURE): $(STAMPS)/picture
 	$(PYTHON_EXE) flow/picture.py $(LAYOUT_DEF) $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-picture: doc/layout.png
+picture: $(PICTURE)
 
 # ---- Re-timing --------------------------------------------------------------
 # A routed database of another build timed at SS under this checkout's
@@ -564,9 +566,11 @@ signoff:
 	$(MAKE) --no-print-directory DESIGN=lic_refine_r128 THREADS=$(THREADS_lic_refine_r128) signoff-design || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--release holds every run to the release bars.
+SIGNOFF_FLAGS ?=
 signoff-design: power-sources gds views eco-gds eco-views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	signoff run signoff/$(DESIGN)_eco.toml || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 # ---- Proofs ----------------------------------------------------------------

@@ -72,6 +72,17 @@ proc ungated_leaves {clock_net} {
     return $leaves
 }
 
+# Moves a spare's clock buffer beside another buffer, onto that one's input
+# net, unless it is there already
+proc move_clock_buffer {buffer feed beside} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq $feed} return
+    $input disconnect
+    $buffer setOrient [$beside getOrient]
+    $buffer setLocation {*}[$beside getLocation]
+    $input connect $feed
+}
+
 # Mean clock arrival of the functional registers on a leaf net
 proc leaf_arrival {net} {
     set sum 0.0
@@ -91,6 +102,7 @@ proc leaf_arrival {net} {
 # the spare and the leaf's registers nearest to their arrival before is kept.
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
+set leaf_targets {}
 set joined 0
 set buffered 0
 foreach {inst clock_name} $spare_flops {
@@ -117,32 +129,54 @@ foreach {inst clock_name} $spare_flops {
         continue
     }
 
+    # Each leaf is held to its registers' arrival before any spare joined it
+    # where spare_clock_target is "first". Release 2.0's layout measured it
+    # again for each spare ("each").
     estimate_parasitics -placement
-    set target [leaf_arrival $best]
+    if {$spare_clock_target eq "first" && [dict exists $leaf_targets $best]} {
+        set target [dict get $leaf_targets $best]
+    } else {
+        set target [leaf_arrival $best]
+        dict set leaf_targets $best $target
+    }
     set leaf_buffer [driver_of $best]
+    set feeds [list [[$leaf_buffer findITerm A] getNet] $leaf_buffer]
+    # A spare far from every ungated leaf arrives late even on the largest
+    # buffer, so with spare_clock_levels 2 its buffer may also stand beside
+    # the branch's own buffer and take the clock one level higher.
+    set branch_buffer [driver_of [lindex $feeds 0]]
+    if {$spare_clock_levels > 1 && $branch_buffer ne "" && [$branch_buffer findITerm A] ne "NULL"
+            && [[$branch_buffer findITerm A] getNet] ne "NULL"} {
+        lappend feeds [[$branch_buffer findITerm A] getNet] $branch_buffer
+    }
+    lassign $feeds feed beside
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_[$inst getName]]
-    $buffer setOrient [$leaf_buffer getOrient]
-    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setOrient [$beside getOrient]
+    $buffer setLocation {*}[$beside getLocation]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_[$inst getName]]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
 
     set choice {}
-    foreach master $clock_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
-        set miss [expr {abs($arrival - $target) + abs([leaf_arrival $best] - $target)}]
-        if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $master $miss $arrival] }
+    foreach {feed beside} $feeds {
+        move_clock_buffer $buffer $feed $beside
+        foreach master $spare_clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
+            set miss [expr {abs($arrival - $target) + abs([leaf_arrival $best] - $target)}]
+            if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $master $miss $arrival $feed $beside] }
+        }
     }
-    lassign $choice master miss arrival
+    lassign $choice master miss arrival feed beside
+    move_clock_buffer $buffer $feed $beside
     $buffer swapMaster [[ord::get_db] findMaster $master]
     incr buffered
     puts [format "cts: %s on a %s beside %s, %.1f um from its nearest pin, clocked at %.1f ps against %.1f ps" \
-        [$inst getName] $master [$leaf_buffer getName] $distance $arrival $target]
+        [$inst getName] $master [$beside getName] $distance $arrival $target]
 }
 global_connect
 puts "cts: spare flip-flops, $joined on ungated leaves and $buffered on leaf buffers of their own"
