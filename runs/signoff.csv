@@ -50,16 +50,16 @@ lic_refine_metal,wire_length_um,395161
 lic_refine_r128,bench_candidate_cycles,324.81
 lic_refine_r128,bench_samples_per_cycle,4
 lic_refine_r128,candidate_sample_cycles,1299.24
-lic_refine_r128,cell_area_um2,10587.5
+lic_refine_r128,cell_area_um2,10594.4
 lic_refine_r128,core_area_um2,28113.2
 lic_refine_r128,die_area_um2,29580.6
 lic_refine_r128,excepted_endpoints,2058
 lic_refine_r128,exceptions,16
-lic_refine_r128,hold_slack_ns,0.008198
+lic_refine_r128,hold_slack_ns,0.007642
 lic_refine_r128,max_delays_ns,0.8
 lic_refine_r128,period_ns,0.8
-lic_refine_r128,power_mw,67.0629
-lic_refine_r128,setup_slack_ns,0.026834
+lic_refine_r128,power_mw,67.025
+lic_refine_r128,setup_slack_ns,0.024477
 lic_refine_r128,synth_cells,51565
 lic_refine_r128,timed_endpoints,64238
-lic_refine_r128,wire_length_um,380280
+lic_refine_r128,wire_length_um,379961
