@@ -103,12 +103,14 @@ for box in spare_groups.values():
     spares.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 add("spares", spares, 8)
 
-# Macro names without the u_ prefixes, and the keep-out's, 3 um high
+# Macro names without the u_ prefixes, and the keep-out's, 3 um high. The
+# half-word macros of a reference bank are named by bank and half.
 text_size = round(3.0 / source.dbu)
 labels = layers["labels"] = picture.layer(6, 0, "labels")
 for name, box in macros:
-    label = db.Text(re.sub(r"^u_|\.u_ram$", "", name), db.Trans(db.Trans.R90, box.center().to_v()))
-    label.size = text_size
+    short = re.sub(r"^u_ref_sram_(w\d_b\d)\.u_ram_(low|high)$", r"\1 \2", name)
+    label = db.Text(re.sub(r"^u_|\.u_ram$", "", short), db.Trans(db.Trans.R90, box.center().to_v()))
+    label.size = min(text_size, round(box.height() / 14))
     label.halign = db.HAlign.HAlignCenter
     label.valign = db.VAlign.VAlignCenter
     top.shapes(labels).insert(label)
