@@ -63,3 +63,19 @@ lic_refine_r128,setup_slack_ns,0.024477
 lic_refine_r128,synth_cells,51565
 lic_refine_r128,timed_endpoints,64238
 lic_refine_r128,wire_length_um,379961
+lic_refine_r128_eco,bench_candidate_cycles,324.81
+lic_refine_r128_eco,bench_samples_per_cycle,4
+lic_refine_r128_eco,candidate_sample_cycles,1299.24
+lic_refine_r128_eco,cell_area_um2,10594.4
+lic_refine_r128_eco,core_area_um2,28113.2
+lic_refine_r128_eco,die_area_um2,29580.6
+lic_refine_r128_eco,excepted_endpoints,2058
+lic_refine_r128_eco,exceptions,16
+lic_refine_r128_eco,hold_slack_ns,0.007164
+lic_refine_r128_eco,max_delays_ns,0.8
+lic_refine_r128_eco,period_ns,0.8
+lic_refine_r128_eco,power_mw,66.3095
+lic_refine_r128_eco,setup_slack_ns,0.012891
+lic_refine_r128_eco,synth_cells,51565
+lic_refine_r128_eco,timed_endpoints,64238
+lic_refine_r128_eco,wire_length_um,379961
