@@ -305,3 +305,98 @@ a metal fix finds fast cells. Spare cells are named
 column (``r4c5``) or by its unit. In release 1.2 the metal ECO used 26 of them
 for LICOFF (run 24). In release 2.0 LICOFF is in the RTL, so the whole pool
 is free for later fixes.
+
+11 Derivative lic_refine_r128
+=============================
+
+Release 2.1 adds the derivative ``lic_refine_r128`` for a second, lower-cost
+encoder SoC that also carries four instances at 1.25 GHz. It has the same
+ports, registers, clocks, port budgets, pin edges and pin order as release
+2.0, and differs in its reference memories and its smaller outline. Each of
+its four reference banks is a pair of ``fakeram7_128x64`` macros (bits 63:0
+in ``u_ram_low``, 127:64 in ``u_ram_high``) behind the bank's one clock
+gate. Its leakage ECO, ``lic_refine_r128_eco``, is the shipping block of
+the derivative. The figures of this section come from the signed-off
+layouts of run 39 and its leakage figures from the sign-off power
+tables.
+
+11.1 Outline, pins and memories
+-------------------------------
+
+The die is 171.99 um square (29,581 um2), against 187.11 um for release
+2.0. West and south pins keep their release 2.0 places scaled by the die
+(0.919). North and east pins keep their order and are spread from their
+scaled first place to the keep-out, less release 2.0's clearance on that
+edge: north pins from 0.670 to 141.749 um and east pins from 67.841 to
+129.657 um along the edge. Pins are on M4 (west, east) and M5 (north,
+south), as in release 2.0. ``make DESIGN=lic_refine_r128 lef-compare``
+holds the derivative's LEFs to release 2.0's edges and order, and the
+outline to 30,400 um2. The views are those of section 2, under
+``build/lic_refine_r128/views/`` and ``build/lic_refine_r128_eco/views/``,
+named ``lic_refine_r128``; the LEF macro and the Liberty cell are
+``lic_refine``.
+
+The macros of the derivative are listed in the following table.
+
+=================================== ================== ======== ============================
+Instances                           Macro              Count    Place
+=================================== ================== ======== ============================
+u_ref_sram_w*_b*.u_ram_low, _high   fakeram7_128x64    8        West, two columns of four,
+                                                                centred on the reference pins
+u_cur_sram_0, u_cur_sram_1          fakeram_256x128    2        North, west of the keep-out
+=================================== ================== ======== ============================
+
+11.2 Power
+----------
+
+The following table gives the workload power of the derivative's closed
+design at 1.25 GHz beside release 2.0's, by group, from the sign-off runs'
+power tables on the workload at TT. Each of the ten macros takes the
+sign-off's allowance of 3 mW, 30 mW in all against 18 mW in release 2.0.
+
+=========================================== ============== ==============
+Group                                       2.1 derivative 2.0
+=========================================== ============== ==============
+Register clock pins and internal            13.20 mW       13.19 mW
+Clock tree, clock gates included            6.63 mW        7.09 mW
+Register outputs                            1.79 mW        1.74 mW
+Combinational logic                         8.17 mW        8.03 mW
+Spare cells                                 0.09 mW        0.11 mW
+SRAMs, view                                 7.05 mW        4.39 mW
+SRAMs, allowance                            30.00 mW       18.00 mW
+Cell leakage                                0.09 mW        0.08 mW
+Total                                       67.03 mW       52.63 mW
+=========================================== ============== ==============
+
+The static IR drop of the derivative is 1.77% (12.4 mV) of the 3% rail
+budget, with every macro at 3 mW and the supply fed from the bump array of
+section 5. The derivative's grid halves the M8 and M9 pitch over the whole
+die and the M7 pitch over the reference array, so the SoC grid joins it on
+M8 and M9 as before.
+
+11.3 Scan and spare cells
+-------------------------
+
+The derivative has 20 scan chains as in section 6: chains 0 to 18 on
+``clk`` with 816 to 818 flip-flops each, and chain 19 on ``pclk`` with 51.
+Its spare pool stands on an 8 x 8 grid at 20.96 um and holds 60 groups and
+825 cells, 1.40% of the placed cells, with every logic cell within 14.9 um
+of a group. Spare flip-flops far from an ungated leaf are clocked through
+a buffer of their own, refitted on the global routes to the registers'
+mean arrival.
+
+11.4 Leakage
+------------
+
+The following table gives the cell leakage at TT of both derivative
+designs beside release 2.0's, without the spare cells and, in
+parentheses, with them (run 39). The leakage ECO of the derivative swaps
+80.4% of the cells to RVT and keeps SLVT at 1.6%.
+
+=================================== ================= =================
+Cell leakage at TT                  Derivative        Release 2.0
+=================================== ================= =================
+Closed, power table                 84.6 uW (85.3)    80.2 uW (81.2)
+ECO, power table                    31.6 uW (32.4)    28.4 uW (29.4)
+ECO, ECO script                     29.7 uW (30.5)    26.5 uW (27.4)
+=================================== ================= =================
