@@ -49,7 +49,17 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 32    370d645  Placement, x5     +18.1       0          n/a       n/a        n/a    not kept      SATD 2 failing placed
 33    86b0d9d  Whole sign-off x2 +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 2
 34    caba3bf  Release runs      +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 4
+35    4493fa2  Proofs, x2 builds n/a         n/a        n/a       n/a        n/a    n/a           2.0 byte-identical
+36    see 36   Proofs            n/a         n/a        n/a       n/a        n/a    n/a           see record
+37    e6250d6  IR trial, GR      +22.6 GR    0          +10.1     0          n/a    not kept      2.92% trial, kept
+38    8df2e88  GDS, x5 trees     +20.3 flow  0          +8.9      0          0      10,594        skew 33.2 to 23.2
+38    857a418  Whole sign-off    +31.7       0          +5.9      0          0      10,557        FAIL, sdc derates
+39    8498bc5  Whole sign-off x2 +24.5       0          +7.6      0          0      10,594        SIGNOFF PASS x 2
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
+
+Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
+stand beside release 2.0's in its records. The cell area of run 38's
+failed run belongs to the layout before the derate change.
 
 The DRC column counts markers of rules beyond those that stock blocks break,
 as the sign-off command counts them. Router violations were 0 in every
