@@ -32,6 +32,13 @@ sum_parity_ASSUME   := u_functional_mode.release_filled
 discard_write_CHECK := tb/formal/discard_write_check.sv
 discard_write_WIRE  := u_cur_fill.u_discard_write_check.holds
 
+# SymbiYosys runs PDR in its anytime schedule, which times a single
+# property out in passes of doubling length and pushes every clause again
+# from the first frame in each new pass. The discarded-write proof, whose
+# clause sets grow largest, runs PDR once without it (the repeated -l
+# toggles the schedule off).
+discard_write_ENGINE := abc pdr -l
+
 # Proofs from reset on the derivative. Their checkers hold the reset at the
 # start, and every register starts at any value. The sequencer's starts and
 # takes are cut to free values, since the read addresses stay in range for
@@ -158,7 +165,7 @@ core_script = 'read_json model.json' 'async2sync' 'techmap' 'opt -fast' 'setunde
               'setundef -anyseq' $(if $(filter reset,$($(1)_START)),,'setundef -init -zero')
 
 $(PROOF_DIR)/%/proof.sby: $(PROOF_DIR)/%/model.json
-	printf '%s\n' '[options]' 'mode prove' '' '[engines]' 'abc pdr' '' '[script]' \
+	printf '%s\n' '[options]' 'mode prove' '' '[engines]' '$(or $($*_ENGINE),abc pdr)' '' '[script]' \
 	    $(call core_script,$*) '' '[files]' 'model.json' > $@
 
 $(addprefix proof-,$(PROOFS)): proof-%: $(PROOF_DIR)/%/proof.sby
