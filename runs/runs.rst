@@ -50,7 +50,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 33    86b0d9d  Whole sign-off x2 +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 2
 34    caba3bf  Release runs      +29.9       0          +9.9      0          0      10,684        SIGNOFF PASS x 4
 35    4493fa2  Proofs, x2 builds n/a         n/a        n/a       n/a        n/a    n/a           2.0 byte-identical
-36    see 36   Proofs            n/a         n/a        n/a       n/a        n/a    n/a           see record
+36    4c74462  Proofs            n/a         n/a        n/a       n/a        n/a    n/a           2 new PASS, 3 open
 37    e6250d6  IR trial, GR      +22.6 GR    0          +10.1     0          n/a    not kept      2.92% trial, kept
 38    8df2e88  GDS, x5 trees     +20.3 flow  0          +8.9      0          0      10,594        skew 33.2 to 23.2
 38    857a418  Whole sign-off    +31.7       0          +5.9      0          0      10,557        FAIL, sdc derates
