@@ -221,18 +221,18 @@ D1    A 128x64 model with the kit's write would OR     medium   The project's mo
       job 0 and 0x2AA by job 2 reads back 0x3FF, and            word, with the read and enable-low behaviour of  pass; the same bench with an OR-writing copy of
       in a four-state run every bit written 0 over an           the corrected 256x128 copy. The specification    the model fails all 12). The four-state run,
       unknown word stays unknown                                states both macros' behaviour (section 11.3)     and the sign-off gate simulation with the model
-                                                                                                                 as macro model (run 38)
+                                                                                                                 as macro model (runs 39 and 40)
 D2    The reference array draws 24 mW on about 51 x    medium   M8 and M9 at half release 2.0's pitch over the   The static IR trial on the floorplan's grid
       86 um, four times release 2.0's current                   die and M7 at half its pitch over the array,     before the array was fixed (run 37), and
       density. With 2.0's strap and feed pitch each             with the bumps kept at 50 um and M6 crossings    sign-off ir of lic_refine_r128 and its ECO
-      strap crossing a column carries about 3.9                 over every macro (specification, section 11.6)   with 3 mW for each macro (runs 38 and 39)
+      strap crossing a column carries about 3.9                 over every macro (specification, section 11.6)   with 3 mW for each macro (runs 39 and 40)
       times the current
 D3    Scaled pin places fall into the keep-out. The    medium   North and east pins are spread from their        The floorplan check's keepout_pins and
       die shrinks about 0.92 times while the keep-out           scaled first place up to the keep-out, less      pin_sides on the derivative, and its refusal of
       stays 30 um, so a north pin within 2.6 um of              release 2.0's clearance on that edge. West and   a copy with job_valid moved into the keep-out's
       the keep-out in release 2.0 lands inside it,              south pins scale with the die (specification,    range (make floorplan-keepout-pin-bad, in CI);
       below M6                                                  section 11.5)                                    sign-off routing; the LEF comparison with
-                                                                                                                 release 2.0's edges and order (run 38)
+                                                                                                                 release 2.0's edges and order (runs 39, 40)
 D4    Proving function alone does not keep the 2.0     medium   A define around the bank instances picks the     The equivalence proof of the default
       designs. A generate branch or an address-width            bank module, so the default build elaborates to  configuration against release 2.0's RTL, and
       parameter in a shared bank wrapper renames the            release 2.0's hierarchy and names                the comparison of synthesized netlists and

@@ -50,8 +50,8 @@ Every own check passed on both designs (``make DESIGN=lic_refine_r128``):
   ``pclk``) with no wrong bit, on both netlists;
 - the four-state run from reset on the derivative's RTL with the 128x64
   model;
-- the clock tree at SS, TT and FF in both modes: worst skew 23.1 ps at SS
-  (23.2 ps after the ECO), worst clock-pin slew 52.2 ps against the
+- the clock tree at SS, TT and FF in both modes: worst skew 23.2 ps at SS
+  (23.1 ps after the ECO), worst clock-pin slew 52.2 ps against the
   libraries' 320 ps; every bank gate drives its two macro clock pins, and
   each macro is clocked within the flip-flops' range;
 - floorplan, placement and route checks on both layouts, and the refusal of
