@@ -45,7 +45,9 @@ outlines of 35,010 and 29,581 um2.
 
 The continuous-integration list (``.ci/run`` with an empty HOME, on a clone
 of commit ec6f156) ended with 12 passed and 0 failed after 1,529 seconds,
-while two layout builds and a sign-off run shared the machine. In the same
+while two layout builds and a sign-off run shared the machine. On commit
+f62cafc, which carries this release's README, it ran again on an otherwise
+idle machine and ended with 12 passed and 0 failed after 977 seconds. In the same
 build ``signoff lock`` passes. ``make release20`` proved the default RTL
 equal to release 2.0's again (25,198 of 25,198 cells) and refused both wrong
 versions.
