@@ -163,7 +163,7 @@ foreach {inst clock_name} $spare_flops {
     set choice {}
     foreach {feed beside} $feeds {
         move_clock_buffer $buffer $feed $beside
-        foreach master $spare_clock_buffers {
+        foreach master $clock_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
             set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]

@@ -125,7 +125,6 @@ set spare_clock_reach 10.0
 # method that it was closed with.
 set spare_clock_target  each
 set spare_clock_levels  1
-set spare_clock_buffers $clock_buffers
 set spare_clock_refit   0
 if {$design eq "lic_refine_r128"} {
     set spare_clock_target  first

@@ -23,6 +23,13 @@ proc clock_mean {clock_name} {
     expr {$sum / $count}
 }
 
+# Moves an input pin onto a net, unless it is there already
+proc feed_input {input net} {
+    if {[$input getNet] eq $net} return
+    $input disconnect
+    $input connect $net
+}
+
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 set means {}
@@ -30,7 +37,6 @@ set refitted 0
 foreach buffer [$block getInsts] {
     if {![string match clkbuf_spare_* [$buffer getName]]} continue
     set input  [$buffer findITerm A]
-    set output [$buffer findITerm Y]
     set spare  [$block findInst [string range [$buffer getName] 7 end]]
     set pin    [$spare findITerm CLK]
     set clock_name [get_name [lindex [get_property [sta::db_to_sta_pin $pin] clocks] 0]]
@@ -61,11 +67,8 @@ foreach buffer [$block getInsts] {
     set start [list [[$buffer getMaster] getName] [$input getNet] [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]]
     set choice {}
     foreach feed $feeds {
-        if {[$input getNet] ne $feed} {
-            $input disconnect
-            $input connect $feed
-        }
-        foreach master $spare_clock_buffers {
+        feed_input $input $feed
+        foreach master $clock_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -global_routing
             set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
@@ -75,10 +78,7 @@ foreach buffer [$block getInsts] {
         }
     }
     lassign $choice master feed arrival
-    if {[$input getNet] ne $feed} {
-        $input disconnect
-        $input connect $feed
-    }
+    feed_input $input $feed
     $buffer swapMaster [[ord::get_db] findMaster $master]
     if {$master ne [lindex $start 0] || $feed ne [lindex $start 1]} { incr refitted }
     puts [format "spare_clock_refit: %s %s on %s, %.1f ps, was %s on %s at %.1f ps, registers' mean %.1f ps" \
