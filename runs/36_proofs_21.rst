@@ -116,6 +116,11 @@ a LAST taken as the first beat of an 8x8 job with the next descriptor
 accepted in the same cycle, after which ``ref_ready`` is still low in the
 third cycle.
 
+Both wrong versions are the checkers themselves, with the bound or the gap
+given as a define (``REF_HIGHEST_WORD=79``, ``READY_GAP_CLAIM=2``). Run
+again so, at commit e69e751, they failed at the same steps (24 and 12),
+and both proofs passed again.
+
 4 Results
 =========
 

@@ -71,17 +71,17 @@ sum_parity_bad_ASSUME   := $(sum_parity_ASSUME)
 discard_write_bad_CHECK := tests/cases/discard_write_bad.sv
 discard_write_bad_WIRE  := $(discard_write_WIRE)
 
-ref_address_bad_CHECK   := tests/cases/ref_address_bad.sv
+ref_address_bad_CHECK   := $(ref_address_CHECK)
 ref_address_bad_WIRE    := $(ref_address_WIRE)
 ref_address_bad_ASSUME  := $(ref_address_ASSUME)
 ref_address_bad_START   := reset
-ref_address_bad_DEFINES := $(ref_address_DEFINES)
+ref_address_bad_DEFINES := $(ref_address_DEFINES) REF_HIGHEST_WORD=79
 ref_address_bad_CUT     := $(ref_address_CUT)
-ready_gap_bad_CHECK     := tests/cases/ready_gap_bad.sv
+ready_gap_bad_CHECK     := $(ready_gap_CHECK)
 ready_gap_bad_WIRE      := $(ready_gap_WIRE)
 ready_gap_bad_ASSUME    := $(ready_gap_ASSUME)
 ready_gap_bad_START     := reset
-ready_gap_bad_DEFINES   := $(ready_gap_DEFINES)
+ready_gap_bad_DEFINES   := $(ready_gap_DEFINES) READY_GAP_CLAIM=2
 ready_gap_bad_CUT       := $(ready_gap_CUT)
 
 # The address proof on a fill that also stores its discarded beats

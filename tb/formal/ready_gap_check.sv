@@ -8,6 +8,11 @@
 // three cycles. After a LAST the port is therefore low for three cycles,
 // and it opens in the fourth if the next fill is owed by then. The reset is
 // held for the first two edges, and the registers start at any value.
+// Its wrong version claims a shorter gap through READY_GAP_CLAIM.
+`ifndef READY_GAP_CLAIM
+  `define READY_GAP_CLAIM 3
+`endif
+
 module ready_gap_check (
   input logic         clk,
   input logic         rst_early,
@@ -20,7 +25,7 @@ module ready_gap_check (
   input logic [63:0]  job_data
 );
 
-  localparam int GAP = 3;
+  localparam int GAP = `READY_GAP_CLAIM;
 
   logic [1:0] edges = 2'd0;
   logic       checking;

@@ -5,6 +5,11 @@
 // Row 40, beat 3 is the highest word of a window half, so no bank may be
 // written or read above address 83, which also keeps bit 7 low. The reset
 // is held for the first two edges, and the registers start at any value.
+// Its wrong version claims a lower bound through REF_HIGHEST_WORD.
+`ifndef REF_HIGHEST_WORD
+  `define REF_HIGHEST_WORD 83
+`endif
+
 module ref_address_check (
   input logic            clk,
   input logic            rst_early,
@@ -14,7 +19,7 @@ module ref_address_check (
   input logic [3:0][7:0] ref_sram_addr
 );
 
-  localparam logic [7:0] HIGHEST_WORD = 8'd83;
+  localparam logic [7:0] HIGHEST_WORD = 8'(`REF_HIGHEST_WORD);
 
   logic [1:0] edges = 2'd0;
   logic       checking;
