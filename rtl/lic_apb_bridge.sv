@@ -26,6 +26,7 @@ module lic_apb_bridge (
 
   // Core domain
   input  logic        clk,
+  input  logic        clk_on,
   input  logic        rst_early,
   input  logic        rst,
   input  logic        core_apb_rst_early,
@@ -37,7 +38,8 @@ module lic_apb_bridge (
   output logic [3:0]  reg_strobe,
   output logic        reg_privileged,
   input  logic [11:0] reg_rdata,
-  input  logic        reg_error
+  input  logic        reg_error,
+  output logic        core_busy
 );
 
   // ==========================================================================
@@ -162,11 +164,16 @@ module lic_apb_bridge (
   logic core_reset;
   logic new_request;
 
+  // The synchronizer runs on the ungated clock, so that a request seen on
+  // the core side can open the idle gate.
   lic_sync u_request_sync (
-    .clk      (clk),
+    .clk      (clk_on),
     .data_in  (request),
     .data_out (request_sync)
   );
+
+  // A request, or an acknowledge still waiting for the request to fall
+  assign core_busy = request_sync | acknowledge;
 
   // After either reset the core side waits to see the request low before it
   // takes one. A request still high from before the reset, which the APB

@@ -4,6 +4,7 @@
 
 module lic_cur_fill (
   input  logic            clk,
+  input  logic            clk_on,
   input  logic            rst_early,
   input  logic            rst,
   input  logic            scan_en,
@@ -75,6 +76,7 @@ module lic_cur_fill (
 
   lic_fill_framing u_framing (
     .clk           (clk),
+    .clk_on        (clk_on),
     .rst_early     (rst_early),
     .rst           (rst),
     .valid         (cur_valid),

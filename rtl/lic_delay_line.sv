@@ -22,7 +22,8 @@ module lic_delay_line
   output logic [5:0]                   delayed_row,
   output logic [GROUP_INDEX_BITS-1:0]  delayed_group,
   output logic                         delayed_last,
-  output cand_ctx_t                    delayed_ctx
+  output cand_ctx_t                    delayed_ctx,
+  output logic                         holding
 );
 
   typedef struct packed {
@@ -51,6 +52,7 @@ module lic_delay_line
     end
   end
 
+  assign holding        = |valid_pipe;
   assign delayed_valid  = valid_pipe[DELAY_DEPTH-1];
   assign delayed_sample = entry_pipe[DELAY_DEPTH-1].sample;
   assign delayed_row    = entry_pipe[DELAY_DEPTH-1].row;

@@ -6,6 +6,7 @@ module lic_fill_framing #(
   parameter bit REGISTERED = 1'b0
 ) (
   input  logic clk,
+  input  logic clk_on,
   input  logic rst_early,
   input  logic rst,
 
@@ -80,8 +81,10 @@ module lic_fill_framing #(
 
   // Ready falls after a LAST until the job queue has moved on to the next
   // target. It takes LAST at the pin even on a registered port, so that the
-  // beat after a LAST is never taken into the old fill.
-  always_ff @(posedge clk) begin
+  // beat after a LAST is never taken into the old fill. Ready runs on the
+  // ungated clock. It rises only for a queued job, which keeps the idle gate
+  // open, so no beat is taken at an edge that the gate holds back.
+  always_ff @(posedge clk_on) begin
     if (rst_early || rst) begin
       ready <= 1'b0;
     end else begin

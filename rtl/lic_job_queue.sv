@@ -4,15 +4,16 @@
 
 module lic_job_queue (
   input  logic                    clk,
+  input  logic                    clk_on,
+  input  logic                    gate_open,
   input  logic                    rst_early,
   input  logic                    rst,
 
   // Descriptor port
   input  logic                    job_valid,
   output logic                    job_ready,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]             job_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    stage_valid,
 
   // Registers
   input  logic                    enable,
@@ -74,10 +75,47 @@ module lic_job_queue (
   logic            write_slot_next;
 
   // ==========================================================================
+  // Input stage
+  // ==========================================================================
+
+  // The stage and job_ready run on the ungated clock. A descriptor taken at
+  // an edge that the idle gate holds back waits in the stage, and job_ready
+  // stays low until a gated edge has moved it into its slot.
+  logic        port_accept;
+  logic        capture;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] stage_data;
+  logic [63:0] descriptor;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign port_accept = job_valid & job_ready;
+  assign capture     = port_accept & !gate_open;
+
+  always_ff @(posedge clk_on) begin
+    if (rst_early || rst) begin
+      stage_valid <= 1'b0;
+    end else if (capture) begin
+      stage_valid <= 1'b1;
+    end else if (gate_open) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  // Bits 63:53 are reserved and read by nothing. They are kept in the stage
+  // so that a metal-only change can take a new descriptor field from it.
+  always_ff @(posedge clk_on) begin
+    if (capture) begin
+      stage_data <= job_data;
+    end
+  end
+
+  assign descriptor = stage_valid ? stage_data : job_data;
+
+  // ==========================================================================
   // Descriptor acceptance
   // ==========================================================================
 
-  assign accept          = job_valid & job_ready;
+  assign accept          = gate_open & (port_accept | stage_valid);
   assign write_slot_next = write_slot ^ accept;
 
   always_comb begin
@@ -87,10 +125,12 @@ module lic_job_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_on) begin
     if (rst_early || rst) begin
       job_ready <= 1'b0;
-    end else begin
+    end else if (capture) begin
+      job_ready <= 1'b0;
+    end else if (gate_open) begin
       job_ready <= enable & !valid_next[write_slot_next];
     end
   end
@@ -115,18 +155,18 @@ module lic_job_queue (
         tag[s]         <= '0;
         unsupported[s] <= 1'b0;
       end else if (load[s]) begin
-        wcode[s]       <= job_data[1:0];
-        hcode[s]       <= job_data[3:2];
-        lambda[s]      <= job_data[43:28];
-        tag[s]         <= job_data[51:44];
-        unsupported[s] <= (job_data[1:0] == SIZE_UNSUPPORTED) | (job_data[3:2] == SIZE_UNSUPPORTED);
+        wcode[s]       <= descriptor[1:0];
+        hcode[s]       <= descriptor[3:2];
+        lambda[s]      <= descriptor[43:28];
+        tag[s]         <= descriptor[51:44];
+        unsupported[s] <= (descriptor[1:0] == SIZE_UNSUPPORTED) | (descriptor[3:2] == SIZE_UNSUPPORTED);
       end
     end
 
     // LICOFF flag, loaded with the descriptor before any candidate of the slot reads it
     always_ff @(posedge clk) begin
       if (load[s]) begin
-        licoff[s] <= job_data[52];
+        licoff[s] <= descriptor[52];
       end
     end
 
@@ -250,6 +290,13 @@ module lic_job_queue (
 
       // Releases free a queued job
       assert (!head_release || slot_valid[head_slot]);
+    end
+  end
+
+  // A held descriptor keeps job_ready low
+  always_ff @(posedge clk_on) begin
+    if (!rst_early && !rst) begin
+      assert (!(stage_valid && job_ready));
     end
   end
 

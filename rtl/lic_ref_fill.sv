@@ -4,6 +4,7 @@
 
 module lic_ref_fill (
   input  logic                 clk,
+  input  logic                 clk_on,
   input  logic                 rst_early,
   input  logic                 rst,
   input  logic                 scan_en,
@@ -58,6 +59,7 @@ module lic_ref_fill (
     .REGISTERED (1'b1)
   ) u_framing (
     .clk           (clk),
+    .clk_on        (clk_on),
     .rst_early     (rst_early),
     .rst           (rst),
     .valid         (ref_valid),

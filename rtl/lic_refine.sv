@@ -98,6 +98,36 @@ module lic_refine (
   );
 
   // ==========================================================================
+  // Idle gate
+  // ==========================================================================
+
+  // One gate at the root of the tree stops every core register and memory
+  // clock but the always-on set while nothing is in flight: the reset
+  // synchronizers, the crossing's request synchronizer, the port handshake
+  // registers, the descriptor input stage and this control.
+  localparam int IDLE_HOLD_CYCLES = 15;
+
+  logic       gated_clk;
+  logic       gate_open;
+  logic       idle_enable;
+  logic [3:0] idle_hold;
+  logic       busy;
+
+  logic       job_stage_valid;
+  logic       apb_busy;
+  logic       delay_holding;
+
+  lic_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (idle_enable),
+    .test_enable (scan_en | scan_mode),
+    .gclk        (gated_clk)
+  );
+
+  // The gate's latch passes an edge when the enable was set before it
+  assign gate_open = idle_enable | scan_en | scan_mode;
+
+  // ==========================================================================
   // Configuration
   // ==========================================================================
 
@@ -130,7 +160,8 @@ module lic_refine (
     .prdata             (prdata),
     .pready             (pready),
     .pslverr            (pslverr),
-    .clk                (clk),
+    .clk                (gated_clk),
+    .clk_on             (clk),
     .rst_early          (rst_early),
     .rst                (rst),
     .core_apb_rst_early (core_apb_rst_early),
@@ -142,11 +173,12 @@ module lic_refine (
     .reg_strobe         (reg_strobe),
     .reg_privileged     (reg_privileged),
     .reg_rdata          (reg_rdata),
-    .reg_error          (reg_error)
+    .reg_error          (reg_error),
+    .core_busy          (apb_busy)
   );
 
   lic_regs u_regs (
-    .clk            (clk),
+    .clk            (gated_clk),
     .rst            (rst),
     .reg_access     (reg_access),
     .reg_write      (reg_write),
@@ -188,12 +220,15 @@ module lic_refine (
   logic [1:0]       slot_licoff;
 
   lic_job_queue u_job_queue (
-    .clk              (clk),
+    .clk              (gated_clk),
+    .clk_on           (clk),
+    .gate_open        (gate_open),
     .rst_early        (rst_early),
     .rst              (rst),
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_data         (job_data),
+    .stage_valid      (job_stage_valid),
     .enable           (enable),
     .idle             (idle),
     .jobs             (jobs),
@@ -225,7 +260,8 @@ module lic_refine (
   logic [127:0]     ref_sram_wdata;
 
   lic_ref_fill u_ref_fill (
-    .clk              (clk),
+    .clk              (gated_clk),
+    .clk_on           (clk),
     .rst_early        (rst_early),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -258,7 +294,8 @@ module lic_refine (
   logic [127:0]     cur_sram_wdata;
 
   lic_cur_fill u_cur_fill (
-    .clk              (clk),
+    .clk              (gated_clk),
+    .clk_on           (clk),
     .rst_early        (rst_early),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -300,7 +337,7 @@ module lic_refine (
 
   // Reference window half 0, even and odd rows
   `LIC_REF_BANK u_ref_sram_w0_b0 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[0]),
     .we          (ref_sram_we[0]),
@@ -310,7 +347,7 @@ module lic_refine (
   );
 
   `LIC_REF_BANK u_ref_sram_w0_b1 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[1]),
     .we          (ref_sram_we[1]),
@@ -321,7 +358,7 @@ module lic_refine (
 
   // Reference window half 1, even and odd rows
   `LIC_REF_BANK u_ref_sram_w1_b0 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[2]),
     .we          (ref_sram_we[2]),
@@ -331,7 +368,7 @@ module lic_refine (
   );
 
   `LIC_REF_BANK u_ref_sram_w1_b1 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (ref_sram_ce[3]),
     .we          (ref_sram_we[3]),
@@ -342,7 +379,7 @@ module lic_refine (
 
   // Current block and templates, halves 0 and 1
   lic_sram_256x128 u_cur_sram_0 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (cur_sram_ce[0]),
     .we          (cur_sram_we[0]),
@@ -352,7 +389,7 @@ module lic_refine (
   );
 
   lic_sram_256x128 u_cur_sram_1 (
-    .clk         (clk),
+    .clk         (gated_clk),
     .test_enable (scan_en),
     .ce          (cur_sram_ce[1]),
     .we          (cur_sram_we[1]),
@@ -379,7 +416,7 @@ module lic_refine (
   logic signed [2:0] win_qy;
 
   lic_sequencer u_sequencer (
-    .clk           (clk),
+    .clk           (gated_clk),
     .rst_early     (rst_early),
     .rst           (rst),
     .slot_info     (slot_info),
@@ -411,7 +448,7 @@ module lic_refine (
   cand_ctx_t         rd_ctx;
 
   lic_ref_read u_ref_read (
-    .clk           (clk),
+    .clk           (gated_clk),
     .rst_early     (rst_early),
     .rst           (rst),
     .mp_launch     (mp_launch),
@@ -453,7 +490,7 @@ module lic_refine (
   cand_ctx_t                               vf_ctx;
 
   lic_interp_h u_interp_h (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_early (rst_early),
     .rst       (rst),
     .scan_en   (scan_en),
@@ -474,7 +511,7 @@ module lic_refine (
   );
 
   lic_line_buffer u_line_buffer (
-    .clk      (clk),
+    .clk      (gated_clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .h_valid  (h_valid),
@@ -486,7 +523,7 @@ module lic_refine (
   );
 
   lic_interp_v u_interp_v (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .h_valid   (h_valid),
@@ -525,7 +562,7 @@ module lic_refine (
   cand_ctx_t          param_ctx;
 
   lic_template_left u_template_left (
-    .clk            (clk),
+    .clk            (gated_clk),
     .rst_early      (rst_early),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -548,7 +585,7 @@ module lic_refine (
   );
 
   lic_template_acc u_template_acc (
-    .clk            (clk),
+    .clk            (gated_clk),
     .rst_early      (rst_early),
     .rst            (rst),
     .scan_en        (scan_en),
@@ -576,7 +613,7 @@ module lic_refine (
   );
 
   lic_derive u_derive (
-    .clk          (clk),
+    .clk          (gated_clk),
     .rst_early    (rst_early),
     .rst          (rst),
     .scan_en      (scan_en),
@@ -619,7 +656,7 @@ module lic_refine (
   cand_ctx_t                    satd_ctx;
 
   lic_delay_line u_delay_line (
-    .clk            (clk),
+    .clk            (gated_clk),
     .rst            (rst),
     .vf_valid       (vf_valid),
     .vf_sample      (vf_sample),
@@ -632,11 +669,12 @@ module lic_refine (
     .delayed_row    (delayed_row),
     .delayed_group  (delayed_group),
     .delayed_last   (delayed_last),
-    .delayed_ctx    (delayed_ctx)
+    .delayed_ctx    (delayed_ctx),
+    .holding        (delay_holding)
   );
 
   lic_apply u_apply (
-    .clk            (clk),
+    .clk            (gated_clk),
     .rst_early      (rst_early),
     .rst            (rst),
     .delayed_valid  (delayed_valid),
@@ -660,7 +698,7 @@ module lic_refine (
   );
 
   lic_satd u_satd (
-    .clk              (clk),
+    .clk              (gated_clk),
     .rst_early        (rst_early),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -696,7 +734,7 @@ module lic_refine (
   logic signed [2:0]  best_dy;
 
   lic_cost u_cost (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_early   (rst_early),
     .rst         (rst),
     .slot_info   (slot_info),
@@ -727,7 +765,8 @@ module lic_refine (
   // ==========================================================================
 
   lic_result u_result (
-    .clk          (clk),
+    .clk          (gated_clk),
+    .clk_on       (clk),
     .rst_early    (rst_early),
     .rst          (rst),
     .slot_info    (slot_info),
@@ -745,6 +784,42 @@ module lic_refine (
     .res_ready    (res_ready),
     .res_data     (res_data)
   );
+
+  // ==========================================================================
+  // Idle gate enable
+  // ==========================================================================
+
+  // Every term is a register output, so no port reaches the enable within
+  // a cycle.
+  assign busy = rst_early | rst | core_apb_rst_early | core_apb_rst |
+                job_stage_valid | slot_info[0].valid | slot_info[1].valid | res_valid |
+                apb_busy | rd_valid | h_valid | vf_valid | delay_holding |
+                comp_valid | satd_valid | sum_valid | param_valid | best_valid;
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      idle_hold <= 4'(IDLE_HOLD_CYCLES);
+    end else if (idle_hold != 4'd0) begin
+      idle_hold <= idle_hold - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    idle_enable <= busy | (idle_hold != 4'd0);
+  end
+
+  // ==========================================================================
+  // Idle gate checks
+  // ==========================================================================
+
+  // Fill beats and results move only at edges that the gated logic sees
+  always_ff @(posedge clk) begin
+    if (!rst_early && !rst) begin
+      assert (!(ref_valid && ref_ready) || gate_open);
+      assert (!(cur_valid && cur_ready) || gate_open);
+      assert (!res_valid || gate_open);
+    end
+  end
 
   // ==========================================================================
   // Scan

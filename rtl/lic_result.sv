@@ -4,6 +4,7 @@
 
 module lic_result (
   input  logic                      clk,
+  input  logic                      clk_on,
   input  logic                      rst_early,
   input  logic                      rst,
 
@@ -61,7 +62,9 @@ module lic_result (
   // Result register
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // A result waiting on the port keeps the idle gate open, so res_valid on
+  // the ungated clock changes only at edges that the gated logic also sees.
+  always_ff @(posedge clk_on) begin
     if (rst_early || rst) begin
       res_valid <= 1'b0;
     end else if (load_error || load_best) begin
