@@ -83,8 +83,11 @@ module lic_job_queue (
   // stays low until a gated edge has moved it into its slot.
   logic        port_accept;
   logic        capture;
+
+  // Bits 63:53 are reserved and read by nothing. They are kept in the stage
+  // so that a metal-only change can take a new descriptor field from it.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] stage_data;
+  (* keep *) logic [63:0] stage_data;
   logic [63:0] descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -101,8 +104,6 @@ module lic_job_queue (
     end
   end
 
-  // Bits 63:53 are reserved and read by nothing. They are kept in the stage
-  // so that a metal-only change can take a new descriptor field from it.
   always_ff @(posedge clk_on) begin
     if (capture) begin
       stage_data <= job_data;

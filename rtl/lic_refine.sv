@@ -818,6 +818,7 @@ module lic_refine (
       assert (!(ref_valid && ref_ready) || gate_open);
       assert (!(cur_valid && cur_ready) || gate_open);
       assert (!res_valid || gate_open);
+      assert (!$isunknown(idle_enable));
     end
   end
 
