@@ -102,6 +102,20 @@ set die_side  [expr {$core_side + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f um, die %.2f um" \
     $cell_area $macro_area $core_side $die_side]
 
+# The kept outline may take the cells at a little above the target, but not
+# at a full point more.
+if {[dict exists $kept_die_side $design]} {
+    set die_side  [dict get $kept_die_side $design]
+    set core_side [expr {$die_side - 2 * $core_margin}]
+    set kept_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_side ** 2 - $keepout_in_core)}]
+    puts [format "floorplan: die kept at %.2f um, core %.2f um, utilization %.2f%% with the pool" \
+        $die_side $core_side [expr {100 * $kept_utilization}]]
+    if {$kept_utilization > $utilization + 0.01} {
+        error [format "floorplan: the kept die takes the cells at %.2f%%, over %.0f%% by a point" \
+            [expr {100 * $kept_utilization}] [expr {100 * $utilization}]]
+    }
+}
+
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_side $die_side] \
     -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]

@@ -51,6 +51,9 @@ set pin_layer_hor   M4
 set pin_layer_ver   M5
 set release20_side  187.110
 
+# Each product keeps release 2.1's outline, so its pins stay on their places.
+set kept_die_side   [dict create lic_refine 187.110 lic_refine_r128 171.990]
+
 # ---- Power grid -------------------------------------------------------------
 set power_net       VDD
 set ground_net      VSS
@@ -107,6 +110,10 @@ set scan_chain_max   1000
 set clock_buffer    BUFx12f_ASAP7_75t_L
 set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew  30
+
+# The idle gate at the root of the core tree, sized for the tree's root
+set idle_gate_instance u_idle_gate.u_icg
+set idle_gate_master   ICGx4_ASAP7_75t_L
 # Routing adds up to about 20 ps to the skew that the tree builder leaves, so
 # the builder aims at half the limit.
 set clock_build_skew 15

@@ -197,9 +197,12 @@ proc rows_near {x y} {
 
 # ---- Cells ------------------------------------------------------------------
 # Inputs are tied, the low tie for gates and flip-flop data, the high tie for
-# buffers and delay cells. Gate outputs stay open. Flip-flops take the ungated
-# clock and scan_en, and the chain stitch links their scan pins.
-set clock_net    [[$block findBTerm clk] getNet]
+# buffers and delay cells. Gate outputs stay open. Flip-flops take the clock
+# below the idle gate and scan_en, and the chain stitch links their scan pins.
+# The tree stage moves each onto its nearest leaf with no unit gate above.
+set idle_gate    [$block findInst $idle_gate_instance]
+if {$idle_gate eq "NULL"} { error "spares: no idle gate $idle_gate_instance" }
+set clock_net    [[$idle_gate findITerm GCLK] getNet]
 set apb_clock    [[$block findBTerm pclk] getNet]
 set scan_enable  [[$block findBTerm scan_en] getNet]
 
