@@ -287,9 +287,12 @@ Each reset is asynchronous at the pin and is caught by a reset synchronizer
 in its own domain, so a pulse of any length asserts it. Release is synchronous
 to that domain's clock. Clocks must run during reset.
 
-The minimum asserted length of ``rst_n`` and of ``presetn`` is 4 periods of
-``pclk``. This covers the two-stage synchronizers of both domains and one
-further edge for the domain logic.
+The minimum asserted length of ``rst_n`` is 4 periods of ``pclk``, and that
+of ``presetn`` is 4 periods of ``pclk`` and one period of ``clk``. This covers
+the two-stage synchronizers of both domains and one further edge for the
+domain logic. The extra ``clk`` period of ``presetn`` is the edge at which
+the idle gate's enable register (section 6) opens the gate, so that a
+``presetn`` alone also clears the core half of the bridge at a closed gate.
 
 Ready and valid outputs fall at the first edge at which the synchronized reset
 is seen, and the rest of the domain clears one edge later. A transfer that
@@ -317,3 +320,40 @@ An APB reset (``presetn``) alone:
   The core registers keep their values.
 
 When both resets are asserted together, each domain behaves as above.
+
+6 Idle
+======
+
+From release 2.2 the core clock stops behind an idle gate while nothing is in
+flight (specification, section 12). The gate closes 18 edges after the last
+activity: the last of a queued descriptor, a result on the port, an APB
+access on the core side, a core or APB reset, or a valid group in a pipe.
+Idle is seen at the ports as follows, and no transfer is lost, taken twice or
+taken in reset.
+
+The behaviour of each port at a closed gate is given in the following table.
+
+============= ==================================================================
+Port          At a closed gate
+============= ==================================================================
+``job_ready`` High while ENABLE is set. A descriptor taken at a closed gate
+              waits in the input stage, and ``job_ready`` falls at the edge
+              that takes it. The gate passes its first edge two edges later,
+              which moves the descriptor into its queue entry, and
+              ``job_ready`` rises after that edge if the other entry is free,
+              so the next descriptor can be taken at the third edge after
+              the first.
+``ref_ready`` Low, as for any empty queue (section 3.3). It rises at the
+``cur_ready`` second edge after the descriptor reaches its queue entry, two
+              edges later than at an open gate.
+``res_valid`` Low. A result on the port keeps the gate open until it is
+              accepted.
+APB           An access opens the gate once its request has crossed, and
+              completes as at an open gate, with up to two more ``clk``
+              cycles before ``pready``.
+============= ==================================================================
+
+A job whose descriptor arrives at a closed gate returns its result at most
+two ``clk`` cycles later than the same job in release 2.1. A core or APB
+reset opens the gate at the edge after its synchronizer asserts, and the
+gate stays open through the reset and for 16 edges after it.

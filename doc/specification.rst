@@ -489,7 +489,9 @@ crossing is qualified by a synchronizer. Every crossing has a
 ``set_max_delay`` of one core period, 0.800 ns, in both modes, with the hold
 check cut.
 
-Clock gates are instantiated through ``lic_clock_gate`` on the interpolator,
+From release 2.2 the idle gate of section 12 stands at the root of the
+``clk`` tree, ahead of every other gate. Clock gates are instantiated through
+``lic_clock_gate`` on the interpolator,
 line buffer, template unit, derivation, SATD, the fill write registers and
 each memory, with ``scan_en`` as their test enable. Outside these, synthesis
 turns every enable group of four or more registers into a clock gate in
@@ -615,9 +617,10 @@ AND2, an OR2, an AOI22, an XOR2, two buffers, an RVT delay cell, a scan
 flip-flop and its own tie cells; groups on the north and west rows hold one
 buffer and two delay cells more, for the hold padding of a port input.
 Inputs are tied and outputs open. Spare flip-flops are clocked from the
-ungated ``clk`` (the register file's group from ``pclk``) and sit on the scan
-chains. They are no sinks of the tree builder: once the tree is built, each
-joins the nearest leaf of its clock that no clock gate lies above, directly
+idle gate's output (the register file's group from ``pclk``) and sit on the
+scan chains. They are no sinks of the tree builder: once the tree is built,
+each joins the nearest leaf below the idle gate that no unit gate lies above
+(section 12.3), directly
 within 10 um of a pin of that leaf and otherwise through a leaf buffer of its
 own beside the leaf's, sized so that the leaf keeps its arrival. The pool is placed after global placement as fixed cells, and the
 leakage ECO leaves its cells at their closure threshold. The integration
@@ -626,8 +629,9 @@ notes give the pool as placed.
 7 Clock tree
 ============
 
-Both clocks enter at the south centre. The tree builder balances the
-registers and the SRAM clock pins of ``clk`` together, and each SRAM gets a
+Both clocks enter at the south centre, where the idle gate of section 12
+stands ahead of the core tree. The tree builder balances the registers and
+the SRAM clock pins of ``clk`` together, the always-on set with them, and each SRAM gets a
 leaf buffer of its own under a branch that also drives flip-flop leaves. The
 clock-tree stage stops if an SRAM is clocked from a branch that reaches no
 flip-flop. The clock wires are estimated on M5, and the tree uses LVT
@@ -980,3 +984,94 @@ The testbench, its random-start reset runs and the four-state run are built
 for the derivative with ``DESIGN=lic_refine_r128``. Every run checks its
 results bit-exact against the model, which holds only if the window words of
 each evaluated job are read back intact from both macros of their bank.
+
+12 Idle gate
+============
+
+An encoder SoC keeps the block's clocks running while its pipeline does
+other work, so an instance spends much of its time idle. From release 2.2 one
+clock gate at the root of the ``clk`` tree, ``u_idle_gate`` through
+``lic_clock_gate``, stops every core register and memory clock while nothing
+is in flight. It applies to both products. The unit gates of section 4 and
+the memories' gates stand below it. Function, ports, budgets, N, memories,
+the floorplan and the throughput goal are those of release 2.1.
+
+12.1 Always-on set
+------------------
+
+The registers in the following table take ``clk`` ahead of the gate. Every
+other core register takes the gated clock.
+
+============================== ============================================
+Registers                      Reason
+============================== ============================================
+Core reset synchronizers       Assert the core reset and open the gate
+(``rst_n`` and the core copy
+of ``presetn``, all stages)
+Crossing request synchronizer  A request seen on the core side opens the
+                               gate
+``job_ready``, ``ref_ready``,  Handshakes on the early reset stage, as in
+``cur_ready``, ``res_valid``   release 2.1
+Descriptor input stage         Takes a descriptor at an edge that the gate
+(valid and 64 data bits)       holds back
+``idle_enable``, hold count    The gate's registered enable
+============================== ============================================
+
+The input stage keeps all 64 bits of the descriptor, reserved bits 63:53
+included, which nothing reads. They are kept through synthesis (``keep`` on
+the register) and appear as kept in the synthesis register record, so that a
+metal-only change can load a new descriptor field from the stage together
+with its queue entry. The fill ports need no stage: their ready rises only
+for a queued descriptor, which keeps the gate open, so no beat is taken at
+an edge that the gate holds back.
+
+12.2 Enable
+-----------
+
+The enable ``idle_enable`` is a register set by a busy term of register
+outputs only, so no port reaches it within a cycle. The busy term is set by
+either stage of the core reset, either stage of the core copy of
+``presetn``, a descriptor in the input stage or in either queue slot, a
+result on the port (``res_valid``), an APB request seen on the core side or
+its acknowledge not yet returned, and the valid flags of the reference read,
+both filters, the delay line, the compensation, the SATD, the template sums,
+the derivation and the cost unit. A hold count of 15 keeps the enable set
+for 16 further edges after the busy term falls. The gate's latch passes an
+edge when the enable was set before it, so the gate passes its first edge
+two edges after a descriptor is taken at idle.
+
+The gate is open through a core reset and while ``scan_en`` is high, and is
+transparent in ``scan_mode`` (its test enable is ``scan_en`` or
+``scan_mode``). The enable path starts at a leaf of the always-on branch and
+ends at the gate at the root, so it is timed as a clock-gating check at SS
+with the gate's early clock.
+
+12.3 Clock tree and spares
+--------------------------
+
+The gate is placed in the core's first row, centred on the ``clk`` pin at
+the south centre, and held there, so the whole tree hangs below it. The
+always-on set is clocked by its own branch from the clock pin, which the
+tree builder balances with the gated registers within the 30 ps skew target.
+Spare flip-flops are clocked from the gated clock: each joins its nearest
+leaf below the idle gate that no unit gate lies above, so a new register
+built from a spare sees the same edges as the functional registers around
+it. A field that a metal-only change adds to the descriptor is loaded from
+the input stage at the gated edge that moves the descriptor into its slot.
+The scan chains keep their count, and ``scan_en`` holds the gate open while
+they shift.
+
+12.4 Verification
+-----------------
+
+The locked testbench may never meet a closed gate, so the project's idle
+testbench lets the gate close and then sends descriptors, fill beats, APB
+accesses and resets into it, checking every result against the model. It
+prints the cycles from the first ``job_valid`` after idle to the job's
+result, runs the same test on release 2.1's RTL, and fails at more than two
+cycles above that figure. It runs on the RTL of both products in
+continuous integration and on the four routed netlists in the sign-off
+target. RTL assertions check that no fill beat and no result moves at an
+edge that the gate holds back and that a held descriptor keeps ``job_ready``
+low. Idle power is measured on the routed netlists by the project's idle
+power script, which is described with its figures in the integration notes.
