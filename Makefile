@@ -22,7 +22,7 @@ DESIGN_FILE   := designs/lic_refine_r128.json
 POWER_SOURCES := signoff/lic_refine_r128_power_sources.toml
 LIMITS        := signoff/lic_refine_r128.limits.toml
 PICTURE       := doc/layout_r128.png
-LEF_REFERENCE := checks/release20_pins.txt
+LEF_REFERENCE := checks/release21_r128_pins.txt
 SLOT_AREA     := 30400
 SCAN_MODELS   := --macro-model tb/macros/fakeram7_128x64.v
 else ifeq ($(DESIGN),lic_refine)
@@ -33,7 +33,7 @@ DESIGN_FILE   := design.json
 POWER_SOURCES := signoff/power_sources.toml
 LIMITS        := signoff/lic_refine.limits.toml
 PICTURE       := doc/layout.png
-LEF_REFERENCE := checks/release12_pins.txt
+LEF_REFERENCE := checks/release21_pins.txt
 SLOT_AREA     := 35721
 SCAN_MODELS   :=
 else
@@ -478,9 +478,9 @@ eco-power-breakdown: $(ECO_BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/power_breakdown build/signoff/$(DESIGN)_eco $(ECO_BUILD)/final.v \
 	    --out $(ECO_BUILD)/checks/power_breakdown.txt --limits $(LIMITS)
 
-# The hand-off LEFs of both designs against the pins of release 1.2 (release
-# 2.0 for the derivative): every pin on the same edge in the same order, and
-# the outline within the design's slot.
+# The hand-off LEFs of both designs against the product's LEF of release 2.1:
+# every pin on the same edge in the same order, and the outline within the
+# design's slot, with its change reported.
 .PHONY: lef-compare lef-compare-bad
 lef-compare: $(BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
 	$(PYTHON_EXE) checks/lef_compare --lef $(BUILD)/views/$(DESIGN).lef --reference $(LEF_REFERENCE) --slot-area $(SLOT_AREA)
