@@ -246,3 +246,43 @@ area (5,698 um2) and the die estimate (about 172.4 um square, within the
 specification's 30,400 um2), the 7-bit address (highest address 83), the
 macro timing arcs, the same as the 256x128 macro's, and the pin count of
 the 128x64 macro (138 signal pins on 21.6 um).
+
+4 Release 2.2 findings
+======================
+
+The plan of release 2.2 (one idle gate at the root of the core clock tree on
+both products) was reviewed the same way. Its findings are given in the
+following table.
+
+===== ================================================ ======== ================================================ ===============================================
+No.   Failing case                                     Severity Fix                                              Cover
+===== ================================================ ======== ================================================ ===============================================
+I1    With ``job_ready`` behind the gate it stays      high     ``job_ready``, ``ref_ready``, ``cur_ready`` and  The idle testbench's two back-to-back
+      high at idle. Descriptor A is taken at edge 0,            ``res_valid`` are in the always-on set on the    descriptors into a closed gate, its descriptor
+      the enable sets at edge 1 and the gate's first            early reset stage. ``job_ready`` falls at the    swept over every edge around a close and a
+      edge comes at 2, so B completes its handshake             edge at which the input stage fills and rises    reopen, and its core reset at idle with
+      at edge 1 into a full stage. A core reset at              after the gated edge that moves the descriptor   ``job_valid`` held, on both products' RTL and
+      idle lowers ``job_ready`` only at edge 2                  on (interface specification, section 6)          routed netlists; RTL assertions on the stage
+I2    At a closed gate a ``presetn`` of two pclk       medium   Both stages of the core copy of ``presetn`` are  The idle testbench's ``presetn`` alone at its
+      cycles clears the APB half, but the core half             in the busy term, and the minimum ``presetn``    minimum length at a closed gate, after an even
+      sees no edge while its copy is active, then               grows by one ``clk`` period (interface           and an odd number of accesses, each followed
+      replays its last access                                   specification, section 5)                        by a write and read checked by value
+I3    Spare flip-flops behind the gate miss a new      medium   The input stage keeps all 64 bits, 63:53         The synthesis register record, which lists
+      descriptor field. The stage's reserved bits are           included, by a keep attribute. Spares join       ``u_job_queue.stage_data[53]`` to ``[63]`` as
+      removed by synthesis, and the gated part sees             their nearest leaf below the idle gate with no   kept; the tree stage's spare report; the idle
+      no edge until 2, so a flag from the previous job          unit gate above (specification, section 12)      testbench's descriptors at a closed gate
+      is used
+I4    No run meets a closed gate, and the latency      medium   The idle testbench lets the gate close, sends    That testbench on both products' RTL in
+      target is never measured. A design that holds             descriptors, fill beats, APB accesses and        continuous integration and on the four routed
+      ``job_ready`` low at idle passes every listed             resets into it, and fails at more than two       netlists in the sign-off target, with its
+      run                                                       cycles of latency above release 2.1's            refusal of a bench without the ready wait
+===== ================================================ ======== ================================================ ===============================================
+
+The review also worked through the following and found them sound: the
+gate's enable at SS (about 320 ps left for one gate and its wire) and its
+hold at FF, a core reset at idle clearing every gated register, a single
+descriptor after idle costing one or two cycles, an APB access at idle,
+workload throughput and IR drop with the gate open, scan shift with
+``scan_en`` holding the gate open, and the polled target with a hold count
+of up to about 150 cycles.
+

@@ -121,16 +121,6 @@ reason = "reserved bits of the current-block beat, ignored by the interface spec
 
 [[allow]]
 what   = "unread_input"
-names  = ["job_data[4]", "job_data[5]", "job_data[6]", "job_data[7]", "job_data[8]", "job_data[9]",
-          "job_data[10]", "job_data[11]", "job_data[12]", "job_data[13]", "job_data[14]", "job_data[15]",
-          "job_data[16]", "job_data[17]", "job_data[18]", "job_data[19]", "job_data[20]", "job_data[21]",
-          "job_data[22]", "job_data[23]", "job_data[24]", "job_data[25]", "job_data[26]", "job_data[27]",
-          "job_data[53]", "job_data[54]", "job_data[55]", "job_data[56]", "job_data[57]",
-          "job_data[58]", "job_data[59]", "job_data[60]", "job_data[61]", "job_data[62]", "job_data[63]"]
-reason = "the descriptor's integer vector, kept for the sender, and its reserved bits 63 to 53; the window is cut around the vector outside the unit"
-
-[[allow]]
-what   = "unread_input"
 names  = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
           "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
           "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
