@@ -28,10 +28,9 @@ module lic_interp_h
 );
 
   localparam int LANES        = SAMPLES_PER_CYCLE;
-  localparam int TAPS         = 8;
   localparam int WORD_SAMPLES = 12;
   localparam int ROW_SAMPLES  = 4 * WORD_SAMPLES;
-  localparam int SPAN         = LANES + TAPS - 1;
+  localparam int SPAN         = LANES + FILTER_TAPS - 1;
   localparam int COPY_FIRST   = LANES + 1;
 
   // ==========================================================================
@@ -190,17 +189,7 @@ module lic_interp_h
   // Stage 3: terms and carry-save sum
   // ==========================================================================
 
-  localparam shift_table_t SHIFT = FILTER_SHIFTS;
-
-  localparam int WIDTH  = 18;
-  localparam int TERMS  = 18;
-  localparam int SLOTS  = TERMS + 1;
-  localparam int LEVELS = 5;
-
-  // Set bits of the largest coefficient magnitude of each tap over the
-  // phases, and the rows left after each level of 3:2 compression
-  localparam int SLOTS_PER_TAP [TAPS]       = '{1, 1, 3, 4, 4, 3, 1, 1};
-  localparam int LEVEL_ROWS    [LEVELS + 1] = '{19, 13, 9, 6, 4, 3};
+  localparam int WIDTH = 18;
 
   // Sums lie in -24,552 to 90,024, which 18 bits hold. A negative slot adds
   // the 16-bit inverse of its term, its negative plus 3 * 2^16 - 1. Over the
@@ -208,19 +197,10 @@ module lic_interp_h
   // last row of the tree only adds the eight ones.
   localparam logic [WIDTH-1:0] CORRECTION = WIDTH'(8);
 
-  function automatic int slot_base(input int k);
-    int base;
-    base = 0;
-    for (int i = 0; i < k; i++) begin
-      base += SLOTS_PER_TAP[i];
-    end
-    return base;
-  endfunction
-
   logic [3:0]       phase_select;
   logic [15:0]      term;
-  logic [WIDTH-1:0] level      [SLOTS];
-  logic [WIDTH-1:0] next_level [SLOTS];
+  logic [WIDTH-1:0] level      [FILTER_SLOTS];
+  logic [WIDTH-1:0] next_level [FILTER_SLOTS];
   logic [WIDTH-1:0] tree_next  [LANES][3];
 
   // The phase is decoded from the window's context. A one-hot copy stored
@@ -232,32 +212,32 @@ module lic_interp_h
     for (int lane = 0; lane < LANES; lane++) begin
 
       // Terms
-      for (int k = 0; k < TAPS; k++) begin
-        for (int j = 0; j < SLOTS_PER_TAP[k]; j++) begin
+      for (int k = 0; k < FILTER_TAPS; k++) begin
+        for (int j = 0; j < FILTER_SLOTS_PER_TAP[k]; j++) begin
           term = '0;
           for (int p = 0; p < 4; p++) begin
-            if (SHIFT[p][k][j] != 4'hf) begin
-              term = term | ({16{phase_select[p]}} & (16'(window[lane + k]) << SHIFT[p][k][j]));
+            if (FILTER_SHIFTS[p][k][j] != 4'hf) begin
+              term = term | ({16{phase_select[p]}} & (16'(window[lane + k]) << FILTER_SHIFTS[p][k][j]));
             end
           end
           if (filter_tap(2'd2, 3'(k)) < 0) begin
             term = ~term;
           end
-          level[slot_base(k) + j] = WIDTH'(term);
+          level[filter_slot_base(k) + j] = WIDTH'(term);
         end
       end
-      level[TERMS] = CORRECTION;
+      level[FILTER_TERMS] = CORRECTION;
 
       // 3:2 compression
-      for (int l = 0; l < LEVELS; l++) begin
+      for (int l = 0; l < FILTER_LEVELS; l++) begin
         next_level = '{default: '0};
-        for (int i = 0; i < LEVEL_ROWS[l] / 3; i++) begin
+        for (int i = 0; i < FILTER_LEVEL_ROWS[l] / 3; i++) begin
           next_level[2 * i]     = level[3 * i] ^ level[3 * i + 1] ^ level[3 * i + 2];
           next_level[2 * i + 1] = ((level[3 * i] & level[3 * i + 1]) | (level[3 * i] & level[3 * i + 2])
                                  | (level[3 * i + 1] & level[3 * i + 2])) << 1;
         end
-        for (int i = 3 * (LEVEL_ROWS[l] / 3); i < LEVEL_ROWS[l]; i++) begin
-          next_level[i - LEVEL_ROWS[l] / 3] = level[i];
+        for (int i = 3 * (FILTER_LEVEL_ROWS[l] / 3); i < FILTER_LEVEL_ROWS[l]; i++) begin
+          next_level[i - FILTER_LEVEL_ROWS[l] / 3] = level[i];
         end
         level = next_level;
       end

@@ -25,17 +25,8 @@ module lic_interp_v
   output cand_ctx_t                               vf_ctx
 );
 
-  localparam int LANES  = SAMPLES_PER_CYCLE;
-  localparam int TAPS   = 8;
-  localparam int WIDTH  = 23;
-  localparam int TERMS  = 18;
-  localparam int SLOTS  = TERMS + 1;
-  localparam int LEVELS = 5;
-
-  // Set bits of the largest coefficient magnitude of each tap over the
-  // phases, and the rows left after each level of 3:2 compression
-  localparam int SLOTS_PER_TAP [TAPS]       = '{1, 1, 3, 4, 4, 3, 1, 1};
-  localparam int LEVEL_ROWS    [LEVELS + 1] = '{19, 13, 9, 6, 4, 3};
+  localparam int LANES = SAMPLES_PER_CYCLE;
+  localparam int WIDTH = 23;
 
   // Every negative slot is added inverted, so each needs one more LSB, and
   // the rounding constant joins them as the last row of the tree. With the
@@ -57,34 +48,19 @@ module lic_interp_v
   );
 
   // ==========================================================================
-  // Filter terms
-  // ==========================================================================
-
-  localparam shift_table_t SHIFT = FILTER_SHIFTS;
-
-  function automatic int slot_base(input int k);
-    int base;
-    base = 0;
-    for (int i = 0; i < k; i++) begin
-      base += SLOTS_PER_TAP[i];
-    end
-    return base;
-  endfunction
-
-  // ==========================================================================
   // Stage 1: terms and carry-save sum
   // ==========================================================================
 
   // Output row j-7 needs intermediate rows j-7 to j, so rows 0 to 6 only fill
   // the line buffer.
-  logic                                                output_row;
-  logic        [3:0]                                   phase_select;
-  logic        [TAPS-1:0][GROUP_INTERMEDIATE_BITS-1:0] column;
-  logic signed [WIDTH-1:0]                             sample;
-  logic signed [WIDTH-1:0]                             raw;
-  logic        [WIDTH-1:0]                             level      [SLOTS];
-  logic        [WIDTH-1:0]                             next_level [SLOTS];
-  logic        [WIDTH-1:0]                             tree_next  [LANES][3];
+  logic                                                       output_row;
+  logic        [3:0]                                          phase_select;
+  logic        [FILTER_TAPS-1:0][GROUP_INTERMEDIATE_BITS-1:0] column;
+  logic signed [WIDTH-1:0]                                    sample;
+  logic signed [WIDTH-1:0]                                    raw;
+  logic        [WIDTH-1:0]                                    level      [FILTER_SLOTS];
+  logic        [WIDTH-1:0]                                    next_level [FILTER_SLOTS];
+  logic        [WIDTH-1:0]                                    tree_next  [LANES][3];
 
   assign output_row = h_valid && (h_row >= 6'd7);
   assign column     = {h_sample, lb_rows};
@@ -101,30 +77,30 @@ module lic_interp_v
     for (int lane = 0; lane < LANES; lane++) begin
 
       // Terms
-      for (int k = 0; k < TAPS; k++) begin
-        for (int j = 0; j < SLOTS_PER_TAP[k]; j++) begin
+      for (int k = 0; k < FILTER_TAPS; k++) begin
+        for (int j = 0; j < FILTER_SLOTS_PER_TAP[k]; j++) begin
           sample = WIDTH'($signed(column[k][16 * lane +: 16]));
           raw    = '0;
           for (int p = 0; p < 4; p++) begin
-            if (SHIFT[p][k][j] != 4'hf) begin
-              raw = raw | ({WIDTH{phase_select[p]}} & (sample <<< SHIFT[p][k][j]));
+            if (FILTER_SHIFTS[p][k][j] != 4'hf) begin
+              raw = raw | ({WIDTH{phase_select[p]}} & (sample <<< FILTER_SHIFTS[p][k][j]));
             end
           end
-          level[slot_base(k) + j] = (filter_tap(2'd2, 3'(k)) < 0) ? ~raw : raw;
+          level[filter_slot_base(k) + j] = (filter_tap(2'd2, 3'(k)) < 0) ? ~raw : raw;
         end
       end
-      level[TERMS] = CORRECTION;
+      level[FILTER_TERMS] = CORRECTION;
 
       // 3:2 compression
-      for (int l = 0; l < LEVELS; l++) begin
+      for (int l = 0; l < FILTER_LEVELS; l++) begin
         next_level = '{default: '0};
-        for (int i = 0; i < LEVEL_ROWS[l] / 3; i++) begin
+        for (int i = 0; i < FILTER_LEVEL_ROWS[l] / 3; i++) begin
           next_level[2 * i]     = level[3 * i] ^ level[3 * i + 1] ^ level[3 * i + 2];
           next_level[2 * i + 1] = ((level[3 * i] & level[3 * i + 1]) | (level[3 * i] & level[3 * i + 2])
                                  | (level[3 * i + 1] & level[3 * i + 2])) << 1;
         end
-        for (int i = 3 * (LEVEL_ROWS[l] / 3); i < LEVEL_ROWS[l]; i++) begin
-          next_level[i - LEVEL_ROWS[l] / 3] = level[i];
+        for (int i = 3 * (FILTER_LEVEL_ROWS[l] / 3); i < FILTER_LEVEL_ROWS[l]; i++) begin
+          next_level[i - FILTER_LEVEL_ROWS[l] / 3] = level[i];
         end
         level = next_level;
       end

@@ -148,6 +148,28 @@ package lic_pkg;
 
   localparam shift_table_t FILTER_SHIFTS = term_shifts();
 
+  // Carry-save trees of both filters. Each tap takes one slot for every set
+  // bit of its largest coefficient magnitude over the phases, and the slot
+  // after the terms holds the filter's own correction constant.
+  localparam int FILTER_TAPS   = 8;
+  localparam int FILTER_TERMS  = 18;
+  localparam int FILTER_SLOTS  = FILTER_TERMS + 1;
+  localparam int FILTER_LEVELS = 5;
+
+  // Slots of each tap, and rows left after each level of 3:2 compression
+  localparam int FILTER_SLOTS_PER_TAP [FILTER_TAPS]       = '{1, 1, 3, 4, 4, 3, 1, 1};
+  localparam int FILTER_LEVEL_ROWS    [FILTER_LEVELS + 1] = '{19, 13, 9, 6, 4, 3};
+
+  // First slot of a tap
+  function automatic int filter_slot_base(input int k);
+    int base;
+    base = 0;
+    for (int i = 0; i < k; i++) begin
+      base += FILTER_SLOTS_PER_TAP[i];
+    end
+    return base;
+  endfunction
+
   // Prediction from a vertical sum that already holds the rounding constant
   // (512), so that the constant can join the sum's own correction terms.
   function automatic logic [9:0] round_clip(input logic signed [25:0] sum);
