@@ -582,11 +582,11 @@ proofs:
 proof-cost-pending:
 	$(MAKE) -f tb/formal/cost_pending.mk proof-cost-pending
 
-# The default configuration's RTL against release 2.0's, fetched from its
-# commit, and the wrong versions that the proof must refuse
-.PHONY: release20
-release20:
-	$(MAKE) -f tb/formal/release20.mk release20-equivalence release20-equivalence-bad
+# The filters' RTL against release 2.1's, fetched from its commit, and the
+# wrong package that the proof must refuse
+.PHONY: release21
+release21:
+	$(MAKE) -f tb/formal/release21.mk release21-filters release21-filters-bad
 
 include tb/formal/keeps/keeps.mk
 proofs: proofs-keeps
