@@ -213,8 +213,10 @@ Chains   Clock     Length       Ports            Budgets in shift
 ========
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous at the pins and each
-is synchronized in both clock domains inside the block. Each must be asserted
-for at least 4 periods of ``pclk``, with both clocks running. The interface
+is synchronized in both clock domains inside the block. ``rst_n`` must be
+asserted for at least 4 periods of ``pclk``, and from release 2.2
+``presetn`` for 4 periods of ``pclk`` and one of ``clk``, with both clocks
+running. The interface
 specification gives what each reset alone does.
 
 A core reset discards every queued job and every partial fill, and clears
