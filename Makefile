@@ -50,6 +50,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include tools/sim.mk
 include tools/simulation.mk
+include tb/idle.mk
 
 # ---- Inputs -----------------------------------------------------------------
 RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv $(RTL_EXCLUDE),$(sort $(wildcard rtl/*.sv)))
