@@ -722,7 +722,11 @@ module lic_idle_tb;
       idle();
     end
 
+    // The read starts at a fixed phase of pclk, so that the descriptor moves
+    // by one edge against the reopen at each step.
     for (int delay = 0; delay <= 14; delay++) begin
+      @(negedge pclk);
+      step();
       start = cycle;
       job   = new_job(0, 0);
       submit(job, start + 2 + delay);
