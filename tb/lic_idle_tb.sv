@@ -469,6 +469,10 @@ module lic_idle_tb;
     idle_wait(hold_edges);
   endtask
 
+  function automatic void expect_closed(string what);
+    if (GATE_PROBE && gate_open_next) fail($sformatf("bench: %s at an open gate", what));
+  endfunction
+
   // ==========================================================================
   // APB master
   // ==========================================================================
@@ -546,6 +550,7 @@ module lic_idle_tb;
     if (core && job_taken.size() > 0) fail("bench: core reset with a job in flight");
     @(posedge clk);
     #(0.111);
+    expect_closed("reset");
     start = $realtime;
     if (core) rst_n = 1'b0;
     if (apb) presetn = 1'b0;
@@ -775,32 +780,38 @@ module lic_idle_tb;
   endtask
 
   // Register accesses, each started at a closed gate
+  task automatic settle();
+    idle();
+    expect_closed("APB access");
+  endtask
+
   task automatic test_apb();
     int value;
+    value = random_range(0, 4095);
+    expect_closed("APB access");
     apb_write(ADDR_CTRL, 32'h0);
-    idle();
+    settle();
     apb_expect(ADDR_CTRL, 32'h0);
-    idle();
-    value    = random_range(0, 4095);
+    settle();
     rates[5] = value;
     apb_write(ADDR_RATE + 12'h14, 32'(value));
-    idle();
+    settle();
     apb_expect(ADDR_RATE + 12'h14, 32'(value));
-    idle();
+    settle();
     apb_expect(ADDR_RATE + 12'h24, 32'(rates[9]));
-    idle();
+    settle();
     apb_write(ADDR_STATUS, 32'h1, 1'b1);
-    idle();
+    settle();
     apb_expect(ADDR_UNMAPPED, 32'h0, 1'b1);
-    idle();
+    settle();
     apb_write(ADDR_CTRL, 32'h1);
-    idle();
+    settle();
     apb_expect(ADDR_CTRL, 32'h1);
-    idle();
+    settle();
     apb_expect(ADDR_STATUS, 32'h1);
-    idle();
+    settle();
     apb_write(ADDR_RATE + 12'h14, 32'(value ^ 1), 1'b1);
-    idle();
+    settle();
     apb_expect(ADDR_RATE + 12'h14, 32'(value));
     run_job(2, 2);
     idle();
