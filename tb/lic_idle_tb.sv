@@ -126,30 +126,29 @@ module lic_idle_tb;
   bit      verdict_given = 1'b0;
 
   int      rates [CANDIDATES] = '{default: 0};
-  bit      enable_allowed = 1'b0;
-  int      jobs_submitted = 0;
-  int      handshakes     = 0;
-  int      results_checked = 0;
+  bit      enable_allowed     = 1'b0;
+  int      jobs_submitted     = 0;
+  int      handshakes         = 0;
+  int      results_checked    = 0;
 
   tb_job   job_waiting [$];
   tb_job   job_taken [$];
   tb_job   ref_waiting [$];
   tb_job   cur_waiting [$];
 
-  // Edges per job number: first offered, descriptor taken, result offered
-  // and taken. Descriptor and fills are held back until their release edge.
+  // Edges per job number: descriptor first offered and taken, result first
+  // offered. Descriptor and fills are held back until their release edges.
   longint  offered_at [int];
   longint  taken_at [int];
   longint  result_offered_at [int];
-  longint  result_at [int];
   longint  release_at [int];
   longint  ref_release_at [int];
   longint  cur_release_at [int];
 
   // Gate as seen at the last falling edge, for the next rising one
-  bit      gate_open_next  = 1'b1;
-  longint  closed_from     = -1;
-  longint  opened_from     = -1;
+  bit      gate_open_next   = 1'b1;
+  longint  closed_from      = -1;
+  longint  opened_from      = -1;
   longint  last_result_edge = -1;
 
   function automatic void fail(string message);
@@ -356,8 +355,7 @@ module lic_idle_tb;
         if (!result_offered_at.exists(job.number)) result_offered_at[job.number] = next_edge;
         if (res_ready) begin
           void'(job_taken.pop_front());
-          result_at[job.number] = next_edge;
-          last_result_edge      = next_edge;
+          last_result_edge = next_edge;
           results_checked++;
           if (res_data !== job.expected) begin
             fail($sformatf("%s result mismatch\n  expected %h %s\n  actual   %h %s", job.text(),
