@@ -26,9 +26,13 @@ IDLE_PROBE_netlist := +define+IDLE_GATE_NETLIST
 IDLE_PROBE_none    :=
 
 VERILATOR_IDLE := verilator --binary --timing --assert -j $(IDLE_JOBS) -Wno-fatal --top-module lic_idle_tb
-IDLE_LATENCY21 := $(IDLE_DIR)/latency_21.txt
-IDLE_RUN_ARGS   = +seed=$(IDLE_SEED) +period_ns=$(BENCH_PERIOD_NS) \
-                  $$(test -f $(IDLE_LATENCY21) && echo +latency_base=$$(cat $(IDLE_LATENCY21)))
+# The latency after idle is held to release 2.1's RTL figure, or to
+# IDLE_LATENCY_BASE where that is given (a release 2.1 netlist's figure)
+IDLE_LATENCY21    := $(IDLE_DIR)/latency_21.txt
+IDLE_LATENCY_BASE ?=
+IDLE_RUN_ARGS      = +seed=$(IDLE_SEED) +period_ns=$(BENCH_PERIOD_NS) \
+                     $(if $(IDLE_LATENCY_BASE),+latency_base=$(IDLE_LATENCY_BASE), \
+                     $$(test -f $(IDLE_LATENCY21) && echo +latency_base=$$(cat $(IDLE_LATENCY21))))
 
 # A run passes on exit status 0 with one verdict line, IDLE PASS
 define idle_run
@@ -120,13 +124,14 @@ IDLE_NETLIST_NAME := $(notdir $(patsubst %/,%,$(dir $(abspath $(NETLIST)))))
 IDLE_NETLIST_DIR  := $(IDLE_DIR)/netlist_$(IDLE_NETLIST_NAME)
 
 # Netlists start from a random state and reset, as in the sign-off's gate
-# simulation. The large netlist code is compiled with little optimization
-# to shorten the build.
+# simulation. The netlist code is compiled in 32 parts with little
+# optimization, because the two parts of the default split took up to 7 GB
+# of memory each.
 $(IDLE_NETLIST_DIR)/lic_idle_tb: $(NETLIST) $(IDLE_SOURCES) $(IDLE_CELLS) $(IDLE_MEMORIES)
 	@test -f "$(NETLIST)" || { echo "idle-bench-netlist: give NETLIST=path/final.v"; exit 1; }
 	mkdir -p $(@D)
 	$(VERILATOR_IDLE) $(IDLE_PROBE_$(IDLE_NETLIST_PROBE)) --x-initial unique --x-assign unique \
-	    -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' -Mdir $(@D) -o lic_idle_tb \
+	    --output-groups 32 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' -Mdir $(@D) -o lic_idle_tb \
 	    $(IDLE_CELLS) $(IDLE_MEMORIES) $(NETLIST) $(IDLE_SOURCES) > $(@D).build.log 2>&1 \
 	    || (tail -30 $(@D).build.log; exit 1)
 
