@@ -31,17 +31,28 @@ VERILATOR_IDLE  := verilator --cc --exe --build --timing --trace-saif --trace-un
 # only with --trace-underscore. The model is compiled at a low optimization
 # level, because the default had built a tenth of a 60,000-cell netlist after
 # four minutes on two threads.
+#
+# The netlist has no delays, and the clock reaches the registers through
+# different numbers of buffers and gates, so a register on a deeper branch
+# would take the value that a register on a shallower one has just stored.
+# Register and SRAM outputs are therefore delayed by 10 ps in the copies.
 define idle_activity
 	@mkdir -p $(1)/models
 	@for flavour in $(IDLE_FLAVOURS); do for model in $(IDLE_KIT_MODELS); do \
 	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
 	        -e 's/^\(\s*\)\(reg\|wire\) /\1\/*verilator tracing_off*\/ \2 /' \
 	        -e 's/^endmodule/\/*verilator tracing_on*\/ endmodule/' \
+	        -e 's/^\(\s*\)\(buf\|not\) (\(QN\|Q\), /\1\2 #0.01 (\3, /' \
 	        $$model > $(1)/models/$${flavour}VT_$$(basename $$model); \
 	done; done
-	$(VERILATOR_IDLE) -Mdir $(1)/obj -o idle_power_tb $(1)/models/*.v $(BENCH_DIR)/fakeram_256x128.v \
-	    $(3) $(2) $(IDLE_BENCH) $(abspath $(IDLE_HARNESS)) > $(1)/build.log 2>&1 \
-	    || { tail -30 $(1)/build.log; exit 1; }
+	@grep -q 'buf #0.01 (QN, ' $(1)/models/LVT_*SEQ*.v
+	@for model in $(BENCH_DIR)/fakeram_256x128.v $(3); do \
+	    { echo '`timescale 1ns/10ps'; sed 's/rd_out <= mem\[addr_in\];/rd_out <= #0.01 mem[addr_in];/' $$model; } \
+	        > $(1)/models/sram_$$(basename $$model); \
+	    grep -q 'rd_out <= #0.01 mem' $(1)/models/sram_$$(basename $$model) || exit 1; \
+	done
+	$(VERILATOR_IDLE) -Mdir $(1)/obj -o idle_power_tb $(1)/models/*.v $(2) $(IDLE_BENCH) \
+	    $(abspath $(IDLE_HARNESS)) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 	/usr/bin/time -v $(1)/obj/idle_power_tb +seed=$(IDLE_SEED) +window1=$(1)/window1.raw.saif \
 	    +window2=$(1)/window2.raw.saif > $(1)/run.log 2>&1; true
 	@grep '^idle_power:' $(1)/run.log
