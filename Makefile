@@ -421,7 +421,8 @@ CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
                 lef-compare eco-checks
-eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown
+eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown \
+            idle-power-check
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
@@ -572,6 +573,68 @@ signoff-design: power-sources gds views eco-gds eco-views
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+
+# ---- Idle power -------------------------------------------------------------
+# The idle stimulus runs on a routed netlist and writes the activity of each
+# window alone. The power script reads each window at TT on the layout's own
+# extraction. A leakage ECO keeps every wire of its base layout, so it is read
+# with its own netlist and DEF and the base's SPEF. Power analysis repeats at
+# any thread count, so these runs take IDLE_THREADS and not the design's pin.
+include tb/idle_power.mk
+
+IDLE_SCOPE          := TOP/idle_power_tb/dut
+IDLE_INPUTS         := $(IDLE_BENCH) $(IDLE_HARNESS) tb/idle_power.mk tb/saif_window.py checks/idle_power \
+                       checks/idle_power.tcl $(BENCH_DIR)/fakeram_256x128.v
+IDLE_BASELINE       := signoff/idle_baseline.toml
+IDLE_BASELINE_BUILD ?=
+IDLE_BASELINE_DIR   := build/idle_baseline
+IDLE_DESIGNS        := lic_refine lic_refine_eco lic_refine_r128 lic_refine_r128_eco
+
+# The derivative's half-word macros have a model of their own.
+idle_macros = $(if $(findstring r128,$(1)),tb/macros/fakeram7_128x64.v)
+
+# $(1) design, $(2) its layout folder, $(3) SPEF, $(4) output folder
+define idle_power
+	@rm -rf $(4)
+	$(call idle_activity,$(4),$(2)/final.v,$(call idle_macros,$(1)))
+	@for window in window1 window2; do \
+	    THREADS=$(IDLE_THREADS) CORNERS=tt IDLE_DEF=$(2)/final.def IDLE_SPEF=$(3) IDLE_SAIF=$(4)/$$window.saif \
+	    IDLE_SCOPE=$(IDLE_SCOPE) IDLE_REPORT=$(4)/$$window $(ROUTER_CMD) checks/idle_power.tcl \
+	    > $(4)/$${window}_power.log 2>&1 || { tail -20 $(4)/$${window}_power.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) checks/idle_power report --design $(1) --netlist $(2)/final.v --layout $(2)/final.def \
+	    --spef $(3) --power-dir $(4) --activity-dir $(4) --period-ns $(BENCH_PERIOD_NS)
+endef
+
+.PHONY: idle-power eco-idle-power idle-baseline idle-power-check idle-power-check-bad
+
+$(BUILD)/idle/idle_power.json: $(BUILD)/6_1_fill.odb $(IDLE_INPUTS)
+	$(call idle_power,$(DESIGN),$(BUILD),$(BUILD)/6_1_fill.spef,$(@D))
+
+$(ECO_BUILD)/idle/idle_power.json: $(ECO_BUILD)/6_1_fill.odb $(IDLE_INPUTS)
+	$(call idle_power,$(DESIGN)_eco,$(ECO_BUILD),$(BUILD)/6_1_fill.spef,$(@D))
+
+idle-power: $(BUILD)/idle/idle_power.json
+eco-idle-power: $(ECO_BUILD)/idle/idle_power.json
+
+# The baseline is measured on release 2.1's four routed layouts, given as
+# the build folder of a release 2.1 checkout, and written to a committed file.
+$(IDLE_BASELINE_DIR)/%/idle_power.json: $(IDLE_INPUTS)
+	@test -d "$(IDLE_BASELINE_BUILD)" || { echo "give IDLE_BASELINE_BUILD, a release 2.1 build folder"; exit 1; }
+	$(call idle_power,$*,$(IDLE_BASELINE_BUILD)/$*,$(IDLE_BASELINE_BUILD)/$(patsubst %_eco,%,$*)/6_1_fill.spef,$(@D))
+
+idle-baseline: $(foreach design,$(IDLE_DESIGNS),$(IDLE_BASELINE_DIR)/$(design)/idle_power.json)
+	$(PYTHON_EXE) checks/idle_power baseline --out $(IDLE_BASELINE) --source $(abspath $(IDLE_BASELINE_BUILD)) $^
+
+# The shipping design against one fifth (no APB access) and one third
+# (STATUS polled) of its baseline
+idle-power-check: $(ECO_BUILD)/idle/idle_power.json
+	$(PYTHON_EXE) checks/idle_power check --design $(DESIGN)_eco --summary $< --baseline $(IDLE_BASELINE)
+
+# The check must fail on release 2.1's own shipping layout, measured as for
+# the baseline.
+idle-power-check-bad: $(IDLE_BASELINE_DIR)/$(DESIGN)_eco/idle_power.json
+	$(call refuse,$(PYTHON_EXE) checks/idle_power check --design $(DESIGN)_eco --summary $< --baseline $(IDLE_BASELINE))
 
 # ---- Proofs ----------------------------------------------------------------
 # The unbounded proofs take hours, so they stay out of CI.
