@@ -17,7 +17,7 @@ IDLE_SEED       ?= 1
 IDLE_THREADS    ?= 2
 
 VERILATOR_IDLE  := verilator --cc --exe --build --timing --trace-saif --trace-underscore -j $(IDLE_THREADS) \
-                   -Wno-fatal -Wno-MODDUP -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+                   --output-groups 12 -Wno-fatal -Wno-MODDUP -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
                    --top-module idle_power_tb
 
 # ==========================================================================
@@ -28,9 +28,10 @@ VERILATOR_IDLE  := verilator --cc --exe --build --timing --trace-saif --trace-un
 # The run ends in two SAIF files, each of one window alone, and passes on its
 # own PASS line. Only the cells' pins are traced, because the power tool reads
 # pins. Names that start with an underscore, most cells among them, are traced
-# only with --trace-underscore. The model is compiled at a low optimization
-# level, because the default had built a tenth of a 60,000-cell netlist after
-# four minutes on two threads.
+# only with --trace-underscore. The model is compiled without optimization,
+# in twelve groups of files. The default level had built a tenth of a
+# 60,000-cell netlist after four minutes on two threads, and a single group
+# at -O1 took 7 GB of memory in one compiler.
 #
 # The netlist has no delays, and the clock reaches the registers through
 # different numbers of buffers and gates, so a register on a deeper branch
