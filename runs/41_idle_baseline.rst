@@ -27,12 +27,38 @@ keeps every wire of its base layout.
 1 Outcome
 =========
 
-No baseline figure was obtained, so ``signoff/idle_baseline.toml`` was not
-written and ``make idle-power-check-bad`` was not run. The stimulus passes
-on the RTL, and on both shipping netlists its first job returned the
-model's result in the same 5,424 cycles. The netlist simulations were still
-in window 1 when the run was stopped. The power script was run end to end
-on a partly annotated window only.
+Window 1 was measured on both shipping designs. Window 2 and the second job
+were still running when the run was stopped, so ``signoff/idle_baseline.toml``
+was not written and ``make idle-power-check-bad`` was not run. On both
+shipping netlists the first job returned the model's result in the same
+5,424 cycles as on the RTL.
+
+The following table gives window 1 at TT by group, in uW. The groups other
+than leakage hold internal and switching power. Every one of the 252,197
+pins of ``lic_refine_eco`` and 250,878 of ``lic_refine_r128_eco`` took its
+activity from the window's SAIF, with none left unannotated.
+
+=================================== ================ ====================
+Group                               lic_refine_eco   lic_refine_r128_eco
+=================================== ================ ====================
+Always-on registers                 3,393.8          3,382.4
+Gated registers                     0.0              0.0
+Clock tree buffers and inverters    3,371.5          3,285.6
+Unit clock gates                    50.3             49.2
+SRAM views, internal and switching  0.0              0.0
+Other logic                         0.0              0.0
+Leakage of the cells                42.1             46.5
+Idle power, window 1                6,857.7          6,763.6
+SRAM views, leakage (not counted)   773.4            1,289.0
+=================================== ================ ====================
+
+At idle nothing but the clock switches. The 2,255 registers outside every
+gate (2,200 on ``clk`` and 55 on ``pclk`` in ``lic_refine_eco``) hold their
+values, so their power is that of the clock pin alone, and no register
+output, logic cell or SRAM view draws dynamic power. The root tree from the
+port to the gates and the ungated leaves draws almost as much again. Every
+unit gate and the SRAM bank gates stay closed, so the tree below them is
+still. These groups are the ones the idle gate of release 2.2 removes.
 
 The first job on the netlists of ``lic_refine_eco`` and
 ``lic_refine_r128_eco``::
@@ -101,8 +127,9 @@ the compile that followed, and ``tb/idle_power.mk`` now asks for twelve
 groups itself.
 
 The simulation is slow. The 6,056 cycles up to window 1 took 10.5 minutes
-on each shipping design, about 10 cycles a second, so the two windows and
-the second job would take well over an hour a design. Most of the time goes
+on each shipping design, about 10 cycles a second, and window 1 took 22.7
+and 23.3 minutes, about 15 cycles a second, so a whole run takes about an
+hour a design. Most of the time goes
 into the simulator's evaluation of its clock triggers, one for each net of
 the clock tree. A run of the power script on a loaded layout took 5 s and
 0.4 GB.
@@ -110,8 +137,11 @@ the clock tree. A run of the power script on a loaded layout took 5 s and
 4 What went unchecked
 =====================
 
-- No idle figure of any design, and so no baseline and no failing check on
-  release 2.1's layout.
+- Window 2 of every design, window 1 of the two base designs, and so the
+  baseline file and the failing check on release 2.1's layout. The script's
+  grouping was run on window 1 outside ``checks/idle_power report``, which
+  needs both windows, and its listing of what still switches was not
+  produced.
 - The build folder's ``lic_refine/final.v`` was rewritten during the run
   (05:13) with a synthesized netlist that holds ``u_idle_gate``. The base
   design ``lic_refine`` was therefore not simulated. Its DEF and SPEF are

@@ -56,7 +56,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 38    857a418  Whole sign-off    +31.7       0          +5.9      0          0      10,557        FAIL, sdc derates
 39    8498bc5  Whole sign-off x2 +24.5       0          +7.6      0          0      10,594        SIGNOFF PASS x 2
 40    e1ba886  Release runs x4   +24.5       0          +7.6      0          0      10,594        SIGNOFF PASS x 4
-41    755cde3  Idle power        n/a         n/a        n/a       n/a        n/a    n/a           no baseline yet
+41    755cde3  Idle power        n/a         n/a        n/a       n/a        n/a    n/a           window 1 only
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
