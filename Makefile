@@ -421,9 +421,16 @@ CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
-                lef-compare eco-checks
+                lef-compare idle-power idle-netlist eco-checks
 eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown \
-            idle-power-check
+            idle-power-check eco-idle-netlist
+
+# The idle testbench on the routed netlists of the closed design and its ECO
+.PHONY: idle-netlist eco-idle-netlist
+idle-netlist: $(BUILD)/6_1_fill.odb
+	$(MAKE) --no-print-directory idle-bench-netlist IDLE_NETLIST=$(BUILD)/final.v
+eco-idle-netlist: $(ECO_BUILD)/6_1_fill.odb
+	$(MAKE) --no-print-directory idle-bench-netlist IDLE_NETLIST=$(ECO_BUILD)/final.v
 
 scan-shift: $(BUILD)/6_1_fill.odb
 	$(PYTHON_EXE) checks/scan_shift --netlist $(BUILD)/final.v --stitch-log $(LOGS)/4_2_scan_restitch.log \
@@ -583,12 +590,13 @@ signoff-design: power-sources gds views eco-gds eco-views
 # any thread count, so these runs take IDLE_THREADS and not the design's pin.
 include tb/idle_power.mk
 
-IDLE_SCOPE          := TOP/idle_power_tb/dut
-IDLE_INPUTS         := $(IDLE_BENCH) $(IDLE_HARNESS) tb/idle_power.mk tb/saif_window.py checks/idle_power \
+IDLE_SCOPE          := idle_power_tb/dut
+IDLE_INPUTS         := $(IDLE_BENCH) tb/idle_power.mk tools/simulation.mk checks/idle_power \
                        checks/idle_power.tcl $(BENCH_DIR)/fakeram_256x128.v
 IDLE_BASELINE       := signoff/idle_baseline.toml
 IDLE_BASELINE_BUILD ?=
 IDLE_BASELINE_DIR   := build/idle_baseline
+IDLE_BASELINE_RELEASE := release 2.1 (commit 755cde3)
 IDLE_DESIGNS        := lic_refine lic_refine_eco lic_refine_r128 lic_refine_r128_eco
 
 # The derivative's half-word macros have a model of their own.
@@ -625,7 +633,7 @@ $(IDLE_BASELINE_DIR)/%/idle_power.json: $(IDLE_INPUTS)
 	$(call idle_power,$*,$(IDLE_BASELINE_BUILD)/$*,$(IDLE_BASELINE_BUILD)/$(patsubst %_eco,%,$*)/6_1_fill.spef,$(@D))
 
 idle-baseline: $(foreach design,$(IDLE_DESIGNS),$(IDLE_BASELINE_DIR)/$(design)/idle_power.json)
-	$(PYTHON_EXE) checks/idle_power baseline --out $(IDLE_BASELINE) --source $(abspath $(IDLE_BASELINE_BUILD)) $^
+	$(PYTHON_EXE) checks/idle_power baseline --out $(IDLE_BASELINE) --source "$(IDLE_BASELINE_RELEASE)" $^
 
 # The shipping design against one fifth (no APB access) and one third
 # (STATUS polled) of its baseline

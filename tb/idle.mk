@@ -89,57 +89,41 @@ idle-latency-21: $(IDLE_LATENCY21)
 
 # The kit ships RVT cell models only. The three flavours share their
 # function, so the LVT and SLVT models are the RVT text under their suffix.
-#
-# Every flip-flop, latch and memory output is given a 10 ps delay. The clock
-# tree has zero delay in these models, and without that delay a register
-# behind more tree buffers than its driver takes the driver's new value at
-# the same edge.
+# The netlist runs in the simulator of the four-state run, whose event order
+# lets every register on a zero-delay clock tree take the value from before
+# the edge.
 IDLE_CELL_DIR   := build/idle/cells
 IDLE_CELL_KIT   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 IDLE_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
                    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
 IDLE_CELLS      := $(foreach flavour,R L SL,$(addprefix $(IDLE_CELL_DIR)/$(flavour)VT_,$(IDLE_CELL_FILES)))
-IDLE_CLOCK_TO_Q := s/^\(\s*\)buf (\(Q\|QN\), /\1buf \#(0.01) (\2, /
-IDLE_MEMORIES   := $(IDLE_CELL_DIR)/fakeram_256x128.v $(if $(BENCH_MACROS),$(IDLE_CELL_DIR)/fakeram7_128x64.v)
+IDLE_MEMORIES   := $(BENCH_DIR)/fakeram_256x128.v $(BENCH_MACROS)
 
 $(IDLE_CELL_DIR)/RVT_%: $(IDLE_CELL_KIT)/%
 	mkdir -p $(@D)
-	sed '$(IDLE_CLOCK_TO_Q)' $< > $@
+	cp $< $@
 $(IDLE_CELL_DIR)/LVT_%: $(IDLE_CELL_KIT)/%
 	mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g; $(IDLE_CLOCK_TO_Q)' $< > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 $(IDLE_CELL_DIR)/SLVT_%: $(IDLE_CELL_KIT)/%
 	mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g; $(IDLE_CLOCK_TO_Q)' $< > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-$(IDLE_CELL_DIR)/fakeram_256x128.v: $(BENCH_DIR)/fakeram_256x128.v
-$(IDLE_CELL_DIR)/fakeram7_128x64.v: tb/macros/fakeram7_128x64.v
-$(IDLE_MEMORIES):
-	mkdir -p $(@D)
-	(echo '`timescale 1ns/1ps'; sed 's/rd_out <= /rd_out <= #0.01 /' $<) > $@
-	grep -q 'rd_out <= #0.01 ' $@
-
-IDLE_NETLIST_NAME := $(notdir $(patsubst %/,%,$(dir $(abspath $(NETLIST)))))
+IDLE_NETLIST_NAME := $(notdir $(patsubst %/,%,$(dir $(abspath $(IDLE_NETLIST)))))
 IDLE_NETLIST_DIR  := $(IDLE_DIR)/netlist_$(IDLE_NETLIST_NAME)
 
-# Netlists start from a random state and reset, as in the sign-off's gate
-# simulation. The netlist code is compiled in 32 parts with little
-# optimization, because the two parts of the default split took up to 7 GB
-# of memory each.
-$(IDLE_NETLIST_DIR)/lic_idle_tb: $(NETLIST) $(IDLE_SOURCES) $(IDLE_CELLS) $(IDLE_MEMORIES)
-	@test -f "$(NETLIST)" || { echo "idle-bench-netlist: give NETLIST=path/final.v"; exit 1; }
+# Netlists start from an unknown state and reset, as in the four-state run.
+$(IDLE_NETLIST_DIR)/files.f: $(IDLE_NETLIST) $(IDLE_SOURCES) $(IDLE_CELLS) $(IDLE_MEMORIES)
+	@test -f "$(IDLE_NETLIST)" || { echo "idle-bench-netlist: give IDLE_NETLIST=path/final.v"; exit 1; }
 	mkdir -p $(@D)
-	$(VERILATOR_IDLE) $(IDLE_PROBE_$(IDLE_NETLIST_PROBE)) --x-initial unique --x-assign unique \
-	    --output-groups 32 -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' -Mdir $(@D) -o lic_idle_tb \
-	    $(IDLE_CELLS) $(IDLE_MEMORIES) $(NETLIST) $(IDLE_SOURCES) > $(@D).build.log 2>&1 \
-	    || (tail -30 $(@D).build.log; exit 1)
+	printf '%s\n' $(IDLE_PROBE_$(IDLE_NETLIST_PROBE)) $(IDLE_CELLS) $(IDLE_MEMORIES) $(IDLE_NETLIST) $(IDLE_SOURCES) > $@
 
 idle-bench-netlist: $(addprefix idle-netlist-,$(IDLE_RUNS))
-	@echo "idle-bench-netlist $(NETLIST): $(words $(IDLE_RUNS)) runs passed"
+	@echo "idle-bench-netlist $(IDLE_NETLIST): $(words $(IDLE_RUNS)) runs passed"
 
-idle-netlist-%: $(IDLE_NETLIST_DIR)/lic_idle_tb
-	@$(call idle_run,$< +verilator+rand+reset+2 +verilator+seed+$(IDLE_SEED),$*,$(IDLE_NETLIST_DIR)/$*.log)
+idle-netlist-%: $(IDLE_NETLIST_DIR)/files.f $(IDLE_LATENCY21)
+	@$(call idle_run,$(call idle_netlist_sim,$(IDLE_NETLIST_DIR)/cache) -f $<,$*,$(IDLE_NETLIST_DIR)/$*.log)
 
 # ==========================================================================
 # Wrong versions

@@ -9,9 +9,7 @@ module idle_power_tb;
   import lic_model_pkg::*;
   import lic_tb_pkg::*;
 
-  // The harness closes the open activity file and opens the named one, or
-  // none for an empty name.
-  import "DPI-C" function void activity_window(input string path);
+  string stop_after = "";
 
   // ==========================================================================
   // Settings
@@ -315,7 +313,6 @@ module idle_power_tb;
   task automatic idle_window(input string path, input bit poll);
     longint start;
 
-    activity_window(path);
     start = cycle;
     $display("idle_power: window %s from %0.3f ns, cycle %0d", path, $realtime, cycle);
     fork
@@ -329,8 +326,13 @@ module idle_power_tb;
         end
       end
     join
-    activity_window("");
     $display("idle_power: window %s to %0.3f ns, cycle %0d", path, $realtime, cycle);
+
+    // A run that writes one window's activity ends with that window
+    if (path == stop_after) begin
+      $display("idle_power: stopped after %s", path);
+      $finish;
+    end
   endtask
 
   // ==========================================================================
@@ -343,11 +345,10 @@ module idle_power_tb;
     tb_job job;
 
     seed = 1;
-    window_file[0] = "window1.saif";
-    window_file[1] = "window2.saif";
+    window_file[0] = "window1";
+    window_file[1] = "window2";
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("window1=%s", window_file[0]));
-    void'($value$plusargs("window2=%s", window_file[1]));
+    void'($value$plusargs("stop_after=%s", stop_after));
     random_seed(longint'(seed));
 
     // Both resets, the rate table and ENABLE
