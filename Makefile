@@ -421,9 +421,27 @@ CHECK_MODES   := func shift
 CHECK_CORNERS := ss tt ff
 
 signoff-checks: scan-shift clock-tree vt-share power-breakdown fourstate floorplan-check route-check views-compare sram-clock \
-                lef-compare idle-power idle-netlist eco-checks
+                lef-compare idle-power idle-netlist idle-gate-timing eco-checks
 eco-checks: eco-scan-shift eco-clock-tree eco-route-check eco-vt-share eco-views-compare eco-power-breakdown \
-            idle-power-check eco-idle-netlist
+            idle-power-check eco-idle-netlist eco-idle-gate-timing
+
+# The idle gate's enable against its clock-gating check, setup at SS and hold
+# at FF, on the routed layout's extraction. The ECO keeps its base's wires.
+define idle_gate_timing
+	@mkdir -p $(1)/checks
+	@for corner in ss ff; do \
+	    CORNERS=$$corner GATE_DB=$(1)/6_1_fill.odb GATE_SPEF=$(BUILD)/6_1_fill.spef \
+	    GATE_REPORT=$(1)/checks/idle_gate_$$corner.txt $(ROUTER_CMD) flow/idle_gate_timing.tcl \
+	    > $(1)/checks/idle_gate_$$corner.log 2>&1 || { tail -5 $(1)/checks/idle_gate_$$corner.log; exit 1; }; \
+	    grep -h '^idle_gate_timing:' $(1)/checks/idle_gate_$$corner.log; \
+	done
+endef
+
+.PHONY: idle-gate-timing eco-idle-gate-timing
+idle-gate-timing: $(BUILD)/6_1_fill.odb
+	$(call idle_gate_timing,$(BUILD))
+eco-idle-gate-timing: $(ECO_BUILD)/6_1_fill.odb
+	$(call idle_gate_timing,$(ECO_BUILD))
 
 # The idle testbench on the routed netlists of the closed design and its ECO
 .PHONY: idle-netlist eco-idle-netlist
