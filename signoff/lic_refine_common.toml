@@ -144,3 +144,13 @@ reason = "no register field lies above bit 11, so the APB read data drives bits 
 module = "lic_cost"
 text   = ["end else if (pending && output_free) begin", "if (final_cand && !output_free) begin"]
 reason = "unreachable from reset: outside reset no final candidate reaches the cost unit while its best-candidate output is busy, so pending never rises; proved by k-induction on the whole top (make proof-cost-pending, tb/formal/cost_pending.sv)"
+
+# ---- Idle testbench ---------------------------------------------------------
+# The locked bench never meets a closed idle gate, so the descriptor stage's
+# capture is reached only by the idle testbench.
+[[extra_bench]]
+top      = "lic_idle_tb"
+files    = ["model/lic_model_pkg.sv", "tb/lic_tb_pkg.sv", "tb/lic_idle_tb.sv"]
+plusargs = ["+test=latency", "+test=back_to_back", "+test=close_sweep", "+test=reopen_sweep", "+test=fills",
+            "+test=apb", "+test=resets"]
+

@@ -164,10 +164,12 @@ module lic_idle_tb;
     if (errors == 0 && results_checked > 0) begin
       $display("IDLE PASS %s: %0d descriptors, %0d results, %0d cycles", test_name, handshakes,
                results_checked, cycle);
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("IDLE FAIL %s: %0d errors, %0d descriptors, %0d results", test_name, errors, handshakes,
                results_checked);
+      $display("BENCH FAIL");
       $fatal(1);
     end
   endfunction
