@@ -617,16 +617,16 @@ IDLE_BASELINE_DIR   := build/idle_baseline
 IDLE_BASELINE_RELEASE := release 2.1 (commit 755cde3)
 IDLE_DESIGNS        := lic_refine lic_refine_eco lic_refine_r128 lic_refine_r128_eco
 
-# The derivative's half-word macros have a model and a view of their own.
-idle_macros  = $(if $(findstring r128,$(1)),tb/macros/fakeram7_128x64.v)
-idle_masters = fakeram_256x128$(if $(findstring r128,$(1)), fakeram7_128x64)
+# The derivative's half-word macros have a model of their own, and the power
+# runs read each design's own macro views.
+idle_macros = $(if $(findstring r128,$(1)),tb/macros/fakeram7_128x64.v)
 
 # $(1) design, $(2) its layout folder, $(3) SPEF, $(4) output folder
 define idle_power
 	@rm -rf $(4)
 	$(call idle_activity,$(4),$(2)/final.v,$(call idle_macros,$(1)))
 	@for window in window1 window2; do \
-	    THREADS=$(IDLE_THREADS) CORNERS=tt MACRO_MASTERS="$(call idle_masters,$(1))" \
+	    THREADS=$(IDLE_THREADS) CORNERS=tt DESIGN=$(patsubst %_eco,%,$(1)) \
 	    IDLE_DEF=$(2)/final.def IDLE_SPEF=$(3) IDLE_SAIF=$(4)/$$window.saif \
 	    IDLE_SCOPE=$(IDLE_SCOPE) IDLE_REPORT=$(4)/$$window $(ROUTER_CMD) checks/idle_power.tcl \
 	    > $(4)/$${window}_power.log 2>&1 || { tail -20 $(4)/$${window}_power.log; exit 1; }; \
