@@ -325,9 +325,9 @@ When both resets are asserted together, each domain behaves as above.
 ======
 
 From release 2.2 the core clock stops behind an idle gate while nothing is in
-flight (specification, section 12). The gate closes 18 edges after the last
-activity: the last of a queued descriptor, a result on the port, an APB
-access on the core side, a core or APB reset, or a valid group in a pipe.
+flight (specification, section 12). The gate closes 17 edges after the last
+activity, such as a result taken, a queued descriptor, an APB access on the
+core side, a core or APB reset, or a valid group in a pipe.
 Idle is seen at the ports as follows, and no transfer is lost, taken twice or
 taken in reset.
 
