@@ -27,57 +27,50 @@ keeps every wire of its base layout.
 1 Outcome
 =========
 
-Window 1 was measured on both shipping designs. Window 2 and the second job
-were still running when the run was stopped, so ``signoff/idle_baseline.toml``
-was not written and ``make idle-power-check-bad`` was not run. On both
-shipping netlists the first job returned the model's result in the same
-5,424 cycles as on the RTL.
+The baseline was measured on all four layouts with both windows, and
+``make idle-baseline IDLE_BASELINE_BUILD=...`` wrote
+``signoff/idle_baseline.toml`` from them. The first attempt, in the
+two-state simulator, reached window 1 of the two shipping designs only, and
+section 2 gives why. The measurement that stands runs the stimulus in the
+four-state simulator of the project's four-state and scan-shift runs, with
+the kit's cell models as they are, and takes under four minutes a layout.
+Each window's activity comes from a run that writes activity from the
+window's start and ends with the window, so the file holds that window
+alone (16,000,000 ps). The power tool takes activity at cell pins only, so
+the idle power script writes each net's activity to every pin and port on
+it, SRAM buses included. On every layout every pin took its activity from
+the window's file, with none left unannotated. On both shipping netlists
+the first job returned the model's result in 5,424 cycles, as on the RTL,
+and the second job after the windows passed too.
 
-The following table gives window 1 at TT by group, in uW. The groups other
-than leakage hold internal and switching power. Every one of the 252,197
-pins of ``lic_refine_eco`` and 250,878 of ``lic_refine_r128_eco`` took its
-activity from the window's SAIF, with none left unannotated.
+The following table gives both windows at TT, in uW. The groups other than
+leakage hold internal and switching power.
 
-=================================== ================ ====================
-Group                               lic_refine_eco   lic_refine_r128_eco
-=================================== ================ ====================
-Always-on registers                 3,393.8          3,382.4
-Gated registers                     0.0              0.0
-Clock tree buffers and inverters    3,371.5          3,285.6
-Unit clock gates                    50.3             49.2
-SRAM views, internal and switching  0.0              0.0
-Other logic                         0.0              0.0
-Leakage of the cells                42.1             46.5
-Idle power, window 1                6,857.7          6,763.6
-SRAM views, leakage (not counted)   773.4            1,289.0
-=================================== ================ ====================
+=================================== ============ ============ ============ ============
+Design                              lic_refine   lic_refine   lic_refine   lic_refine
+                                                 _eco         _r128        _r128_eco
+=================================== ============ ============ ============ ============
+Window 1, no APB access             7,009.4      6,856.9      6,910.1         6,762.6
+Window 2, STATUS polled             7,009.5      6,857.0      6,910.2         6,762.7
+SRAM views, leakage (not counted)   773.4        773.4        1,289.0      1,289.0
+=================================== ============ ============ ============ ============
 
-At idle nothing but the clock switches. The 2,255 registers outside every
-gate (2,200 on ``clk`` and 55 on ``pclk`` in ``lic_refine_eco``) hold their
-values, so their power is that of the clock pin alone, and no register
-output, logic cell or SRAM view draws dynamic power. The root tree from the
-port to the gates and the ungated leaves draws almost as much again. Every
-unit gate and the SRAM bank gates stay closed, so the tree below them is
-still. These groups are the ones the idle gate of release 2.2 removes.
+Window 1 of ``lic_refine_eco`` by group: always-on registers 3,393.6, clock tree
+3,371.5, unit clock gates 50.3, leakage 41.5, and no power in gated registers, other
+logic or the SRAM views. At idle nothing but the clock switches. The
+registers outside every gate hold their values, so their power is that of
+the clock pin alone, and the root tree from the port to the gates and the
+ungated leaves draws about as much again. Every unit gate and the SRAM bank
+gates stay closed, so the tree below them is still. Polling STATUS adds
+almost nothing in release 2.1, because the register file's and the bridge's
+clocks run anyway. The two-state attempt had read 6,857.7 uW for window 1
+of ``lic_refine_eco``, within 0.02% of the four-state figure.
 
-The first job on the netlists of ``lic_refine_eco`` and
-``lic_refine_r128_eco``::
+2 The first attempt
+===================
 
-    idle_power: job 1 (32x32 tag 1), 5424 cycles from job_valid to result, status 0 tag 1 cost 8711 offset 80 scale 67 dx 3 dy 1
-    idle_power: window build/idle_baseline/lic_refine_eco/window1.raw.saif from 4844.800 ns, cycle 6056
-
-On the RTL (release 2.1, the bench's SRAM and clock-gate models) the stimulus
-passed, with build and run together in 35 s::
-
-    idle_power: job 1 (32x32 tag 1), 5424 cycles from job_valid to result, status 0 tag 1 cost 8711 offset 80 scale 67 dx 3 dy 1
-    idle_power: job 2 (32x32 tag 2), 5424 cycles from job_valid to result, status 0 tag 2 cost 8606 offset -23 scale 71 dx 3 dy 2
-    idle_power: 2 results checked, 0 errors, 51509 cycles
-    idle_power: PASS
-
-2 Faults found on the netlists
-==============================
-
-The first netlist runs of both shipping designs never returned a result,
+The first attempt ran the stimulus in the two-state simulator of the
+locked bench, one SAIF file a window. Its first netlist runs of both shipping designs never returned a result,
 and STATUS read 0x00000002 (one job queued, not idle) in window 2::
 
     idle_power: ERROR at 16503.300 ns, cycle 20629: no result
@@ -106,15 +99,17 @@ Two further faults of the run itself were found and fixed:
   opened at 11 ps and closed at 31 ps the corrected file gave 20 ps and 20,
   10, 5 and 3 toggles for the clock and the three counter bits.
 
-The power script refuses a window without its file, and the target check
-was seen to fail on a made-up summary over one third of a made-up baseline::
+Both workarounds left the method too slow to measure four layouts, and it
+was replaced as section 1 gives. The power script refuses a window without
+its file, and the target check was seen to fail on a made-up summary over
+one third of a made-up baseline::
 
     idle_power: FAIL no activity file build/test_power/missing.saif
     idle_power_check: PASS lic_refine_eco window1 900.00 uW, limit 1000.00 uW (1/5 of 5000.00 uW)
     idle_power_check: FAIL lic_refine_eco window2 2100.00 uW, limit 2000.00 uW (1/3 of 6000.00 uW)
 
-3 Run time and memory
-=====================
+3 Run time and memory of the first attempt
+==========================================
 
 Each netlist of about 60,000 cells took 8 minutes to convert, four at once,
 and 11 minutes and 1.5 GB to compile at ``-O0`` on two threads. The default
@@ -137,19 +132,9 @@ the clock tree. A run of the power script on a loaded layout took 5 s and
 4 What went unchecked
 =====================
 
-- Window 2 of every design, window 1 of the two base designs, and so the
-  baseline file and the failing check on release 2.1's layout. The script's
-  grouping was run on window 1 outside ``checks/idle_power report``, which
-  needs both windows, and its listing of what still switches was not
-  produced.
-- The build folder's ``lic_refine/final.v`` was rewritten during the run
-  (05:13) with a synthesized netlist that holds ``u_idle_gate``. The base
-  design ``lic_refine`` was therefore not simulated. Its DEF and SPEF are
-  unchanged.
-- The make targets ``idle-baseline`` and ``idle-power-check-bad`` have not
-  run through to the end. Each step of their recipe was run, the compile by
-  hand as described above.
-- The simulator named in the tools notes for the own checks was not tried
-  for this run.
+- The build folder's ``lic_refine/final.v`` had been written over during the
+  first attempt by a testbench build that set the synthesis output's name
+  on its command line. It was written again from the layout's database
+  (404,668 lines, as the ECO's), and the base design was measured from it.
 - SRAM power rests on the typical-only views, and SRAM leakage is reported
   beside the figure and not counted.
