@@ -56,11 +56,16 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 38    857a418  Whole sign-off    +31.7       0          +5.9      0          0      10,557        FAIL, sdc derates
 39    8498bc5  Whole sign-off x2 +24.5       0          +7.6      0          0      10,594        SIGNOFF PASS x 2
 40    e1ba886  Release runs x4   +24.5       0          +7.6      0          0      10,594        SIGNOFF PASS x 4
-41    755cde3  Idle power        n/a         n/a        n/a       n/a        n/a    n/a           window 1 only
+41    14c1b37  Idle power, 2.1   n/a         n/a        n/a       n/a        n/a    n/a           baseline, 4 layouts
+42    60af8e7  GDS, x2 products  +22.1 flow  0          +5.4      0          0      10,700        idle gate closed
+42    99a9bf6  Whole sign-off x2 +30.0       0          +3.8      0          0      10,700        FAIL, allow, record
+42    3b596fb  Sign-off, records +13.2 ECO   0          +5.2 ECO  0          0      10,700        SIGNOFF PASS, ECO
+43    3b596fb  Idle power, bench n/a         n/a        n/a       n/a        n/a    n/a           439.8 uW, 6.4%
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
-stand beside release 2.0's in its records. The cell area of run 38's
+stand beside release 2.0's in its records. From run 42 the rows give
+``lic_refine``, and the records give both products. The cell area of run 38's
 failed run belongs to the layout before the derate change.
 
 The DRC column counts markers of rules beyond those that stock blocks break,
