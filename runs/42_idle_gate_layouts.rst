@@ -110,8 +110,9 @@ lic_refine_eco      +13.2      +27.0     +123.4     +15.3     +174.0    +5.2    
 lic_refine_r128     +33.6      +25.3     +148.6     +14.5     +199.3    +6.7      +621.7
 =================== ========== ========= ========== ========= ========= ========= ===========
 
-Shift hold equals the functional hold at each corner, except for the
-derivative's FF hold in shift (+7.9 ps). Workload power at TT is 53.09 mW
+Shift hold equals the functional hold at each corner for ``lic_refine``
+and its ECO. The derivative's shift hold reads +29.5, +17.1 and +7.9 ps at
+SS, TT and FF. Workload power at TT is 53.09 mW
 for ``lic_refine`` (52.63 mW in release 2.1, 0.9% more), 52.34 mW for its ECO
 (51.89 mW, 0.9% more) and 67.57 mW for the derivative (67.03 mW, 0.8% more),
 and the workload still takes 324.81 cycles a candidate. The worst FF hold of
