@@ -402,3 +402,109 @@ Closed, power table                 84.6 uW (85.3)    80.2 uW (81.2)
 ECO, power table                    31.6 uW (32.4)    28.4 uW (29.4)
 ECO, ECO script                     29.7 uW (30.5)    26.5 uW (27.4)
 =================================== ================= =================
+
+12 Release 2.2: idle gate
+=========================
+
+From release 2.2 both products stop their core clock behind one idle gate
+while nothing is in flight (specification, section 12). Pins, outline,
+slots, port budgets and protocols are those of release 2.1, and each
+product's LEF has the pins, edges, order and outline of its release 2.1
+LEF. What changes for the SoC is given in the following table.
+
+============================== ============================ ============================
+Item                           Release 2.1                  Release 2.2
+============================== ============================ ============================
+Core clock at idle             Runs to every ungated        Stopped behind the idle gate
+                               register and unit gate       but for 82 always-on
+                                                            registers
+Minimum ``presetn``            4 pclk periods               4 pclk periods and 1 clk
+                                                            period
+Descriptor after idle          Taken at once, next one      Taken at once into the input
+                               at the next edge             stage, next one three edges
+                                                            later
+Latency of a job after idle    5,425 cycles (idle           5,427 cycles, two more
+                               testbench)
+Fill ready after idle          One edge after the           Two edges later
+                               descriptor's entry
+============================== ============================ ============================
+
+12.1 Wake behaviour
+-------------------
+
+The gate closes about 17 edges after the last activity: a result taken, a
+descriptor in the queue, an APB access on the core side, a reset or a valid
+group in a pipe. With the gate closed, ``job_ready`` stays high while ENABLE
+is set. A descriptor taken then waits in the always-on input stage and
+``job_ready`` falls at that edge. The gate passes its first edge two edges
+later, which moves the descriptor into its queue entry, and ``job_ready``
+rises after it if the other entry is free. The fill ports' ready is low with
+no queued job, as in release 2.1, and rises two edges later than at an open
+gate. A result on the port keeps the gate open until it is taken. An APB
+access at idle opens the gate once its request has crossed and completes as
+at an open gate. The interface specification, section 6, gives each port.
+
+12.2 Resets
+-----------
+
+A core reset opens the gate at the edge after its synchronizer asserts and
+keeps it open through the reset and 16 edges after it. The core copy of
+``presetn`` opens it too, so that an APB reset alone clears the core half of
+the bridge at a closed gate. That costs one ``clk`` edge, so ``presetn`` must
+be asserted for 4 ``pclk`` periods and one ``clk`` period.
+
+12.3 Idle power
+---------------
+
+Idle power is measured by the project's idle stimulus on each routed
+netlist with its macro models: reset, the rate table, one 32x32 job to its
+result, 20,000 ``clk`` cycles with both clocks running and CTRL.ENABLE set
+and no APB access (window 1), then 20,000 cycles in which STATUS is read
+once a microsecond (window 2), then one more job, checked against the model.
+The power at TT with the flow's extraction over each window alone holds the
+cells' internal, switching and leakage power and the SRAM views' internal
+and switching power. The SRAM views' leakage is fixed and shown beside it,
+and the sign-off's 3 mW a macro is a busy allowance and is left out. The
+following table gives both windows of the shipping blocks against release
+2.1's layouts measured by the same script (runs 41 and 43).
+
+======================== =========== =========== =========== ===========
+Idle power at TT, uW     2.1 ECO     2.2 ECO     2.1 r128    2.2 r128
+                                                 ECO         ECO
+======================== =========== =========== =========== ===========
+Window 1, no APB access  6,856.9     439.8       6,762.6     417.3
+Window 2, STATUS polled  6,857.0     603.5       6,762.7     569.3
+Share of the baseline    100%        6.4%, 8.8%  100%        6.2%, 8.4%
+SRAM leakage, beside     773.4       773.4       1,289.0     1,289.0
+======================== =========== =========== =========== ===========
+
+At idle in release 2.2 the always-on branch of the tree and its 82
+registers draw most of what remains (265 uW and 126 uW of window 1 on
+``lic_refine_eco``), with the cells' leakage (46 uW). In window 2 each STATUS
+read opens the gate for a short time, and the tree and the gated registers
+add 162 uW. The workload power of the sign-off, with the
+gate open, is 52.34 mW for ``lic_refine_eco`` and 66.77 mW for
+``lic_refine_r128_eco``, against 51.89 and 66.31 mW in release 2.1, at
+324.81 cycles a candidate.
+
+12.4 Clock tree and scan
+------------------------
+
+The idle gate stands at the south centre behind the tree's root buffer.
+The always-on set has a branch of its own, balanced with the gated
+registers. Insertion delay and skew at the registers are given in the
+following table (late rising edge, SS), measured on the routed closed
+designs with extracted wires.
+
+================= ==================== =============== ===========
+Design            Insertion, mean (ps) Range (ps)      Skew (ps)
+================= ==================== =============== ===========
+lic_refine        305.4                295.8 to 320.9  25.1
+lic_refine_r128   308.1                299.0 to 325.2  26.2
+================= ==================== =============== ===========
+
+Both products keep 20 scan chains: chains 0 to 18 on ``clk`` with 820 to
+822 flip-flops, and chain 19 on ``pclk`` with 51. ``scan_en`` holds the idle
+gate open while they shift, and ``scan_mode`` makes it transparent. The
+spare pools keep their groups (71 and 60); every spare flip-flop on ``clk``
+sits on a leaf below the idle gate with no unit gate above.
