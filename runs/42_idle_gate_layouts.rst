@@ -135,7 +135,9 @@ The delay line holds a valid group only while a queue entry is valid, which
 is also in the busy term, so that mutant changes no output. The sign-off's
 proof of that was undecided within its minute. The idle testbench reaches
 the capture and is now listed as an extra bench of both configurations,
-which counts outside release runs.
+which counts outside release runs. In the record run of
+``lic_refine_r128_eco``, the first with it, coverage read 100% of lines and
+99.8% of branches, and the mutants stayed at 28 of 30 and 16 of 20.
 
 5 What went unchecked
 =====================
