@@ -61,6 +61,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 42    99a9bf6  Whole sign-off x2 +30.0       0          +3.8      0          0      10,700        FAIL, allow, record
 42    3b596fb  Sign-off, records +13.2 ECO   0          +5.2 ECO  0          0      10,700        SIGNOFF PASS, ECO
 43    3b596fb  Idle power, bench n/a         n/a        n/a       n/a        n/a    n/a           439.8 uW, 6.4%
+44    f60d405  Release runs x4   +30.0       0          +3.8      0          0      10,700        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
