@@ -50,4 +50,6 @@ netlists (7 runs each) and the idle gate's enable timing::
 
 The continuous-integration list (``.ci/run`` with an empty HOME, on a clone
 of commit f12cc88) ended with 15 passed and 0 failed after 28.3 minutes,
-while the release run shared the machine. CI_IDLE_TEXT
+while the release run shared the machine. On commit 6a6a74d it ran again on an
+otherwise idle machine and ended with 15 passed and 0 failed after 22.7
+minutes (1,361 seconds), over the list's aim of 20 minutes.
