@@ -610,7 +610,7 @@ include tb/idle_power.mk
 
 IDLE_SCOPE          := idle_power_tb/dut
 IDLE_INPUTS         := $(IDLE_BENCH) tb/idle_power.mk tools/simulation.mk checks/idle_power \
-                       checks/idle_power.tcl $(BENCH_DIR)/fakeram_256x128.v
+                       checks/idle_power.tcl $(BENCH_DIR)/fakeram_256x128.v $(IDLE_CELLS)
 IDLE_BASELINE       := signoff/idle_baseline.toml
 IDLE_BASELINE_BUILD ?=
 IDLE_BASELINE_DIR   := build/idle_baseline

@@ -6,11 +6,7 @@
 # Sources
 # ==========================================================================
 
-# The platform ships RVT cell models only. The three flavours share their
-# function, so the LVT and SLVT models are the RVT text under their suffix.
-IDLE_KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
-                   $(PLATFORM_DIR)/verilog/stdcell/empty.v
-IDLE_FLAVOURS   := L R SL
+# The cell models are the idle testbench's copies of each flavour (IDLE_CELLS).
 IDLE_BENCH      := model/lic_model_pkg.sv tb/lic_tb_pkg.sv tb/idle_power_tb.sv
 IDLE_SEED       ?= 1
 IDLE_THREADS    ?= 2
@@ -27,11 +23,8 @@ IDLE_THREADS    ?= 2
 # activity of nets, which the power tool takes only at cell pins, so each
 # net's activity is written to every pin on it.
 define idle_activity
-	@mkdir -p $(1)/models
-	@for flavour in $(IDLE_FLAVOURS); do for model in $(IDLE_KIT_MODELS); do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(1)/models/$${flavour}VT_$$(basename $$model); \
-	done; done
-	@printf '%s\n' $(1)/models/*.v $(BENCH_DIR)/fakeram_256x128.v $(3) $(2) $(IDLE_BENCH) > $(1)/files.f
+	@mkdir -p $(1)
+	@printf '%s\n' $(IDLE_CELLS) $(BENCH_DIR)/fakeram_256x128.v $(3) $(2) $(IDLE_BENCH) > $(1)/files.f
 	$(IDLE_ACTIVITY_SIM) -f $(1)/files.f +seed=$(IDLE_SEED) > $(1)/run.log 2>&1; true
 	@grep '^idle_power:' $(1)/run.log
 	@grep -q '^idle_power: PASS$$' $(1)/run.log && ! grep -q '^idle_power: ERROR' $(1)/run.log \
