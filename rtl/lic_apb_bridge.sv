@@ -7,7 +7,6 @@ module lic_apb_bridge (
   input  logic        pclk,
   input  logic        prst_early,
   input  logic        prst,
-  input  logic        apb_core_rst_early,
   input  logic        apb_core_rst,
   input  logic        psel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,9 +26,7 @@ module lic_apb_bridge (
   // Core domain
   input  logic        clk,
   input  logic        clk_on,
-  input  logic        rst_early,
   input  logic        rst,
-  input  logic        core_apb_rst_early,
   input  logic        core_apb_rst,
   output logic        reg_access,
   output logic        reg_write,
@@ -76,8 +73,13 @@ module lic_apb_bridge (
   // can mistake a reset of the other for a new access. An access starts on
   // psel alone, because a setup phase inside the synchronized APB reset is
   // lost, and only once the previous acknowledge has fallen.
-  assign core_in_reset  = apb_core_rst_early | apb_core_rst;
-  assign start          = (apb_state == APB_IDLE) & psel & !prst_early & !acknowledge_sync;
+  //
+  // Decisions take the registered reset stages only. An early stage rises
+  // asynchronously, so registers that sample it at one edge can resolve
+  // apart, and a response or request made of both reaches a side that this
+  // reset does not clear.
+  assign core_in_reset  = apb_core_rst;
+  assign start          = (apb_state == APB_IDLE) & psel & !prst & !acknowledge_sync;
   assign finish_refused = (apb_state == APB_WAIT) & (refused | core_in_reset);
   assign finish_normal  = (apb_state == APB_WAIT) & !refused & !core_in_reset & acknowledge_sync;
 
@@ -178,7 +180,7 @@ module lic_apb_bridge (
   // After either reset the core side waits to see the request low before it
   // takes one. A request still high from before the reset, which the APB
   // side has not yet dropped, is therefore never carried out.
-  assign core_reset  = rst_early | rst | core_apb_rst_early | core_apb_rst;
+  assign core_reset  = rst | core_apb_rst;
   assign new_request = armed & request_sync & !acknowledge & !reg_access & !core_reset;
 
   always_ff @(posedge clk) begin

@@ -59,7 +59,9 @@ module lic_refine (
   logic rst;
   logic prst_early;
   logic prst;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic apb_core_rst_early;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic apb_core_rst;
   logic core_apb_rst_early;
   logic core_apb_rst;
@@ -148,7 +150,6 @@ module lic_refine (
     .pclk               (pclk),
     .prst_early         (prst_early),
     .prst               (prst),
-    .apb_core_rst_early (apb_core_rst_early),
     .apb_core_rst       (apb_core_rst),
     .psel               (psel),
     .penable            (penable),
@@ -162,9 +163,7 @@ module lic_refine (
     .pslverr            (pslverr),
     .clk                (gated_clk),
     .clk_on             (clk),
-    .rst_early          (rst_early),
     .rst                (rst),
-    .core_apb_rst_early (core_apb_rst_early),
     .core_apb_rst       (core_apb_rst),
     .reg_access         (reg_access),
     .reg_write          (reg_write),
