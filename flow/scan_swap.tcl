@@ -33,12 +33,27 @@ foreach inst [$block getInsts] {
 
 # ---- Clock gate test enables ------------------------------------------------
 # Gates inferred by synthesis have their test enable tied low. Scan shift must
-# clock every register, so each gate's test enable is taken to scan_en.
+# clock every register, so each tied-low test enable is taken to scan_en. A
+# test enable that the RTL drives, such as the idle gate's scan_en or
+# scan_mode, stays on its own net.
 set test_enabled 0
+set rtl_driven   0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm SE]
-    if {[$pin getNet] eq $scan_enable} continue
+    set net [$pin getNet]
+    set tied_low [expr {$net eq "NULL"}]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied_low 1
+            }
+        }
+    }
+    if {!$tied_low} {
+        incr rtl_driven
+        continue
+    }
     $pin disconnect
     $pin connect $scan_enable
     incr test_enabled
@@ -46,6 +61,6 @@ foreach inst [$block getInsts] {
 
 global_connect
 puts "scan_swap: $swapped flip-flops swapped to scan flip-flops"
-puts "scan_swap: $test_enabled clock gate test enables taken to scan_en"
+puts "scan_swap: $test_enabled clock gate test enables taken to scan_en, $rtl_driven left on their own nets"
 
 save_stage 2_3_scan_swap
