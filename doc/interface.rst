@@ -158,6 +158,8 @@ Bits     Field      Meaning
 127      LAST       Set on the last beat of the fill only
 ======== ========== =========================================================
 
+``cur_ready`` follows the table of section 2.2 with 2 cycles in place of 3.
+
 2.4 Result
 ----------
 
@@ -195,6 +197,10 @@ beats for the oldest queued job whose reference fill is not complete, and the
 current fill port likewise for its own fill. A job is evaluated once both of
 its fills are complete, and its entry is released when its result is
 accepted. Fills for the next job therefore proceed while a job is evaluated.
+Once risen, a fill port's ready stays high until its beat with LAST is taken,
+or a core reset. At an open gate ``job_ready`` is high while ENABLE is set and
+the next queue entry is free, so descriptors can be taken at consecutive
+edges.
 
 Clearing ENABLE stops descriptor acceptance only. Jobs already queued are
 filled, evaluated and returned.
@@ -216,6 +222,10 @@ A framing error on one port does not change what the other port does with
 that job: the other port takes its own beats for the job through its own LAST
 beat. A job with a framing error is not evaluated, and returns its error
 result in order once both of its fills have ended.
+
+A LAST that the sender never sends makes later fills on that port land one
+job late until a core reset, so the sender should answer any framing error
+with a core reset (section 5).
 
 3.3 Requests that meet
 ----------------------
@@ -260,12 +270,13 @@ version 1 (0x00000104) ignores descriptor bit 52.
 
 IDLE is set when no descriptor is queued, no job is being filled, evaluated or
 returned, and no fill beat of a partial fill has been taken. JOBS counts the
-queue entries in use.
+queue entries in use. A STATUS read returns the state at one ``clk`` edge
+between the start of the access phase and ``pready``.
 
 The access rules are as follows.
 
 - Reads are allowed with any ``pprot``. A read of an unmapped address returns 0
-  with ``pslverr``.
+  with ``pslverr``. An address with ``paddr[1:0]`` not zero is unmapped.
 - A write needs ``pprot[0]`` set. Otherwise it ends with ``pslverr`` and
   changes nothing.
 - A write to STATUS, CONFIG or an unmapped address ends with ``pslverr``.
@@ -274,18 +285,22 @@ The access rules are as follows.
 - Bytes whose ``pstrb`` bit is clear are not written.
 - An access that meets a core reset (section 5) either completes as it would
   have without the reset or ends with ``pslverr``. A read never returns wrong
-  data without ``pslverr``.
+  data without ``pslverr``. A write that ends with ``pslverr`` in a core reset
+  leaves every register at its reset value.
 
 ``pready`` is low in the first cycle of the access phase and rises when the
-access has been carried out in the core domain, so every access has wait
-states (typically 4 to 6 pclk cycles).
+access has been carried out in the core domain. At the rated clocks every
+access has 3 to 5 wait states.
 
 5 Resets
 ========
 
 Each reset is asynchronous at the pin and is caught by a reset synchronizer
 in its own domain, so a pulse of any length asserts it. Release is synchronous
-to that domain's clock. Clocks must run during reset.
+to that domain's clock. Clocks must run during reset. Outside reset ``pclk``
+may stop between APB accesses. ``clk`` may run at any frequency up to
+1.25 GHz that is not below that of ``pclk``, and ``pclk`` at any frequency up
+to 250 MHz.
 
 The minimum asserted length of ``rst_n`` is 4 periods of ``pclk``, and that
 of ``presetn`` is 4 periods of ``pclk`` and one period of ``clk``. This covers
@@ -304,10 +319,10 @@ A core reset (``rst_n``) alone:
   ENABLE and the rate table;
 - holds ``ref_ready``, ``cur_ready``, ``job_ready`` and ``res_valid`` low until
   the core logic is out of reset;
-- ends with ``pslverr`` every APB access that starts while the APB side sees
-  the core reset. An access already acknowledged by the core side completes
-  normally, because the core side's read data and response registers are in no
-  reset and change only on a new request.
+- ends with ``pslverr`` every APB access whose setup phase ends while
+  ``rst_n`` is low or within three ``pclk`` cycles after it rises. An access
+  in progress when ``rst_n`` falls either completes normally, with the right
+  read data, or ends with ``pslverr``.
 
 After a core reset both senders restart at a job boundary: the next beat on
 each fill port is the first beat of the fill of the next descriptor accepted.
@@ -319,15 +334,19 @@ An APB reset (``presetn``) alone:
   the reset. An access cut off by the reset may or may not have taken effect.
   The core registers keep their values.
 
+An access may start in the first ``pclk`` cycle after ``presetn`` rises, and
+completes normally.
+
 When both resets are asserted together, each domain behaves as above.
 
 6 Idle
 ======
 
 From release 2.2 the core clock stops behind an idle gate while nothing is in
-flight (specification, section 12). The gate closes 17 edges after the last
-activity, such as a result taken, a queued descriptor, an APB access on the
-core side, a core or APB reset, or a valid group in a pipe.
+flight (specification, section 12). The gate closes at the 17th ``clk`` edge
+after the last activity ends: the edge that takes a result, the third ``clk``
+edge after ``pready`` rises, or the third ``clk`` edge after ``rst_n`` or
+``presetn`` rises.
 Idle is seen at the ports as follows, and no transfer is lost, taken twice or
 taken in reset.
 
@@ -344,8 +363,10 @@ Port          At a closed gate
               so the next descriptor can be taken at the third edge after
               the first.
 ``ref_ready`` Low, as for any empty queue (section 3.3). It rises at the
-``cur_ready`` second edge after the descriptor reaches its queue entry, two
-              edges later than at an open gate.
+``cur_ready`` edge after the descriptor reaches its queue entry, the third
+              after the descriptor, two edges later than at an open gate.
+              Where an APB access or a reset opens the gate at about the
+              same edge, the rise comes one or two edges earlier.
 ``res_valid`` Low. A result on the port keeps the gate open until it is
               accepted.
 APB           An access opens the gate once its request has crossed, and
