@@ -65,7 +65,7 @@ export BUILD_DIR := $(BUILD)
 .PHONY: all synth floorplan power-sources place cts sram-clock route finish gds views picture \
         ci-flow floorplan-check route-check floorplan-check-bad clean FORCE \
         signoff signoff-checks scan-shift clock-tree vt-share \
-        signoff-checks-bad scan-shift-bad clock-tree-bad vt-share-bad power-breakdown power-breakdown-bad eco-power-breakdown register-keeps-bad eco eco-gds eco-views eco-vt-share \
+        signoff-checks-bad scan-shift-bad scan-capture-bad clock-tree-bad vt-share-bad power-breakdown power-breakdown-bad eco-power-breakdown register-keeps-bad eco eco-gds eco-views eco-vt-share \
         eco-checks eco-scan-shift eco-clock-tree eco-route-check \
         views-compare views-compare-bad eco-views-compare
 all: power-sources gds views sram-clock
@@ -521,12 +521,20 @@ define refuse
 	else echo "$@: status $$status, not 1"; exit 1; fi
 endef
 
-signoff-checks-bad: scan-shift-bad clock-tree-bad clock-skew-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
+signoff-checks-bad: scan-shift-bad scan-capture-bad clock-tree-bad clock-skew-bad vt-share-bad power-breakdown-bad views-compare-bad views-compare-reset-bad \
                     register-keeps-bad lef-compare-bad route-gate-bad route-repair-bad
 
 scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
 	    --stitch-log tests/cases/scan_shift_bad_chains.txt --work $(CHECKS)/scan_shift_bad --simulator '$(SCAN_SHIFT_SIM)' > /dev/null)
+
+# The two small netlists differ only in the idle gate's test enable. The check
+# must pass the gate on scan_en or scan_mode and refuse it on scan_en alone.
+scan-capture-bad:
+	@$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_capture_good.v --stitch-log tests/cases/scan_capture_chains.txt \
+	    --work $(CHECKS)/scan_capture_good --simulator '$(SCAN_SHIFT_SIM)' > /dev/null || { echo "$@: the good netlist did not pass"; exit 1; }
+	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_capture_bad.v \
+	    --stitch-log tests/cases/scan_capture_chains.txt --work $(CHECKS)/scan_capture_bad --simulator '$(SCAN_SHIFT_SIM)' > /dev/null)
 
 clock-tree-bad: $(BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(CHECKS)
