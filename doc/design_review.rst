@@ -98,8 +98,8 @@ P3    A unit gate opened on the synchronized reset     high     Every gate infer
 G1    An SRAM clock gate shut while ce is low leaves   low      No change. Read data is taken only in the cycle  All bench runs, bit-exact with the gates, and
       rd_out holding its last word where the view               after a read, in which the gated and the plain   the sign-off's gate-level runs from random and
       gives an unknown word                                     macro agree                                      all-ones starts
-G2    Gates inferred by synthesis tie their test       high     The scan swap takes every gate's test enable to  Scan shift simulation through every chain of
-      enable low, so their registers do not shift               scan_en                                          the final netlist
+G2    Gates inferred by synthesis tie their test       high     The scan swap takes every tied-low test enable   Scan shift simulation through every chain of
+      enable low, so their registers do not shift               to scan_en                                       the final netlist
 G3    A gate in front of each SRAM delays its clock    medium   The tree builder balances gated branches. The    Clock stage check, the SRAM clock report at SS,
       by the gate's delay, which costs hold at every            clock stage stops on an SRAM clocked outside the TT and FF, and sign-off hold at FF (run 19)
       SRAM input                                                flip-flops' range

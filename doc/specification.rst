@@ -487,7 +487,11 @@ acknowledge. Address, data and the core side's response are held stable while
 the request or acknowledge level crosses through ``lic_sync``, so each data
 crossing is qualified by a synchronizer. Every crossing has a
 ``set_max_delay`` of one core period, 0.800 ns, in both modes, with the hold
-check cut.
+check cut. Both sides of the bridge take their reset decisions from the
+registered stage of each reset synchronizer. The early stage rises
+asynchronously, so registers that sampled it at one edge could resolve
+apart and send a mixed response or request to a side that the reset does
+not clear.
 
 From release 2.2 the idle gate of section 12 stands at the root of the
 ``clk`` tree, ahead of every other gate. Clock gates are instantiated through
@@ -700,7 +704,8 @@ cycle for the target under which it was taken (``ref-port`` in
 
 A short four-state run from reset checks that no control output is unknown
 after reset. The project's own scripts also shift a pattern through every
-scan chain of the final netlist, measure clock skew, insertion delay and
+scan chain of the final netlist and capture twice in ``scan_mode`` below
+the closed idle gate (section 12.3), measure clock skew, insertion delay and
 slew at every clock-tree pin at each corner and mode, and check Vt shares,
 utilization, the keep-out, pin sides, macro orientation and routing layers.
 
@@ -1059,7 +1064,10 @@ built from a spare sees the same edges as the functional registers around
 it. A field that a metal-only change adds to the descriptor is loaded from
 the input stage at the gated edge that moves the descriptor into its slot.
 The scan chains keep their count, and ``scan_en`` holds the gate open while
-they shift.
+they shift. In capture ``scan_mode`` keeps it transparent, so the scan check
+loads the enable register and the hold count as 0 and requires both capture
+pulses at every clock pin below the gate and every flip-flop there to take
+its D.
 
 12.4 Verification
 -----------------
