@@ -182,7 +182,7 @@ $(BUILD)/4_2_scan_restitch.odb: $(STAMPS)/4_2_scan_restitch | $(BUILD)/4_cts.odb
 cts: $(BUILD)/4_2_scan_restitch.odb $(BUILD)/4_cts_sram_clock.txt
 
 # ---- Routing ----------------------------------------------------------------
-$(STAMPS)/5_1_global_route: flow/global_route.tcl flow/spare_clock_refit.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
+$(STAMPS)/5_1_global_route: flow/global_route.tcl $(FLOW_SETUP) $(STAMPS)/4_2_scan_restitch FORCE
 	$(stamp)
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(BUILD)/4_2_scan_restitch.odb
 	$(call stage,flow/global_route.tcl,5_1_global_route)

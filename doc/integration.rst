@@ -297,8 +297,9 @@ BUFx2, HB4xp67             1, 2    LVT, RVT     North and west edge groups only
 
 The spare flip-flops are clocked from the ungated ``clk``, except that of
 the group at the register file, which is on ``pclk``. Each takes its clock
-from the nearest leaf of the built tree that no clock gate lies above,
-directly or through a leaf buffer of its own, and they are stitched into
+from the nearest leaf of the built tree that no clock gate lies above, or,
+far from every ungated register, from a leaf that the tree builder gives
+it, and they are stitched into
 the scan chains, so a fix that uses one makes no clock or scan change. Their
 data inputs are tied low and their scan outputs drive the next flip-flop of
 their chain. The leakage ECO leaves every spare at its closure threshold, so
@@ -383,9 +384,7 @@ The derivative has 20 scan chains as in section 6: chains 0 to 18 on
 ``clk`` with 816 to 818 flip-flops each, and chain 19 on ``pclk`` with 51.
 Its spare pool stands on an 8 x 8 grid at 20.96 um and holds 60 groups and
 825 cells, 1.40% of the placed cells, with every logic cell within 14.9 um
-of a group. Spare flip-flops far from an ungated leaf are clocked through
-a buffer of their own, refitted on the global routes to the registers'
-mean arrival.
+of a group. Spare flip-flops are clocked as in section 10.
 
 11.4 Leakage
 ------------

@@ -622,11 +622,11 @@ flip-flop and its own tie cells; groups on the north and west rows hold one
 buffer and two delay cells more, for the hold padding of a port input.
 Inputs are tied and outputs open. Spare flip-flops are clocked from the
 idle gate's output (the register file's group from ``pclk``) and sit on the
-scan chains. They are no sinks of the tree builder: once the tree is built,
-each joins the nearest leaf below the idle gate that no unit gate lies above
-(section 12.3), directly
-within 10 um of a pin of that leaf and otherwise through a leaf buffer of its
-own beside the leaf's, sized so that the leaf keeps its arrival. The pool is placed after global placement as fixed cells, and the
+scan chains. A spare within 10 um of a functional register on its clock net
+is no sink of the tree builder: once the tree is built, it joins the nearest
+leaf below the idle gate that no unit gate lies above (section 12.3). A
+spare farther from every such register stays a sink, so the tree builder
+gives it a leaf and balances it with the registers. The pool is placed after global placement as fixed cells, and the
 leakage ECO leaves its cells at their closure threshold. The integration
 notes give the pool as placed.
 
@@ -1058,11 +1058,11 @@ The gate is placed in the core's first row, centred on the ``clk`` pin at
 the south centre, and held there, so the whole tree hangs below it. The
 always-on set is clocked by its own branch from the clock pin, which the
 tree builder balances with the gated registers within the 30 ps skew target.
-Spare flip-flops are clocked from the gated clock: each joins its nearest
-leaf below the idle gate that no unit gate lies above, so a new register
-built from a spare sees the same edges as the functional registers around
-it. A field that a metal-only change adds to the descriptor is loaded from
-the input stage at the gated edge that moves the descriptor into its slot.
+Spare flip-flops are clocked from the gated clock, on a leaf below the idle
+gate that no unit gate lies above (section 6.5), so a new register built from
+a spare sees the same edges as the functional registers around it. A field
+that a metal-only change adds to the descriptor is loaded from the input
+stage at the gated edge that moves the descriptor into its slot.
 The scan chains keep their count, and ``scan_en`` holds the gate open while
 they shift. In capture ``scan_mode`` keeps it transparent, so the scan check
 loads the enable register and the hold count as 0 and requires both capture

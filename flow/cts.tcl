@@ -15,15 +15,35 @@ estimate_parasitics -placement
 # ---- Spare flip-flops off the tree ------------------------------------------
 # The spare flip-flops stand on a grid over the whole core. As sinks they
 # would pull leaves of the ungated tree out toward the pool and raise its
-# skew, so their clock pins are taken off before the tree is built.
+# skew, so a spare within spare_clock_reach of a functional register on its
+# clock net is taken off before the tree is built and joins that register's
+# leaf afterwards. A spare farther from every such register stays a sink, so
+# the tree builder gives it a leaf of its own and balances it.
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set spare_flops {}
+set spare_sinks 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm CLK]
-    lappend spare_flops $inst [[$pin getNet] getName]
+    set net [$pin getNet]
+    lassign [lrange [$pin getAvgXY] 1 2] x y
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[string match spare_* [$load getName]] || ![string match *DF* [[$load getMaster] getName]]} continue
+        lassign [lrange [$iterm getAvgXY] 1 2] load_x load_y
+        set distance [expr {double(abs($load_x - $x) + abs($load_y - $y)) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq "" || $nearest > $spare_clock_reach} {
+        incr spare_sinks
+        continue
+    }
+    lappend spare_flops $inst [$net getName]
     $pin disconnect
 }
+puts "cts: [expr {[llength $spare_flops] / 2}] spare flip-flops off the tree, $spare_sinks left as sinks"
 
 # ---- Clock trees ------------------------------------------------------------
 # The clock pins sit at the south centre, so each trunk starts there.
@@ -32,9 +52,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers \
 repair_clock_nets
 
 # ---- Spare flip-flops on the leaves -----------------------------------------
-# Each spare flip-flop takes its clock from the nearest leaf of its own clock
-# that no clock gate lies above, where it is balanced like the functional
-# registers of that leaf. Leaves that clock only SRAMs are left out.
+# Each spare taken off joins the nearest leaf of its own clock that no clock
+# gate lies above. Leaves that clock only SRAMs are left out.
 proc lib_cell {inst} { get_lib_cells -of_objects [sta::db_inst_to_sta $inst] }
 
 set flop_clock_pins {}
@@ -72,39 +91,7 @@ proc ungated_leaves {clock_net} {
     return $leaves
 }
 
-# Moves a spare's clock buffer beside another buffer, onto that one's input
-# net, unless it is there already
-proc move_clock_buffer {buffer feed beside} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] eq $feed} return
-    $input disconnect
-    $buffer setOrient [$beside getOrient]
-    $buffer setLocation {*}[$beside getLocation]
-    $input connect $feed
-}
-
-# Mean clock arrival of the functional registers on a leaf net
-proc leaf_arrival {net} {
-    set sum 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![dict exists $::flop_clock_pins $iterm] || [string match spare_* [[$iterm getInst] getName]]} continue
-        set sum [expr {$sum + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
-        incr count
-    }
-    expr {$sum / $count}
-}
-
-# The spare groups lie up to 70 um from the nearest ungated leaf. A spare
-# farther than spare_clock_reach from every pin of its leaf would delay that
-# leaf's registers with its wire, so it gets a leaf buffer of its own beside
-# the leaf's, on the same branch. Of the clock buffers, the one that brings
-# the spare and the leaf's registers nearest to their arrival before is kept.
-set dbu [$block getDbUnitsPerMicron]
 set leaves {}
-set leaf_targets {}
-set joined 0
-set buffered 0
 foreach {inst clock_name} $spare_flops {
     if {![dict exists $leaves $clock_name]} { dict set leaves $clock_name [ungated_leaves [$block findNet $clock_name]] }
     set pin [$inst findITerm CLK]
@@ -119,67 +106,15 @@ foreach {inst clock_name} $spare_flops {
             }
         }
     }
-    if {$best eq ""} { error "cts: no ungated leaf of $clock_name for [$inst getName]" }
-    set distance [expr {double($best_distance) / $dbu}]
-
-    if {$distance <= $spare_clock_reach} {
-        $pin connect $best
-        incr joined
-        puts [format "cts: %s on %s, %.1f um from its nearest pin" [$inst getName] [$best getName] $distance]
-        continue
+    set distance [expr {$best eq "" ? "" : double($best_distance) / $dbu}]
+    if {$best eq "" || $distance > $spare_clock_reach} {
+        error "cts: no ungated leaf of $clock_name within $spare_clock_reach um of [$inst getName]"
     }
-
-    # Each leaf is held to its registers' arrival before any spare joined it
-    # where spare_clock_target is "first". Release 2.0's layout measured it
-    # again for each spare ("each").
-    estimate_parasitics -placement
-    if {$spare_clock_target eq "first" && [dict exists $leaf_targets $best]} {
-        set target [dict get $leaf_targets $best]
-    } else {
-        set target [leaf_arrival $best]
-        dict set leaf_targets $best $target
-    }
-    set leaf_buffer [driver_of $best]
-    set feeds [list [[$leaf_buffer findITerm A] getNet] $leaf_buffer]
-    # A spare far from every ungated leaf arrives late even on the largest
-    # buffer, so with spare_clock_levels 2 its buffer may also stand beside
-    # the branch's own buffer and take the clock one level higher.
-    set branch_buffer [driver_of [lindex $feeds 0]]
-    if {$spare_clock_levels > 1 && $branch_buffer ne "" && [$branch_buffer findITerm A] ne "NULL"
-            && [[$branch_buffer findITerm A] getNet] ne "NULL"} {
-        lappend feeds [[$branch_buffer findITerm A] getNet] $branch_buffer
-    }
-    lassign $feeds feed beside
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_[$inst getName]]
-    $buffer setOrient [$beside getOrient]
-    $buffer setLocation {*}[$beside getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_[$inst getName]]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-
-    set choice {}
-    foreach {feed beside} $feeds {
-        move_clock_buffer $buffer $feed $beside
-        foreach master $clock_buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            estimate_parasitics -placement
-            set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
-            set miss [expr {abs($arrival - $target) + abs([leaf_arrival $best] - $target)}]
-            if {$choice eq "" || $miss < [lindex $choice 1]} { set choice [list $master $miss $arrival $feed $beside] }
-        }
-    }
-    lassign $choice master miss arrival feed beside
-    move_clock_buffer $buffer $feed $beside
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    incr buffered
-    puts [format "cts: %s on a %s beside %s, %.1f um from its nearest pin, clocked at %.1f ps against %.1f ps" \
-        [$inst getName] $master [$beside getName] $distance $arrival $target]
+    $pin connect $best
+    puts [format "cts: %s on %s, %.1f um from its nearest pin" [$inst getName] [$best getName] $distance]
 }
 global_connect
-puts "cts: spare flip-flops, $joined on ungated leaves and $buffered on leaf buffers of their own"
+puts "cts: spare flip-flops, [expr {[llength $spare_flops] / 2}] joined to ungated leaves and $spare_sinks clocked by the tree"
 
 # ---- Constraints behind the tree --------------------------------------------
 # Port budgets now count from the mean clock arrival at the registers.

@@ -31,9 +31,6 @@ global_route -congestion_report_file $build/5_1_congestion.rpt
 # ---- Timing repair ----------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {$spare_clock_refit} {
-    source [file join [file dirname [info script]] spare_clock_refit.tcl]
-}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin

@@ -118,26 +118,10 @@ set idle_gate_master   ICGx4_ASAP7_75t_L
 # the builder aims at half the limit.
 set clock_build_skew 15
 
-# A spare flip-flop joins its clock leaf directly within this distance of a
-# pin of the leaf, a little over the median leaf radius of 6.4 um.
+# A spare flip-flop within this distance of a functional register on its
+# clock net joins that register's leaf after the tree is built, a little over
+# the median leaf radius of 6.4 um. A spare farther away is a sink of the tree.
 set spare_clock_reach 10.0
-
-# A spare beyond that reach gets a clock buffer of its own. In the derivative
-# some spares lie up to 71 um from an ungated leaf, and three buffers on one
-# branch delayed its registers by 10 ps, so there each leaf keeps its first
-# arrival as the target and a buffer may also take the clock one level up.
-# The placement estimate put long, lightly driven spare clock wires up to
-# 25 ps off the routed tree, so the derivative refits the buffers on the
-# global routes (flow/spare_clock_refit.tcl). Release 2.0's layout keeps the
-# method that it was closed with.
-set spare_clock_target  each
-set spare_clock_levels  1
-set spare_clock_refit   0
-if {$design eq "lic_refine_r128"} {
-    set spare_clock_target  first
-    set spare_clock_levels  2
-    set spare_clock_refit   1
-}
 
 # ---- Timing repair ----------------------------------------------------------
 # On the first full netlist a hold margin of 20 ps put a buffer on almost
