@@ -702,6 +702,15 @@ cycle for the target under which it was taken (``ref-port`` in
 ``tb/formal/proofs.mk``). The same proof with LAST left out of ready fails
 (``ref-port-bad``).
 
+The bridge reset testbench runs two copies of the APB bridge with the
+register file and the reset synchronizers. A reset pin falls just before a
+clock edge in one copy and just after it in the other, and at that edge a
+subset of one side's registers takes the late copy's values, as registers
+that sampled an early reset stage in their setup window would resolve. It
+sweeps every edge of reads and writes under each reset and checks that a
+read returns the held value or ``pslverr`` and that a write lands as sent or
+not at all.
+
 A short four-state run from reset checks that no control output is unknown
 after reset. The project's own scripts also shift a pattern through every
 scan chain of the final netlist and capture twice in ``scan_mode`` below
