@@ -62,6 +62,11 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 42    3b596fb  Sign-off, records +13.2 ECO   0          +5.2 ECO  0          0      10,700        SIGNOFF PASS, ECO
 43    3b596fb  Idle power, bench n/a         n/a        n/a       n/a        n/a    n/a           439.8 uW, 6.4%
 44    f60d405  Release runs x4   +30.0       0          +3.8      0          0      10,700        SIGNOFF PASS x 4
+45    c317e46  Rebuild of 2.2    n/a         n/a        n/a       n/a        n/a    n/a           capture fails x 4
+45    7efeeb7  GDS, x2 products  +47.2 flow  0          +10.4     0          0      not kept      skew 43.7, 51.1 ps
+45    293c5d9  GDS, x2 products  +40.7 flow  0          +10.0     0          0      10,810        skew 18.9, 16.3 ps
+45    293c5d9  Whole sign-off x4 +43.6       0          +9.8      0          0      10,810        SIGNOFF PASS x 4
+46    d758acf  Release runs x4   +43.6       0          +9.8      0          0      10,810        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
