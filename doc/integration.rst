@@ -465,24 +465,24 @@ cells' internal, switching and leakage power and the SRAM views' internal
 and switching power. The SRAM views' leakage is fixed and shown beside it,
 and the sign-off's 3 mW a macro is a busy allowance and is left out. The
 following table gives both windows of the shipping blocks against release
-2.1's layouts measured by the same script (runs 41 and 43).
+2.1's layouts measured by the same script (runs 41 and 46).
 
 ======================== =========== =========== =========== ===========
-Idle power at TT, uW     2.1 ECO     2.2 ECO     2.1 r128    2.2 r128
+Idle power at TT, uW     2.1 ECO     2.2.1 ECO   2.1 r128    2.2.1 r128
                                                  ECO         ECO
 ======================== =========== =========== =========== ===========
-Window 1, no APB access  6,856.9     439.8       6,762.6     417.3
-Window 2, STATUS polled  6,857.0     603.5       6,762.7     569.3
-Share of the baseline    100%        6.4%, 8.8%  100%        6.2%, 8.4%
+Window 1, no APB access  6,856.9     381.5       6,762.6     429.6
+Window 2, STATUS polled  6,857.0     549.8       6,762.7     590.3
+Share of the baseline    100%        5.6%, 8.0%  100%        6.4%, 8.7%
 SRAM leakage, beside     773.4       773.4       1,289.0     1,289.0
 ======================== =========== =========== =========== ===========
 
-At idle in release 2.2 the always-on branch of the tree and its 82
-registers draw most of what remains (265 uW and 126 uW of window 1 on
-``lic_refine_eco``), with the cells' leakage (46 uW). In window 2 each STATUS
+At idle the root and always-on branches of the tree and the 82 always-on
+registers draw most of what remains (211 uW and 118 uW of window 1 on
+``lic_refine_eco``), with the cells' leakage (49 uW). In window 2 each STATUS
 read opens the gate for a short time, and the tree and the gated registers
-add 162 uW. The workload power of the sign-off, with the
-gate open, is 52.34 mW for ``lic_refine_eco`` and 66.77 mW for
+add 166 uW. The workload power of the sign-off, with the
+gate open, is 52.36 mW for ``lic_refine_eco`` and 67.09 mW for
 ``lic_refine_r128_eco``, against 51.89 and 66.31 mW in release 2.1, at
 324.81 cycles a candidate.
 
@@ -498,12 +498,13 @@ designs with extracted wires.
 ================= ==================== =============== ===========
 Design            Insertion, mean (ps) Range (ps)      Skew (ps)
 ================= ==================== =============== ===========
-lic_refine        305.4                295.8 to 320.9  25.1
-lic_refine_r128   308.1                299.0 to 325.2  26.2
+lic_refine        276.9                268.0 to 286.9  18.9
+lic_refine_r128   324.1                317.1 to 333.4  16.3
 ================= ==================== =============== ===========
 
 Both products keep 20 scan chains: chains 0 to 18 on ``clk`` with 820 to
 822 flip-flops, and chain 19 on ``pclk`` with 51. ``scan_en`` holds the idle
-gate open while they shift, and ``scan_mode`` makes it transparent. The
-spare pools keep their groups (71 and 60); every spare flip-flop on ``clk``
+gate open while they shift, and ``scan_mode`` makes it transparent, so a
+capture clock reaches every register below it whatever its enable holds.
+The spare pools hold 73 and 60 groups; every spare flip-flop on ``clk``
 sits on a leaf below the idle gate with no unit gate above.
