@@ -428,6 +428,13 @@ Fill ready after idle          One edge after the           Two edges later
                                descriptor's entry
 ============================== ============================ ============================
 
+Release 2.2.1 keeps these pins, outlines and port behaviour with two mends.
+The idle gate is transparent in scan capture, so capture patterns clock
+every register below it, and the APB bridge decides on the registered
+stages of its reset synchronizers, which gives the refusal window of the
+interface specification, section 5. The figures of this section come from
+release 2.2.1's layouts.
+
 12.1 Wake behaviour
 -------------------
 
