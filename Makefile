@@ -618,7 +618,7 @@ signoff-design: power-sources gds views eco-gds eco-views
 include tb/idle_power.mk
 
 IDLE_SCOPE          := idle_power_tb/dut
-IDLE_INPUTS         := $(IDLE_BENCH) tb/idle_power.mk tools/simulation.mk checks/idle_power \
+IDLE_INPUTS         := $(IDLE_BENCH) tb/idle_power.mk tools/simulation.mk checks/idle_power checks/netlist.py \
                        checks/idle_power.tcl $(BENCH_DIR)/fakeram_256x128.v $(IDLE_CELLS)
 IDLE_BASELINE       := signoff/idle_baseline.toml
 IDLE_BASELINE_BUILD ?=
