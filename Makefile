@@ -529,12 +529,15 @@ scan-shift-bad:
 	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_shift_bad.v \
 	    --stitch-log tests/cases/scan_shift_bad_chains.txt --work $(CHECKS)/scan_shift_bad --simulator '$(SCAN_SHIFT_SIM)' > /dev/null)
 
-# The two small netlists differ only in the idle gate's test enable. The check
-# must pass the gate on scan_en or scan_mode and refuse it on scan_en alone.
+# The check must pass the small netlist's idle gate on scan_en or scan_mode,
+# and refuse the same netlist with the gate's test enable on scan_en alone.
 scan-capture-bad:
 	@$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_capture_good.v --stitch-log tests/cases/scan_capture_chains.txt \
 	    --work $(CHECKS)/scan_capture_good --simulator '$(SCAN_SHIFT_SIM)' > /dev/null || { echo "$@: the good netlist did not pass"; exit 1; }
-	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist tests/cases/scan_capture_bad.v \
+	@mkdir -p $(CHECKS)/scan_capture_bad
+	sed 's/\.SE(idle_test_enable)/.SE(scan_en)/' tests/cases/scan_capture_good.v > $(CHECKS)/scan_capture_bad/scan_capture_bad.v
+	@! cmp -s tests/cases/scan_capture_good.v $(CHECKS)/scan_capture_bad/scan_capture_bad.v || { echo "$@: no test enable changed"; exit 1; }
+	$(call refuse,$(PYTHON_EXE) checks/scan_shift --netlist $(CHECKS)/scan_capture_bad/scan_capture_bad.v \
 	    --stitch-log tests/cases/scan_capture_chains.txt --work $(CHECKS)/scan_capture_bad --simulator '$(SCAN_SHIFT_SIM)' > /dev/null)
 
 clock-tree-bad: $(BUILD)/views/$(DESIGN).lef
