@@ -73,5 +73,7 @@ setup at SS.
 17 passed and 0 failed after 23.3 minutes (1,399 seconds), while run 45's
 record runs shared the machine. On commit ca760f3, with the machine
 otherwise idle, it ended with 17 passed and 0 failed after 19.7 minutes
-(1,184 seconds), within the list's aim of 20 minutes, so the open item on
-its time is closed.
+(1,184 seconds), within the list's aim of 20 minutes. On commit 72a6bcf it
+took 1,189 seconds, and on commit 29df562, after the checks' shared code,
+1,406 seconds (23.4 minutes), again with the machine otherwise idle, so the
+list is not reliably within its aim and its pending row stays.
