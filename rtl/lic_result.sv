@@ -50,7 +50,7 @@ module lic_result (
   assign head_taken   = slot_info[head_slot].taken;
   assign head_status  = slot_info[head_slot].status;
   assign head_tag     = slot_info[head_slot].tag;
-  assign in_reset     = rst_early | rst;
+  assign in_reset     = rst;
   assign load_error   = !in_reset & !res_valid & head_valid & head_filled & head_taken &
                         (head_status != STATUS_DONE);
   assign best_ready   = !in_reset & !res_valid & head_valid & (head_status == STATUS_DONE) &
@@ -64,6 +64,10 @@ module lic_result (
 
   // A result waiting on the port keeps the idle gate open, so res_valid on
   // the ungated clock changes only at edges that the gated logic also sees.
+  // The load of res_valid and res_word is one decision on the registered
+  // reset stage, so the valid and its data agree at every edge. res_valid
+  // alone also clears on the early stage, where either outcome is a legal
+  // port value.
   always_ff @(posedge clk_on) begin
     if (rst_early || rst) begin
       res_valid <= 1'b0;
