@@ -290,7 +290,8 @@ The access rules are as follows.
 
 ``pready`` is low in the first cycle of the access phase and rises when the
 access has been carried out in the core domain. At the rated clocks every
-access has 3 to 5 wait states.
+access has at most 5 wait states, and at least 3 unless a core reset refuses
+it.
 
 5 Resets
 ========
@@ -335,7 +336,9 @@ An APB reset (``presetn``) alone:
   The core registers keep their values.
 
 An access may start in the first ``pclk`` cycle after ``presetn`` rises, and
-completes normally.
+completes normally unless the core reset rule above refuses it. For that rule
+its setup phase ends no earlier than the fourth ``pclk`` edge after
+``presetn`` rises.
 
 When both resets are asserted together, each domain behaves as above.
 
