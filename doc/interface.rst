@@ -312,7 +312,8 @@ the idle gate's enable register (section 6) opens the gate, so that a
 
 Ready and valid outputs fall at the first edge at which the synchronized reset
 is seen, and the rest of the domain clears one edge later. A transfer that
-completes on that first edge is discarded.
+completes on that first edge is discarded, except on the result port, where
+it carries the job's own complete result.
 
 A core reset (``rst_n``) alone:
 

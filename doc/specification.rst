@@ -482,16 +482,33 @@ released while the chains shift. In the functional mode the path from each
 reset pin to its synchronizers has a ``set_max_delay`` of one core period,
 0.800 ns, that ignores clock latency, and no hold check.
 
+Each synchronizer gives an early stage, set at once by the pin, and a
+registered stage one edge later. The early stage rises asynchronously, so
+registers that sample it at one edge can resolve apart. It is used as data
+only where either outcome is harmless:
+
+- to clear a ready or valid output that alone reaches another side
+  (``job_ready``, ``ref_ready``, ``cur_ready``, ``res_valid``);
+- to clear ``pready`` and ``pslverr``, which only the APB master sees, and
+  ``presetn`` resets the master too;
+- to clear flags that only the same domain reads before the registered stage
+  clears them (the descriptor input stage's valid and the reference port's
+  taken flag);
+- to open clock gates (the idle gate's enable and hold count, and the fill
+  data gates).
+
+Every other reset decision comes from the registered stage, a single
+register whose value all its loads see alike. This holds in particular for
+registers whose values reach another side together, such as a result and its
+valid, a bridge request and its fields, or a response and its read data, so
+they agree at every edge.
+
 The APB bridge carries one access at a time, with a four-phase request and
 acknowledge. Address, data and the core side's response are held stable while
 the request or acknowledge level crosses through ``lic_sync``, so each data
 crossing is qualified by a synchronizer. Every crossing has a
 ``set_max_delay`` of one core period, 0.800 ns, in both modes, with the hold
-check cut. Both sides of the bridge take their reset decisions from the
-registered stage of each reset synchronizer. The early stage rises
-asynchronously, so registers that sampled it at one edge could resolve
-apart and send a mixed response or request to a side that the reset does
-not clear.
+check cut.
 
 From release 2.2 the idle gate of section 12 stands at the root of the
 ``clk`` tree, ahead of every other gate. Clock gates are instantiated through
