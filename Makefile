@@ -52,6 +52,7 @@ include tools/sim.mk
 include tools/simulation.mk
 include tb/idle.mk
 include tb/bridge_reset.mk
+include tb/result_reset.mk
 
 # ---- Inputs -----------------------------------------------------------------
 RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv $(RTL_EXCLUDE),$(sort $(wildcard rtl/*.sv)))
