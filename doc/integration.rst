@@ -428,12 +428,14 @@ Fill ready after idle          One edge after the           Two edges later
                                descriptor's entry
 ============================== ============================ ============================
 
-Release 2.2.1 keeps these pins, outlines and port behaviour with two mends.
-The idle gate is transparent in scan capture, so capture patterns clock
-every register below it, and the APB bridge decides on the registered
-stages of its reset synchronizers, which gives the refusal window of the
-interface specification, section 5. The figures of this section come from
-release 2.2.1's layouts.
+Releases 2.2.1 and 2.2.2 keep these pins, outlines and port behaviour with
+three mends. The idle gate is transparent in scan capture, so capture
+patterns clock every register below it. The APB bridge decides on the
+registered stages of its reset synchronizers, which gives the refusal
+window of the interface specification, section 5. The result register
+decides its load on the registered stage of the core reset, so a result
+taken at the edge at which a core reset is first seen is the job's own and
+complete. The figures of this section come from release 2.2.2's layouts.
 
 12.1 Wake behaviour
 -------------------
@@ -472,24 +474,24 @@ cells' internal, switching and leakage power and the SRAM views' internal
 and switching power. The SRAM views' leakage is fixed and shown beside it,
 and the sign-off's 3 mW a macro is a busy allowance and is left out. The
 following table gives both windows of the shipping blocks against release
-2.1's layouts measured by the same script (runs 41 and 46).
+2.1's layouts measured by the same script (runs 41 and 47).
 
 ======================== =========== =========== =========== ===========
-Idle power at TT, uW     2.1 ECO     2.2.1 ECO   2.1 r128    2.2.1 r128
+Idle power at TT, uW     2.1 ECO     2.2.2 ECO   2.1 r128    2.2.2 r128
                                                  ECO         ECO
 ======================== =========== =========== =========== ===========
-Window 1, no APB access  6,856.9     381.5       6,762.6     429.6
-Window 2, STATUS polled  6,857.0     549.8       6,762.7     590.3
-Share of the baseline    100%        5.6%, 8.0%  100%        6.4%, 8.7%
+Window 1, no APB access  6,856.9     436.0       6,762.6     435.0
+Window 2, STATUS polled  6,857.0     604.4       6,762.7     593.0
+Share of the baseline    100%        6.4%, 8.8%  100%        6.4%, 8.8%
 SRAM leakage, beside     773.4       773.4       1,289.0     1,289.0
 ======================== =========== =========== =========== ===========
 
 At idle the root and always-on branches of the tree and the 82 always-on
-registers draw most of what remains (211 uW and 118 uW of window 1 on
-``lic_refine_eco``), with the cells' leakage (49 uW). In window 2 each STATUS
+registers draw most of what remains (269 uW and 118 uW of window 1 on
+``lic_refine_eco``), with the cells' leakage (45 uW). In window 2 each STATUS
 read opens the gate for a short time, and the tree and the gated registers
-add 166 uW. The workload power of the sign-off, with the
-gate open, is 52.36 mW for ``lic_refine_eco`` and 67.09 mW for
+add 167 uW. The workload power of the sign-off, with the
+gate open, is 52.29 mW for ``lic_refine_eco`` and 66.67 mW for
 ``lic_refine_r128_eco``, against 51.89 and 66.31 mW in release 2.1, at
 324.81 cycles a candidate.
 
@@ -505,13 +507,13 @@ designs with extracted wires.
 ================= ==================== =============== ===========
 Design            Insertion, mean (ps) Range (ps)      Skew (ps)
 ================= ==================== =============== ===========
-lic_refine        276.9                268.0 to 286.9  18.9
-lic_refine_r128   324.1                317.1 to 333.4  16.3
+lic_refine        300.8                293.8 to 314.3  20.5
+lic_refine_r128   294.8                287.3 to 306.3  19.0
 ================= ==================== =============== ===========
 
 Both products keep 20 scan chains: chains 0 to 18 on ``clk`` with 820 to
 822 flip-flops, and chain 19 on ``pclk`` with 51. ``scan_en`` holds the idle
 gate open while they shift, and ``scan_mode`` makes it transparent, so a
 capture clock reaches every register below it whatever its enable holds.
-The spare pools hold 73 and 60 groups; every spare flip-flop on ``clk``
+The spare pools hold 71 and 60 groups; every spare flip-flop on ``clk``
 sits on a leaf below the idle gate with no unit gate above.

@@ -67,6 +67,8 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 45    293c5d9  GDS, x2 products  +40.7 flow  0          +10.0     0          0      10,810        skew 18.9, 16.3 ps
 45    293c5d9  Whole sign-off x4 +43.6       0          +9.8      0          0      10,810        SIGNOFF PASS x 4
 46    d758acf  Release runs x4   +43.6       0          +9.8      0          0      10,810        SIGNOFF PASS x 4
+47    363f144  GDS, x2 products  +26.9 flow  0          +10.2     0          0      10,818        SLVT 5.2%, 13.4%
+47    ef70f09  Whole sign-off x4 +30.3       0          +10.0     0          0      10,818        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
