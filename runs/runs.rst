@@ -69,6 +69,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 46    d758acf  Release runs x4   +43.6       0          +9.8      0          0      10,810        SIGNOFF PASS x 4
 47    363f144  GDS, x2 products  +26.9 flow  0          +10.2     0          0      10,818        SLVT 5.2%, 13.4%
 47    ef70f09  Whole sign-off x4 +30.3       0          +10.0     0          0      10,818        SIGNOFF PASS x 4
+48    d2ff78b  Release runs x4   +30.3       0          +10.0     0          0      10,818        SIGNOFF PASS x 4
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
