@@ -734,9 +734,9 @@ cost unit and consumer. It sweeps every edge of a window that holds eight
 result loads, done and error results in both slots, taken at once and held,
 with four named and twelve seeded random subsets of the result register, the
 head pointer and the registered reset stage. Every result taken at the port
-must be the head job's own complete result, and ``res_valid`` must stay low
-from the second edge after ``rst_n`` falls until the core logic is out of
-reset.
+must be the head job's own complete result, and ``res_valid`` must be low
+at every edge from the third after ``rst_n`` falls until the core logic is
+out of reset.
 
 A short four-state run from reset checks that no control output is unknown
 after reset. The project's own scripts also shift a pattern through every
