@@ -53,3 +53,9 @@ idle gate's enable timing::
     scan_capture: PASS, two pulses at all 2268 clock pins below the idle gate
 
 ``signoff lock`` passes in the clone.
+
+The continuous-integration list (``.ci/run`` with an empty HOME, on a clone
+of commit d2ff78b, with the machine otherwise idle) ended with 19 passed
+and 0 failed after 23.4 minutes (1,401 seconds), over its aim of 20
+minutes, so its pending row stays. The two result reset steps took about
+23 seconds together.
