@@ -9,7 +9,7 @@ BRIDGE_TIMEOUT   ?= 300
 BRIDGE_BENCH     := tb/bridge_reset_tb.sv
 BRIDGE_RTL       := rtl/lic_pkg.sv rtl/lic_sync.sv rtl/lic_reset_sync.sv rtl/lic_regs.sv
 
-VERILATOR_BRIDGE := verilator --binary --timing --assert -j 4 -Wno-fatal --top-module bridge_reset_tb
+VERILATOR_BRIDGE := verilator --binary --timing --assert -j 4 -Wno-fatal -Itb --top-module bridge_reset_tb
 
 # A run passes on exit status 0 with one verdict line, BRIDGE PASS, and
 # fails with status 1 on one verdict line, BRIDGE FAIL. A run without a
@@ -33,7 +33,7 @@ endef
 # Current RTL
 # ==========================================================================
 
-$(BRIDGE_DIR)/current/bridge_reset_tb: $(BRIDGE_RTL) rtl/lic_apb_bridge.sv $(BRIDGE_BENCH)
+$(BRIDGE_DIR)/current/bridge_reset_tb: $(BRIDGE_RTL) rtl/lic_apb_bridge.sv $(BRIDGE_BENCH) tb/reset_race.svh
 	mkdir -p $(@D)
 	$(VERILATOR_BRIDGE) -Mdir $(@D) -o bridge_reset_tb $(BRIDGE_RTL) rtl/lic_apb_bridge.sv $(BRIDGE_BENCH) \
 	    > $(@D).build.log 2>&1 || (tail -30 $(@D).build.log; exit 1)
@@ -52,7 +52,8 @@ $(BRIDGE_DIR)/release22_rtl/lic_apb_bridge.sv:
 	git show $(BRIDGE_RELEASE22):rtl/lic_apb_bridge.sv > $@.new
 	mv $@.new $@
 
-$(BRIDGE_DIR)/release22/bridge_reset_tb: $(BRIDGE_RTL) $(BRIDGE_DIR)/release22_rtl/lic_apb_bridge.sv $(BRIDGE_BENCH)
+$(BRIDGE_DIR)/release22/bridge_reset_tb: $(BRIDGE_RTL) $(BRIDGE_DIR)/release22_rtl/lic_apb_bridge.sv $(BRIDGE_BENCH) \
+    tb/reset_race.svh
 	mkdir -p $(@D)
 	$(VERILATOR_BRIDGE) +define+BRIDGE_EARLY_RESETS -Mdir $(@D) -o bridge_reset_tb $(BRIDGE_RTL) \
 	    $(BRIDGE_DIR)/release22_rtl/lic_apb_bridge.sv $(BRIDGE_BENCH) \

@@ -630,10 +630,7 @@ module bridge_reset_tb;
   int      bits_differed    [5];
   int      cases_failed     [5];
   int      field_differed   [5][string];
-  int      failure_count    [string];
-  string   failure_example  [string];
   int      failures         = 0;
-  int      details_shown    = 0;
 
   function automatic void count_differences(direction_t direction, int side, side_t bits);
     foreach (field_names[side][i]) begin
@@ -736,28 +733,7 @@ module bridge_reset_tb;
 
   // One case's failures, first in detail and then counted by direction,
   // template and subset
-  string case_text;
-  string case_key;
-  string case_mixed;
-  int    case_failures;
-
-  function automatic void fail(string message);
-    case_failures++;
-    if (case_mixed != "") message = {message, "; mixed bits that differed: ", case_mixed};
-    if (details_shown < DETAIL_MAX) begin
-      $display("ERROR %s: %s", case_text, message);
-      details_shown++;
-    end
-    if (!failure_count.exists(case_key)) begin
-      failure_count[case_key]   = 0;
-      failure_example[case_key] = {case_text, ": ", message};
-    end
-    failure_count[case_key] += 1;
-  endfunction
-
-  function automatic string signed_text(longint value);
-    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
-  endfunction
+  `include "reset_race.svh"
 
   task automatic pins(int c, bit core, logic value);
     if (core) rst_n[c] = value;

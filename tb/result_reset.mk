@@ -9,7 +9,7 @@ RESULT_TIMEOUT    ?= 120
 RESULT_BENCH      := tb/result_reset_tb.sv
 RESULT_RTL        := rtl/lic_pkg.sv rtl/lic_reset_sync.sv
 
-VERILATOR_RESULT := verilator --binary --timing --assert -j 4 -Wno-fatal --top-module result_reset_tb
+VERILATOR_RESULT := verilator --binary --timing --assert -j 4 -Wno-fatal -Itb --top-module result_reset_tb
 
 # A run passes on exit status 0 with one verdict line, RESULT PASS, and
 # fails with status 1 on one verdict line, RESULT FAIL. A run without a
@@ -34,7 +34,7 @@ endef
 # Current RTL
 # ==========================================================================
 
-$(RESULT_DIR)/current/result_reset_tb: $(RESULT_RTL) rtl/lic_result.sv $(RESULT_BENCH)
+$(RESULT_DIR)/current/result_reset_tb: $(RESULT_RTL) rtl/lic_result.sv $(RESULT_BENCH) tb/reset_race.svh
 	mkdir -p $(@D)
 	$(VERILATOR_RESULT) -Mdir $(@D) -o result_reset_tb $(RESULT_RTL) rtl/lic_result.sv $(RESULT_BENCH) \
 	    > $(@D).build.log 2>&1 || (tail -30 $(@D).build.log; exit 1)
@@ -53,7 +53,8 @@ $(RESULT_DIR)/release221_rtl/lic_result.sv:
 	git show $(RESULT_RELEASE221):rtl/lic_result.sv > $@.new
 	mv $@.new $@
 
-$(RESULT_DIR)/release221/result_reset_tb: $(RESULT_RTL) $(RESULT_DIR)/release221_rtl/lic_result.sv $(RESULT_BENCH)
+$(RESULT_DIR)/release221/result_reset_tb: $(RESULT_RTL) $(RESULT_DIR)/release221_rtl/lic_result.sv $(RESULT_BENCH) \
+    tb/reset_race.svh
 	mkdir -p $(@D)
 	$(VERILATOR_RESULT) -Mdir $(@D) -o result_reset_tb $(RESULT_RTL) $(RESULT_DIR)/release221_rtl/lic_result.sv \
 	    $(RESULT_BENCH) > $(@D).build.log 2>&1 || (tail -30 $(@D).build.log; exit 1)

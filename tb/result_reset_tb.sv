@@ -413,10 +413,6 @@ module result_reset_tb;
   // Port monitor
   // ==========================================================================
 
-  function automatic string signed_text(longint value);
-    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
-  endfunction
-
   function automatic string edge_name(int edge_number);
     if (!reset_case) return $sformatf("edge %0d", edge_number);
     return $sformatf("edge k%s", signed_text(longint'(edge_number) - longint'(reset_edge)));
@@ -577,29 +573,10 @@ module result_reset_tb;
   int    window_last     [TEMPLATES];
   int    field_differed  [string];
   int    field_mixed     [string];
-  int    failure_count   [string];
-  string failure_example [string];
   int    failures        = 0;
   int    window_failures = 0;
-  int    details_shown   = 0;
-  string case_text;
-  string case_key;
-  string case_mixed;
-  int    case_failures;
 
-  function automatic void fail(string message);
-    case_failures++;
-    if (case_mixed != "") message = {message, "; mixed bits that differed: ", case_mixed};
-    if (details_shown < DETAIL_MAX) begin
-      $display("ERROR %s: %s", case_text, message);
-      details_shown++;
-    end
-    if (!failure_count.exists(case_key)) begin
-      failure_count[case_key]   = 0;
-      failure_example[case_key] = {case_text, ": ", message};
-    end
-    failure_count[case_key] += 1;
-  endfunction
+  `include "reset_race.svh"
 
   // Both copies from reset, with the sender and the scoreboard cleared.
   // Edge 1 is the first edge after the pins rise.
