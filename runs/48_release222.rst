@@ -59,3 +59,7 @@ of commit d2ff78b, with the machine otherwise idle) ended with 19 passed
 and 0 failed after 23.4 minutes (1,401 seconds), over its aim of 20
 minutes, so its pending row stays. The two result reset steps took about
 23 seconds together.
+
+After the two reset race testbenches were given one shared include for
+their failure records (commit fa85ed4), the list passed again on a clean
+clone of commit f3784e1: 19 passed and 0 failed after 1,418 seconds.
