@@ -53,6 +53,7 @@ include tools/simulation.mk
 include tb/idle.mk
 include tb/bridge_reset.mk
 include tb/result_reset.mk
+include tb/reset_sweep.mk
 
 # ---- Inputs -----------------------------------------------------------------
 RTL        := rtl/lic_pkg.sv $(filter-out rtl/lic_pkg.sv $(RTL_EXCLUDE),$(sort $(wildcard rtl/*.sv)))
