@@ -81,27 +81,56 @@ reset-sweep-%: $(SWEEP_DIR)/current/lic_refine_tb
 	@$(call sweep_run,$<,$*,$(SWEEP_DIR)/current.$*.log)
 
 # ==========================================================================
-# A known fault
+# Faults
 # ==========================================================================
 
-# The SATD unit with the reset of its second butterfly stage's valid removed:
-# half_valid keeps its value through a reset. The sweep must refuse it at the
-# ports in every case.
-$(SWEEP_DIR)/fault_rtl/lic_satd.sv: rtl/lic_satd.sv
+# The SATD unit with one reset assignment removed, so that the register keeps
+# its value through a reset. SWEEP_FAULT names the register, by default the
+# second butterfly stage's valid, half_valid, which the sweep must refuse at
+# the ports in every case. The edit must change exactly one line.
+SWEEP_FAULT     ?= half_valid
+SWEEP_FAULT_DIR := $(SWEEP_DIR)/fault_$(SWEEP_FAULT)
+SWEEP_REACH     := data_valid word_valid diff_valid half_valid row_valid block_valid block_upper \
+                   quad_valid part_valid restart satd_valid
+
+$(SWEEP_FAULT_DIR)/lic_satd.sv: rtl/lic_satd.sv
 	mkdir -p $(@D)
-	sed 's/^      half_valid <= 1'\''b0;$$/      ;/' $< > $@.new
+	sed 's/^\( *\)$(SWEEP_FAULT) *<= 1'\''b[01];$$/\1;/' $< > $@.new
 	test "$$(diff $< $@.new | grep -c '^>')" -eq 1
 	mv $@.new $@
 
-$(SWEEP_DIR)/fault/lic_refine_tb: $(RTL_FILES) $(SWEEP_DIR)/fault_rtl/lic_satd.sv $(SWEEP_SOURCES) \
+$(SWEEP_FAULT_DIR)/lic_refine_tb: $(RTL_FILES) $(SWEEP_FAULT_DIR)/lic_satd.sv $(SWEEP_SOURCES) \
     $(SWEEP_DIR)/reset_sweep_tb.sv $(BENCH_CELLS)
-	mkdir -p $(@D)
-	$(VERILATOR_PORTS) $(BENCH_DEFINES) -Mdir $(@D) -o lic_refine_tb \
-	    $(filter-out rtl/lic_satd.sv,$(RTL_FILES)) $(SWEEP_DIR)/fault_rtl/lic_satd.sv $(BENCH_CELLS) \
-	    $(SWEEP_SOURCES) $(SWEEP_DIR)/reset_sweep_tb.sv > $(@D).build.log 2>&1 || (tail -30 $(@D).build.log; exit 1)
+	$(VERILATOR_PORTS) $(BENCH_DEFINES) -Mdir $(@D)/obj -o ../lic_refine_tb \
+	    $(filter-out rtl/lic_satd.sv,$(RTL_FILES)) $(SWEEP_FAULT_DIR)/lic_satd.sv $(BENCH_CELLS) \
+	    $(SWEEP_SOURCES) $(SWEEP_DIR)/reset_sweep_tb.sv > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 reset-sweep-bad: $(addprefix reset-sweep-fault-,$(SWEEP_CASES))
-	@echo "reset-sweep-bad $(DESIGN): the fault refused in all $(words $(SWEEP_CASES)) cases"
+	@echo "reset-sweep-bad $(DESIGN): $(SWEEP_FAULT) without its reset refused in all $(words $(SWEEP_CASES)) cases"
 
-reset-sweep-fault-%: $(SWEEP_DIR)/fault/lic_refine_tb
-	$(call refuse,($(call sweep_run,$<,$*,$(SWEEP_DIR)/fault.$*.log)))
+reset-sweep-fault-%: $(SWEEP_FAULT_DIR)/lic_refine_tb
+	$(call refuse,($(call sweep_run,$<,$*,$(SWEEP_FAULT_DIR)/$*.log)))
+
+# The sweep's reach: each reset assignment of the SATD unit's valid and
+# restart registers removed in turn, and the cases that refuse it. A case
+# without a verdict stops the target.
+.PHONY: reset-sweep-reach reset-sweep-reach-one
+
+reset-sweep-reach:
+	@for register in $(SWEEP_REACH); do \
+	    $(MAKE) --no-print-directory SWEEP_FAULT=$$register reset-sweep-reach-one || exit 1; \
+	done
+
+reset-sweep-reach-one: $(addprefix reset-sweep-reach-,$(SWEEP_CASES))
+	@refused=""; for case in $(SWEEP_CASES); do \
+	    grep -q '^refused$$' $(SWEEP_FAULT_DIR)/$$case.verdict && refused="$$refused $$case"; \
+	done; \
+	echo "reset-sweep-reach $(SWEEP_FAULT): refused in $$(echo $$refused | wc -w) of $(words $(SWEEP_CASES)) cases:$${refused:- none}"
+
+reset-sweep-reach-%: $(SWEEP_FAULT_DIR)/lic_refine_tb
+	@($(call sweep_run,$<,$*,$(SWEEP_FAULT_DIR)/$*.log)) > /dev/null 2>&1; status=$$?; \
+	case $$status in \
+	    0) echo pass > $(SWEEP_FAULT_DIR)/$*.verdict ;; \
+	    1) echo refused > $(SWEEP_FAULT_DIR)/$*.verdict ;; \
+	    *) echo "reset-sweep-reach $(SWEEP_FAULT) $*: no verdict ($(SWEEP_FAULT_DIR)/$*.log)"; exit 1 ;; \
+	esac
