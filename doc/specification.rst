@@ -738,6 +738,21 @@ must be the head job's own complete result, and ``res_valid`` must be low
 at every edge from the third after ``rst_n`` falls until the core logic is
 out of reset.
 
+The reset sweep (``make reset-sweep``) is the top-level testbench with one
+more run, ``reset_sweep``. It pulses ``rst_n`` once for every ``clk`` edge
+of a job's life, from the cycle its descriptor is queued to two cycles after
+its result, each time on a new job, and checks at the ports that the first
+job after the reset gives the reference model's result. That job is chosen
+so that its best candidate is candidate 0, the first that the pipeline
+evaluates, so that a cost or partial sum left behind by the reset changes
+its result. The sweep runs for jobs of 8x8 and 16x16 samples with three
+pulses: 0.2 ns and the interface's minimum of four ``pclk`` periods at the
+rated clock, and the minimum with ``clk`` at the ``pclk`` rate, where the
+core logic sees the reset at about six edges. Its refusal
+(``reset-sweep-bad``) builds the RTL with the reset of the SATD unit's
+``half_valid`` removed, and with the RTL's own assertions left out, so
+that every case must refuse it from the port checks.
+
 A short four-state run from reset checks that no control output is unknown
 after reset. The project's own scripts also shift a pattern through every
 scan chain of the final netlist and capture twice in ``scan_mode`` below

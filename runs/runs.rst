@@ -70,6 +70,7 @@ Run   Commit   Stage reached     WNS (ps)    TNS (ps)   Hold (ps) Overflow   DRC
 47    363f144  GDS, x2 products  +26.9 flow  0          +10.2     0          0      10,818        SLVT 5.2%, 13.4%
 47    ef70f09  Whole sign-off x4 +30.3       0          +10.0     0          0      10,818        SIGNOFF PASS x 4
 48    d2ff78b  Release runs x4   +30.3       0          +10.0     0          0      10,818        SIGNOFF PASS x 4
+49    0eaf0dd  Reset sweep       n/a         n/a        n/a       n/a        n/a    n/a           12 cases, fault refused
 ===== ======== ================= =========== ========== ========= ========== ====== ============= =====================
 
 Runs 37 to 39 are of the derivative ``lic_refine_r128``, whose figures
