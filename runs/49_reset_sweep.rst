@@ -123,3 +123,10 @@ that of an idle machine. The three new steps passed::
     PASS reset_sweep
     PASS reset_sweep_r128
     PASS reset_sweep_refuses
+
+On a clean clone of commit f57551d, which adds the documents of this run,
+with an empty HOME and the machine otherwise idle: 22 passed, 0 failed in
+1,838 s (30.6 minutes). By the end times of the step logs the three reset
+sweep steps took 52, 47 and 27 s. Release 2.2.2's 19 steps took 1,401 s in
+run 48 on another machine of the same kind; the time per step was not
+compared between the two machines.
