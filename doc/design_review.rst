@@ -45,7 +45,9 @@ R3    Narrow CUs need more words per row than one      high     R = max(W/N, P) 
                                                                 only reader during candidates                    lic_cur_fill: one access per macro per cycle
 R4    A clock gate shut during a synchronous reset     high     Every lic_clock_gate is enabled while its        Bench runs reset_core and reset_both (reset in
       leaves gated registers uncleared                          domain is in reset                               mid-job, then bit-exact jobs). Gate-level runs
-                                                                                                                 from random and all-ones starts. Four-state run
+                                                                                                                 from random and all-ones starts. Four-state run.
+                                                                                                                 Reset sweep: a core reset at every edge of a
+                                                                                                                 job's life, first job after it checked (run 49)
 R5    Ready high on the edge at which reset clears     high     Ready and valid outputs fall at the first edge   Bench runs reset_core, reset_apb, reset_both (no
       the fill counters loses a beat                            of the synchronized reset, the rest one edge     ready or valid in reset, access in the first
                                                                 later                                            cycle after reset)
