@@ -130,3 +130,8 @@ with an empty HOME and the machine otherwise idle: 22 passed, 0 failed in
 sweep steps took 52, 47 and 27 s. Release 2.2.2's 19 steps took 1,401 s in
 run 48 on another machine of the same kind; the time per step was not
 compared between the two machines.
+
+On a clean clone of commit c3a6b75, after the sweep's dead enable and
+unfailing count were removed and the design review named the sweep, with
+an empty HOME and the machine otherwise idle: 22 passed, 0 failed in
+1,578 s (26.3 minutes).
